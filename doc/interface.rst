@@ -1,0 +1,469 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, packets, commands and behaviour at the pins
+.. ============================================================================
+
+=================================
+Mullein-DMC interface
+=================================
+
+Mullein-DMC accepts read and write requests for one x16 LPDDR5-6400 channel,
+reorders them into DRAM commands on a DFI command interface, and returns one tag
+for every 32-byte burst in the order in which the bursts were issued. An
+independent checker judges every command before it leaves and replaces an
+illegal one by a deselect. This document gives everything that can be seen at
+the ports, fully enough to verify the block from them.
+
+1 Conventions
+=============
+
+All interfaces except the fault outputs are synchronous to the rising edge of
+``clk_core`` (800 MHz, one cycle per DRAM CK). A transfer on a valid/ready pair
+happens at a rising edge at which both are high. Cycle *n* after an edge is the
+clock period that begins *n* - 1 cycles after that edge, so the cycle that
+follows the edge is cycle 1. Every output is driven by a flip-flop. Time in
+rules is counted in CK cycles between the cycles in which two commands are on
+the DFI.
+
+2 Ports
+=======
+
+The ports are listed below by interface, from west to east along the south
+edge, then the east and north edges.
+
+.. table:: Ports
+
+   =================  =====  ====  =========  =====================================================
+   port               dir    bits  clock      function
+   =================  =====  ====  =========  =====================================================
+   req_valid          in     1     clk_core   request or configuration packet present
+   req_ready          out    1     clk_core   block accepts a packet at this edge
+   req_kind           in     2     clk_core   0 read, 1 write, 2 scheduler configuration,
+                                              3 checker configuration
+   req_addr           in     34    clk_core   byte address (requests) or packet body (section 5)
+   req_id             in     10    clk_core   request ID, returned in every tag of the request
+   req_len            in     2     clk_core   number of 32-byte bursts less one
+   req_qos            in     4     clk_core   quality of service, stored and not used for order
+   req_wptr           in     6     clk_core   write-data buffer slot of the first burst
+   tag_rd_valid       out    1     clk_core   read-return tag present, for one cycle
+   tag_rd_id          out    10    clk_core   ID of the read request
+   tag_rd_burst       out    2     clk_core   burst number within the request
+   tag_rd_err         out    1     clk_core   parity error on this burst (section 8)
+   tag_wr_valid       out    1     clk_core   write-completion tag present, for one cycle
+   tag_wr_id          out    10    clk_core   ID of the write request
+   tag_wr_burst       out    2     clk_core   burst number within the request
+   tag_wr_err         out    1     clk_core   parity error on this burst (section 8)
+   dfi_cs             out    2     clk_core   chip select per rank, 0 for deselect
+   dfi_address        out    14    clk_core   CA[6:0] of the rising CK edge in bits 6:0,
+                                              CA[6:0] of the falling edge in bits 13:7
+   dp_wr_valid        out    1     clk_core   a WR16 is on the DFI in this cycle
+   dp_wr_ptr          out    6     clk_core   write-data buffer slot of that WR16
+   dp_rd_valid        out    1     clk_core   a RD16 is on the DFI in this cycle
+   dp_rd_done         in     1     clk_core   the data path has taken one read burst
+   dp_wr_done         in     1     clk_core   the data path has sent one write burst
+   fault_parity       out    1     clk_safe   sticky: payload, tag, scoreboard or timing-set parity
+   fault_residue      out    1     clk_safe   sticky: residue of a timing counter
+   fault_illegal      out    1     clk_safe   sticky: the checker blocked a command
+   fault_config       out    1     clk_safe   sticky: configuration packet fault
+   fault_handshake    out    1     clk_safe   sticky: data-path done with nothing outstanding
+   clk_core           in     1     -          800 MHz core clock
+   clk_safe           in     1     -          200 MHz clock of the safety manager
+   rst_core_n         in     1     async      active-low reset of the clk_core domain
+   rst_safe_n         in     1     async      active-low reset of the clk_safe domain
+   scan_en            in     1     -          scan shift enable, 0 in operation
+   test_mode          in     1     -          test mode, 0 in operation
+   scan_in            in     8     -          scan chain inputs
+   scan_out           out    8     -          scan chain outputs
+   =================  =====  ====  =========  =====================================================
+
+3 Requests
+==========
+
+3.1 Address map
+---------------
+
+The channel has two ranks of sixteen banks, in four bank groups of four. The
+byte address of a request is mapped as follows. Bank-group bits lie below the
+column, so a sequential stream visits the four bank groups in turn.
+
+.. table:: Address map
+
+   ============  ===================================================
+   bits          field
+   ============  ===================================================
+   [4:0]         byte within a 32-byte burst, ignored
+   [6:5]         bank group (BG)
+   [12:7]        column of the BL16 burst (C[5:0])
+   [14:13]       bank within the group (BA)
+   [15]          rank
+   [33:16]       row (R[17:0])
+   ============  ===================================================
+
+3.2 Bursts
+----------
+
+A request of kind 0 (read) or 1 (write) covers ``req_len`` + 1 bursts of 32
+bytes. Burst *k* (0 to ``req_len``) has the address ``req_addr`` + 32 *k*,
+taken modulo 2^34 with bits [4:0] cleared, so a request can cross a column,
+bank group, bank, rank or row boundary. Each burst is one queue entry, one
+BL16 command and one tag. Burst *k* of a write uses write-data buffer slot
+(``req_wptr`` + *k*) modulo 64.
+
+3.3 Flow control
+----------------
+
+``req_ready`` is a registered function of queue occupancy and of reset only.
+It never depends on ``req_valid``. It is high while each of the read and write
+queues has at least 12 free entries, counting the entries of every packet
+already accepted, so a packet can be accepted in every cycle while it stays
+high. Configuration packets take no entry but are accepted under the same
+rule. ``req_ready`` is low while the core reset is asserted and rises within 4
+cycles after ``rst_core_n`` is released. The queue depth is 32 entries per
+direction.
+
+4 Commands on the DFI
+=====================
+
+4.1 Encoding
+------------
+
+One command leaves in each cycle at most. ``dfi_cs`` selects the rank (bit 0
+rank 0, bit 1 rank 1). A deselect has ``dfi_cs`` = 0 and ``dfi_address`` = 0.
+The CA bits of each command are given in the next table, in which R and F are
+the rising- and falling-edge halves of ``dfi_address``. The command set and its
+timing follow LPDDR5. The bit assignment is this block's DFI mapping.
+
+.. table:: Command encoding
+
+   ==========  ===============================================  =================================================
+   command     R: CA6 ... CA0                                   F: CA6 ... CA0
+   ==========  ===============================================  =================================================
+   NOP         0 0 0 0 0 0 0                                    0 0 0 0 0 0 0
+   ACT-1       R17 R16 R15 R14 1 1 1                            R13 R12 R11 BG1 BG0 BA1 BA0
+   ACT-2       R10 R9 R8 R7 0 1 1                               R6 R5 R4 R3 R2 R1 R0
+   RD16        C5 C4 C3 AP 1 0 1                                C2 C1 C0 BG1 BG0 BA1 BA0
+   WR16        C5 C4 C3 AP 0 0 1                                C2 C1 C0 BG1 BG0 BA1 BA0
+   PREpb       0 0 0 0 0 1 0                                    0 0 0 BG1 BG0 BA1 BA0
+   PREab       0 0 0 0 1 1 0                                    0 0 0 0 0 0 0
+   REFab       0 0 0 1 0 1 0                                    0 0 0 0 0 0 0
+   CAS         0 0 0 1 1 1 0                                    0 0 0 0 0 0 0
+   ==========  ===============================================  =================================================
+
+AP set in RD16 or WR16 closes the bank after the burst (auto-precharge). CAS is
+sent with WS_FS, once per rank after each core reset, and starts WCK in
+always-on mode, so reads and writes carry no CAS of their own. ``dfi_cs`` has
+exactly one bit set for every command but the deselect. The NOP is sent only as
+the marker of a timing-set switch (section 5.3), on rank 0.
+
+4.2 Activates
+-------------
+
+An activate is the pair ACT-1 and ACT-2 to the same rank and bank. ACT-2 always
+follows its ACT-1 by exactly two cycles, and the cycle between them may carry
+any other command except an ACT-1. In the rules below the activate takes the
+cycle of its ACT-2, except in the precharge-to-activate and refresh-to-activate
+rules, which end at ACT-1.
+
+4.3 Timing rules
+----------------
+
+The block never issues a command that breaks one of the following rules. Each
+distance takes its parameters from the timing set that was in force when the
+earlier command of the pair left (section 5.3). t(X) is the cycle of
+command X on the DFI. An auto-precharge takes effect at t(RD16) + tRTP for a
+read and at t(WR16) + WL + 2 + tWR for a write, and then counts as a PREpb in
+the rules. Each rule holds between a command and every earlier command to
+which it applies, not only the last one.
+
+.. table:: Timing rules
+
+   ====  ==========================================  ==========================================
+   no.   between                                     minimum distance in CK
+   ====  ==========================================  ==========================================
+   T1    PREpb, same bank, to ACT-1, and to          tRPpb
+         REFab of its rank
+   T2    PREab, same rank, to ACT-1 or REFab         tRPab
+   T3    activate to RD16 or WR16, same bank         tRCD
+   T4    activate to PREpb or PREab, same bank       tRAS
+   T5    activate to activate, same rank             tRRD
+   T6    activate to the fifth next activate,        tFAW
+         same rank
+   T7    RD16 to PREpb or PREab, same bank           tRTP
+   T8    WR16 to PREpb or PREab, same bank           WL + 2 + tWR
+   T9    PREpb or PREab to PREpb or PREab,           tPPD
+         same rank
+   T10   column command to column command,           tCCD_L
+         same rank and bank group
+   T11   column command to column command,           2
+         any two
+   T12   RD16 to RD16 or WR16 to WR16,               2 + tRTRS
+         other rank
+   T13   RD16 to WR16, any rank                      max(2, RL + 2 + tRTRS - WL)
+   T14   WR16 to RD16, same rank                     WL + 2 + tWTR
+   T15   WR16 to RD16, other rank                    max(2, WL + 2 + tRTRS - RL)
+   T16   REFab to REFab, ACT-1 or any other          tRFCab
+         command but NOP, same rank
+   ====  ==========================================  ==========================================
+
+Besides these distances the bank state must allow the command.
+
+- ACT-1 goes only to a closed bank, RD16, WR16 and PREpb only to an open bank,
+  and RD16 or WR16 only after the activate's ACT-2. REFab goes only to a rank
+  whose banks are all closed.
+- No RD16 or WR16 goes to a rank before its CAS since the last core reset.
+- A read burst occupies the data bus from t + RL to t + RL + 2, and a write
+  burst from t + WL to t + WL + 2. Bursts never overlap. Rules T12 to T15
+  follow from this and tRTRS.
+
+4.4 Refresh
+-----------
+
+Each rank is refreshed by REFab. A refresh falls due every tREFI cycles, and up
+to eight can be owed. While a rank has queued work a due refresh is postponed.
+When eight are owed, no new activate goes to that rank until its refresh has
+been issued. Between two REFab commands to one rank there are never more than
+9 x tREFI + 128 cycles, not counting cycles in core reset. A core reset
+restarts the count at eight owed, so a REFab to each rank follows the start-up
+sequence of section 7.1 at once.
+
+4.5 Order and performance
+-------------------------
+
+The block reorders bursts freely, except as listed below. The order of two
+bursts that do not meet on one 32-byte block is free, and so is the order of
+two reads of one block.
+
+.. table:: Requests that meet on one address or resource
+
+   =========================================  ===============================================================
+   case                                       outcome
+   =========================================  ===============================================================
+   write, then read of the same block         the read returns the data of that write, or of a later
+                                              accepted write that also came before the read
+   read, then write of the same block         the read returns the data from before the write
+   write, then write of the same block        the DRAM keeps the later write's data
+   two reads of one block                     order free
+   bursts to different rows of one bank       order free, each reaches the DFI within 2,048 cycles
+   tags of reads or of writes                 in the order of the RD16 or WR16 commands on the DFI
+   configuration packet and requests          a staged write has no effect on commands until its apply
+   =========================================  ===============================================================
+
+The scheduler prefers, among the bursts whose commands are legal, row hits
+over other bursts and older over younger. Reads go before writes, except that
+writes are drained from the high watermark down to the low watermark, writes
+are issued whenever no read is eligible, and a write that an older-arrived read
+of the same block waits on is issued at once. Open rows are closed by
+auto-precharge when no other queued burst hits them. Every burst reaches the
+DFI within 2,048 cycles of its acceptance, while no fault is set.
+
+The block meets two performance figures.
+
+.. table:: Performance
+
+   =============================================  ======  ===============================================
+   figure                                         limit   measured over
+   =============================================  ======  ===============================================
+   read_column_interval_cycles                    2.0     mean interval between RD16 commands of a
+                                                          sustained sequential row-hit read stream
+   idle_read_activate_cycles                      8       worst cycle, counted as in section 1 from the
+                                                          accepting edge, in which ACT-1 of a read to an
+                                                          idle bank is on the DFI, with no other traffic
+   =============================================  ======  ===============================================
+
+The pipeline puts ACT-1 of such a read on the DFI in cycle 5.
+
+5 Configuration packets
+=======================
+
+5.1 Packet format
+-----------------
+
+A packet of kind 2 goes to the scheduler's timing set and controls, and one of
+kind 3 to the checker's own timing set. ``req_id``, ``req_len``, ``req_qos``
+and ``req_wptr`` are ignored. The body is in ``req_addr``.
+
+.. table:: Packet body
+
+   =========  ====================================================================
+   bits       field
+   =========  ====================================================================
+   [33:30]    operation (next table)
+   [29:28]    frequency set point (FSP) 0 to 2
+   [27:24]    parameter index (section 5.2)
+   [11:0]     value
+   =========  ====================================================================
+
+.. table:: Operations
+
+   ====  ===================  ========  ===========================================================
+   op    name                 kinds     action
+   ====  ===================  ========  ===========================================================
+   0     write parameter      2, 3      writes the value into the staged set of the FSP
+   1     select FSP           2, 3      chooses the FSP that the next apply makes active
+   2     apply                2         switches both copies at a marker (section 5.3)
+   3     inject error         2, 3      arms the one-shot error injections of value[7:0]
+                                        (section 8.2)
+   4     watermarks           2         value[5:0] high, value[11:6] low watermark of the write
+                                        queue, applied at once
+   ====  ===================  ========  ===========================================================
+
+Any other operation, op 2 or 4 of kind 3, or FSP 3 sets ``fault_config`` and is
+otherwise ignored. A value wider than its parameter is truncated to the
+parameter's width.
+
+5.2 Timing parameters
+---------------------
+
+Each copy holds, for each of three FSPs, the parameters below. A core reset
+loads the LPDDR5-6400 values of the table into every FSP of both copies, staged
+and active, and makes FSP 0 active. Values are in CK cycles.
+
+.. table:: Timing parameters
+
+   =====  =======  =====  =======  ================================================
+   index  name     bits   reset    use
+   =====  =======  =====  =======  ================================================
+   0      RL       5      17       read latency
+   1      WL       5      9        write latency
+   2      tRCD     6      15       activate to column command
+   3      tRAS     6      34       activate to precharge
+   4      tRPpb    6      15       per-bank precharge to activate
+   5      tRPab    6      17       all-bank precharge to activate or refresh
+   6      tRRD     6      4        activate to activate, same rank
+   7      tFAW     6      16       four-activate window
+   8      tWR      6      28       write recovery
+   9      tRTP     6      6        read to precharge
+   10     tWTR     6      8        write to read, same rank
+   11     tCCD_L   6      4        column to column, same bank group
+   12     tRTRS    6      2        rank-to-rank and turnaround gap on the data bus
+   13     tPPD     6      2        precharge to precharge, same rank
+   14     tRFCab   9      224      refresh cycle time
+   15     tREFI    12     3125     average refresh interval
+   =====  =======  =====  =======  ================================================
+
+5.3 Switching the timing set
+----------------------------
+
+Writes go to the staged set of each copy and change nothing until an apply
+packet. The apply makes the scheduler take the staged set of its selected FSP
+at the next free pick slot, and send a NOP marker down the command pipeline.
+Commands on the DFI before the marker were timed by the old set, and those
+after it by the new set. The checker takes its own staged set when the marker
+passes it. If no packet of kind 3 with operation 0 or 1 was accepted since the
+checker's last switch, the checker keeps its set and ``fault_config`` is set.
+The counters of commands already issued keep the values they were loaded with,
+so a distance that starts before the marker is judged by the old set even when
+the later command of the pair follows the marker.
+
+6 Tags and the data-path handshake
+==================================
+
+``dp_rd_valid`` is high in each cycle in which a RD16 is on the DFI, and
+``dp_wr_valid`` with ``dp_wr_ptr`` in each cycle in which a WR16 is. The data
+path answers every ``dp_rd_valid`` with one ``dp_rd_done`` pulse and every
+``dp_wr_valid`` with one ``dp_wr_done`` pulse, in order, at any later time.
+The tag of the oldest outstanding burst of that direction appears on
+``tag_rd_*`` or ``tag_wr_*`` for one cycle, in the third cycle after the edge
+that samples the done pulse. Up to 32 bursts of each direction may be
+outstanding, and the block issues no column command of a direction that has 32
+outstanding. A done pulse with nothing outstanding is dropped and sets
+``fault_handshake``. Done pulses are ignored during core reset, and the data
+path must not answer commands issued before a core reset.
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+``rst_core_n`` is asserted asynchronously and released through a two-stage
+synchronizer. It must stay asserted for at least 4 cycles of ``clk_core`` with
+the clock running. A core reset alone does the following.
+
+- The queues and both tag FIFOs are emptied, and their requests are lost with
+  no tag. ``req_ready`` is low and done pulses are ignored.
+- ``dfi_cs`` is 0, except that an ACT-1 already on the DFI is completed by its
+  ACT-2 in its normal cycle. ``dp_*`` and ``tag_*`` valid outputs are low.
+- Both timing sets return to their reset values (section 5.2), the watermarks
+  to one half and one eighth of the queue depth (16 and 4), and every armed
+  error injection is cleared.
+- Every bank state is unknown. After the release, each rank receives PREab,
+  then CAS, then REFab, in that order, before any other command. Every timing
+  counter starts at its parameter's value, as if each command had just been
+  issued to every bank.
+- A fault flag already set in the clk_core domain stays set until the clk_safe
+  output stage has acknowledged it (section 8.1), so a fault that led to the
+  reset is never lost.
+
+7.2 Safe reset
+--------------
+
+``rst_safe_n`` is asserted asynchronously and released through a two-stage
+synchronizer. It must stay asserted for at least 4 cycles of ``clk_safe`` with
+the clock running. A safe reset alone clears the ``fault_*`` outputs and nothing
+else. When both resets are asserted together, each does what it does alone, and
+the fault flags of both domains are cleared. Within 4 clk_safe cycles after its release the outputs again show every
+fault still set in the clk_core domain.
+
+8 Faults
+========
+
+8.1 Fault outputs
+-----------------
+
+Each ``fault_*`` output is a sticky level in the clk_safe domain. It is set
+within 5 clk_safe cycles after the clk_core cycle that detects the fault, and
+only a safe reset clears it. The clk_core flag behind it is cleared by a core
+reset once the output has acknowledged it through a synchronizer.
+
+.. table:: Fault classes
+
+   ================  ================================================================================
+   output            detected when
+   ================  ================================================================================
+   fault_parity      a payload word is read, a tag leaves, a queue entry is picked, or in any cycle
+                     for the active timing set, with a parity error
+   fault_residue     in any cycle, a timing counter of the scheduler or the checker disagrees with
+                     its mod-3 residue
+   fault_illegal     the checker replaces a command by a deselect
+   fault_config      a reserved packet, or a checker switch with nothing staged
+   fault_handshake   a done pulse with nothing outstanding
+   ================  ================================================================================
+
+After the first illegal command the checker drives only deselects, and
+``dp_*`` and ``tag_*`` stay low, until a core reset. Requests are still
+accepted and are dropped. A burst whose payload or scoreboard parity failed is
+still issued, and its tag has ``err`` set. A tag read from its FIFO with a
+parity error leaves with ``err`` set.
+
+8.2 Error injection
+-------------------
+
+Operation 3 arms one-shot injections, one per bit of value[7:0]. Each acts on
+the next event of its kind and then disarms itself.
+
+.. table:: Error injections
+
+   ====  ====  ======================================================  =====================================
+   kind  bit   injected                                                result
+   ====  ====  ======================================================  =====================================
+   2     0     parity of the next payload word written, read queue     that burst's tag has err, fault_parity
+   2     1     parity of the next payload word written, write queue    that burst's tag has err, fault_parity
+   2     2     parity of the next read tag written                     that tag has err, fault_parity
+   2     3     parity of the next write tag written                    that tag has err, fault_parity
+   2     4     scoreboard parity of the next read entry allocated      that burst's tag has err, fault_parity
+   2     5     residue of one scheduler bank counter                   fault_residue
+   2     6     parity of the scheduler's active tRCD                   fault_parity
+   2     7     the next activate pair is sent twice                    the second ACT-1 is blocked,
+                                                                       fault_illegal
+   3     0     residue of one checker bank counter                     fault_residue
+   3     1     parity of the checker's active tRCD                     fault_parity
+   ====  ====  ======================================================  =====================================
+
+9 Scan
+======
+
+In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks are driven at
+100 MHz. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
+hold clk_core flip-flops and chain 7 the clk_safe ones. ``test_mode`` bypasses
+both reset synchronizers. In operation ``scan_en`` and ``test_mode`` are 0.
