@@ -186,8 +186,8 @@ which it applies, not only the last one.
    T3    activate to RD16 or WR16, same bank         tRCD
    T4    activate to PREpb or PREab, same bank       tRAS
    T5    activate to activate, same rank             tRRD
-   T6    activate to the fifth next activate,        tFAW
-         same rank
+   T6    activate to the fourth activate after it,   tFAW
+         same rank (five activates span tFAW)
    T7    RD16 to PREpb or PREab, same bank           tRTP
    T8    WR16 to PREpb or PREab, same bank           WL + 2 + tWR
    T9    PREpb or PREab to PREpb or PREab,           tPPD
@@ -243,7 +243,7 @@ two reads of one block.
    read, then write of the same block         the read returns the data from before the write
    write, then write of the same block        the DRAM keeps the later write's data
    two reads of one block                     order free
-   bursts to different rows of one bank       order free, each reaches the DFI within 2,048 cycles
+   bursts to different rows of one bank       order free, each reaches the DFI within 8,192 cycles
    tags of reads or of writes                 in the order of the RD16 or WR16 commands on the DFI
    configuration packet and requests          a staged write has no effect on commands until its apply
    =========================================  ===============================================================
@@ -254,7 +254,7 @@ writes are drained from the high watermark down to the low watermark, writes
 are issued whenever no read is eligible, and a write that an older-arrived read
 of the same block waits on is issued at once. Open rows are closed by
 auto-precharge when no other queued burst hits them. Every burst reaches the
-DFI within 2,048 cycles of its acceptance, while no fault is set.
+DFI within 8,192 cycles of its acceptance, while no fault is set.
 
 The block meets two performance figures.
 
@@ -431,10 +431,12 @@ reset once the output has acknowledged it through a synchronizer.
    ================  ================================================================================
 
 After the first illegal command the checker drives only deselects, and
-``dp_*`` and ``tag_*`` stay low, until a core reset. Requests are still
-accepted and are dropped. A burst whose payload or scoreboard parity failed is
-still issued, and its tag has ``err`` set. A tag read from its FIFO with a
-parity error leaves with ``err`` set.
+``dp_*`` and ``tag_*`` stay low, until a core reset. Requests accepted after it
+are never answered, and ``req_ready`` falls once the queues have no room. A burst whose payload or scoreboard parity failed is
+still issued, and its tag has ``err`` set. One payload word holds the fields
+of a whole request, so a payload parity error sets ``err`` in the tag of every
+burst of that request. A tag read from its FIFO with a parity error leaves with
+``err`` set.
 
 8.2 Error injection
 -------------------
@@ -447,8 +449,10 @@ the next event of its kind and then disarms itself.
    ====  ====  ======================================================  =====================================
    kind  bit   injected                                                result
    ====  ====  ======================================================  =====================================
-   2     0     parity of the next payload word written, read queue     that burst's tag has err, fault_parity
-   2     1     parity of the next payload word written, write queue    that burst's tag has err, fault_parity
+   2     0     parity of the next payload word written, read queue     the tag of every burst of that
+                                                                       request has err, fault_parity
+   2     1     parity of the next payload word written, write queue    the tag of every burst of that
+                                                                       request has err, fault_parity
    2     2     parity of the next read tag written                     that tag has err, fault_parity
    2     3     parity of the next write tag written                    that tag has err, fault_parity
    2     4     scoreboard parity of the next read entry allocated      that burst's tag has err, fault_parity

@@ -1,0 +1,168 @@
+.. ============================================================================
+.. design_review.rst
+.. Findings of the plan review and their cover
+.. ============================================================================
+
+=========================
+Mullein-DMC design review
+=========================
+
+The plan was reviewed before design work began, by reviewers who had no part
+in it and who worked from the requirements and the plan alone. Each finding
+was shown by a concrete failing case. The table below gives each finding with
+its fix, now part of the Mullein-DMC specification, and the test or run that
+covers it, which is either in place or planned.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 26 8 30 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - DR-01
+     - Row-hit reads to rank 0 and rank 1 picked in consecutive cycles. The
+       two BL16 bursts overlapped on DQ by one CK, or the checker blocked and
+       latched in ordinary two-rank traffic.
+     - high
+     - Data-bus counters for the whole channel (last column command's rank,
+       direction and time, with turnaround and rank-to-rank gaps) in the
+       scheduler and the checker. A column command in the pick register masks
+       every column command of both ranks.
+     - ``+test=random`` seeds 1 and 2, with the monitor checking DQ occupancy
+       and gaps. Pipeline model.
+     - in place
+   * - DR-02
+     - An activate picked in cycle t put ACT-1 in t+1, and a row-hit read
+       picked in t+1 collided with ACT-2 in t+2. Counters were one cycle off,
+       and activates displaced reads of a stream.
+     - high
+     - ACT-2 goes two slots after ACT-1, within tAAD, in a slot that the
+       picker keeps free. Counters start from the slot that each command
+       uses. WCK always-on mode removes the CAS of each access.
+     - ``+test=workload``, with read_column_interval_cycles measured over a
+       stream that crosses into new banks and the monitor checking tAAD and
+       tRCD from the real slots. Pipeline model.
+     - in place
+   * - DR-03
+     - A 64-byte read at 0x1000 covers bank groups 0 and 1, but its entry held
+       one bank, so the second burst was never activated. A 32-byte read at
+       0x1020 was not ordered behind a 64-byte write at 0x1000.
+     - high
+     - Each request is split at enqueue into one entry per 32-byte burst, each
+       with its own tag and burst number.
+     - ``+test=random`` with mixed lengths and read data checked by the memory
+       model. ``+test=ordering`` with overlapping writes and reads of
+       different lengths.
+     - in place
+   * - DR-04
+     - A read to 0x0080 falsely waited on a write to 0x0000. A read behind two
+       writes to one block waited on the first and returned stale data.
+     - medium
+     - The column is kept in flip-flops, and each entry records the youngest
+       older conflicting entry of the other queue.
+     - ``+test=ordering``, with no false wait on the same row and another
+       column (checked by latency) and a read after two writes to one block
+       (checked by data). Request-and-bank model.
+     - in place
+   * - DR-05
+     - tRCD raised from 15 to 16 cycles by two packets. The checker's copy
+       changed a few cycles before or after the scheduler's, so a legal read
+       was blocked and the checker latched. A set-point switch failed the same
+       way.
+     - high
+     - Packets write staged copies. An apply packet switches the scheduler at
+       a pick boundary and sends a marker down the pipeline, and the checker
+       switches when the marker passes S4.
+     - ``+test=config`` with both packet orders, back-to-back packets and a
+       set-point switch under traffic, and no fault expected.
+     - in place
+   * - DR-06
+     - A core reset after eight postponed refreshes restarted the refresh
+       interval with nothing owed, so about 17 refresh intervals passed
+       without a refresh.
+     - high
+     - The refresh bookkeeping restarts at eight owed, so a REFab follows the
+       start-up precharge at once.
+     - ``+test=refresh`` with a core reset at the eighth postponement and the
+       monitor checking the longest gap between refreshes.
+     - in place
+   * - DR-07
+     - A core reset in the cycle after ACT-1 sent the DFI to deselect and left
+       half an activate.
+     - high
+     - An ACT-1 already on the DFI is completed by its ACT-2 before the DFI
+       goes to deselect.
+     - ``+test=reset_core`` with core resets at every offset of an activate in
+       mid-traffic, and an access in the first cycle after each reset ends.
+     - in place
+   * - DR-08
+     - A core reset 3 ns after a residue fault cleared the core flag before any
+       clk_safe edge had sampled it.
+     - medium
+     - The core reset clears a flag only after the clk_safe stage has
+       acknowledged it. The outputs reload within 4 clk_safe cycles after a
+       safe reset.
+     - ``+test=faults`` with a fault injected just before a core reset.
+       ``+test=reset_safe`` with a safe reset during a standing fault.
+     - in place
+   * - DR-09
+     - A write drain stopped at the low watermark. Reads to the remaining
+       written blocks waited with no drain to come, and a full read queue
+       deadlocked the port.
+     - medium
+     - A write that a read waits on is issued at once, and writes are issued
+       whenever no read is eligible.
+     - ``+test=ordering`` with writes read back. Deadlock property of the
+       request-and-bank model.
+     - in place
+   * - DR-10
+     - The sign-off size limit of 100,000 cells lets 140,000 synthesized cells
+       pass, because the check allows 1.5 times the setting.
+     - declined
+     - No change. The limit is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. QUEUE_DEPTH is set to
+       come nearest 50,000 placed instances.
+     - The project's size report, giving placed instances against 50,000 at
+       each trial.
+     - in place
+   * - DR-11
+     - A BUFx12f clock net passes 45 ps at TT (36.9 ps) and fails at SS
+       (53.7 ps), and H-tree nets have no register pin, so a check at register
+       clock pins at the typical corner misses it.
+     - medium
+     - The grade script sets 45 ps on clock paths
+       (``set_max_transition -clock_path``, in the SDC's time unit), which
+       sign-off's electrical check holds at every corner.
+     - The grade check, seen to fail once on an SDC without the clock-path
+       limit. Clock transition at SS and FF.
+     - planned
+   * - DR-12
+     - With SS clock-to-output (85 ps derated), 84 ps of skew on unbalanced
+       gated branches and clock-path derate, a stage has about 910 ps of
+       nominal logic, not 1,000 ps.
+     - medium
+     - The stage budget is 910 ps and the RTL depth follows it, the checker
+       first. Gated clock branches are balanced against free ones.
+     - Placed timing at SS with scan, clock gates, OCV, aging and uncertainty
+       within 5% of the period, then routed timing.
+     - planned
+   * - DR-13
+     - Scan and SRAM hold buffers, slew repair and the clock tree add about
+       5,000 instances, so depth 32 may place 52,000 to 54,000.
+     - medium
+     - QUEUE_DEPTH is set from the first placed count, with room for hold
+       buffers at the SRAM pin faces.
+     - The first placement's instance count and the depth chosen from it.
+     - in place
+   * - DR-14
+     - Clock pins on M5 put the root net on M5, and clk_safe had no trunk to
+       its sinks at the east edge.
+     - medium
+     - Clock pins on M7 with the root buffer under each, and a separate M6 and
+       M7 trunk for clk_safe.
+     - The clock trunk wire-length report by layer.
+     - planned

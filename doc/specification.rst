@@ -1,0 +1,903 @@
+.. ============================================================================
+.. specification.rst
+.. Architecture, sizes, budgets, floorplan and clocking of the block
+.. ============================================================================
+
+=========================
+Mullein-DMC specification
+=========================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+Mullein-DMC schedules the DRAM commands of one x16 LPDDR5-6400 channel and
+checks each command before it reaches the PHY. Read and write requests arrive
+on a valid/ready port, are split into 32-byte bursts and wait in a read queue
+and a write queue. An out-of-order picker turns them into LPDDR5 commands, at
+most one per cycle, on a DFI command interface at CK rate. A tag leaves for
+each burst in the order in which the bursts were issued. An independent
+checker holds a separate bank state and a separate copy of the timing set,
+judges each command in the cycle before it leaves, and replaces an illegal one
+by a deselect.
+
+The block is one flat hardened level, ``mullein_dmc``, in the ASAP7 PDK. It is
+closed at 800 MHz at the SS corner (0.63 V, 100 C) under the automotive grade
+of section 11. The SoC places eight copies, one for each x16 channel. What is
+seen at the ports is specified in the Mullein-DMC interface and is not repeated
+here.
+
+1.2 Channel organisation
+------------------------
+
+The channel has two ranks of sixteen banks, in four bank groups of four banks.
+Each DRAM access is one BL16 burst of 32 bytes. The 34-bit byte address maps
+onto rank, bank group, bank, row and column as given in the Mullein-DMC
+interface, section 3.1. The bank-group bits lie directly above the byte offset
+and below the column, so a sequential stream visits the four bank groups in
+turn. Column commands to different bank groups need only two cycles between
+them, which lets a row-hit read stream reach one RD16 every two cycles.
+
+A request covers up to four bursts. It is split at enqueue into one queue entry
+for each burst, so each entry has one rank, one bank and one row, and each
+burst gets a tag.
+
+1.3 Interfaces
+--------------
+
+The ports fall into six groups, listed below with their clock, edge and
+timing budget. The budget is the external input or output delay of the SDC.
+The port list itself is in the Mullein-DMC interface, section 2.
+
+.. table:: Interface groups
+
+   ===========================  ================  ========  ==========  ====  ==============================
+   group                        prefix            clock     edge        pins  budget
+   ===========================  ================  ========  ==========  ====  ==============================
+   request and configuration    ``req_``          clk_core  south, 1st  60    inputs 500 ps, req_ready 625 ps
+   tags                         ``tag_``          clk_core  south, 2nd  28    outputs 560 ps
+   DFI command                  ``dfi_``          clk_core  south, 3rd  16    outputs 625 ps
+   data-path handshake          ``dp_``           clk_core  south, 4th  10    inputs 500 ps, outputs 625 ps
+   faults                       ``fault_``        clk_safe  east        5     outputs 2.0 ns
+   clocks, resets and test      ``clk_ rst_``     -         north       22    scan shift 4.0 ns in and out
+                                ``scan_``
+                                ``test_mode``
+   ===========================  ================  ========  ==========  ====  ==============================
+
+The targets give no budget for the data-path handshake or for ``req_ready``, so
+they take the tightest budget stated for their direction. In the SDC each
+input is driven by a BUFx4_ASAP7_75t_L and each output carries 4 fF. All
+outputs are driven by flip-flops placed at their pins.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two functional clocks, which are asynchronous to each other.
+
+.. table:: Clocks
+
+   ========  ===========================================  ==========  ==========  =================  =================
+   clock     source                                       func        scan shift  setup uncertainty  hold uncertainty
+   ========  ===========================================  ==========  ==========  =================  =================
+   clk_core  channel clock, one cycle per DRAM CK         1.25 ns     10 ns       35 ps              8 ps
+   clk_safe  SoC safety manager                           5.0 ns      10 ns       150 ps             8 ps
+   ========  ===========================================  ==========  ==========  =================  =================
+
+2.2 Modes
+---------
+
+There are two modes, with one SDC each. The values of ``scan_en`` and
+``test_mode`` are set by case analysis.
+
+.. table:: Modes
+
+   ==========  =======  =========  ========================================
+   mode        scan_en  test_mode  clocks
+   ==========  =======  =========  ========================================
+   func        0        0          clk_core 800 MHz, clk_safe 200 MHz
+   scan_shift  1        1          both 100 MHz from the tester
+   ==========  =======  =========  ========================================
+
+The scan chains never mix clock domains (section 14), so no lockup latch is
+needed.
+
+2.3 Resets
+----------
+
+Each clock domain has a separate active-low reset, ``rst_core_n`` and
+``rst_safe_n``. Each is asserted asynchronously and released through a
+two-stage reset synchronizer (``dmc_reset_sync``), which gives an active-high
+internal reset. ``test_mode`` bypasses both synchronizers, so the tester drives
+reset directly. All other control flip-flops use the internal reset
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Data
+flip-flops carry no reset.
+
+What a reset of one domain alone does at the ports is given in the Mullein-DMC
+interface, section 7. Inside the block a core reset does the following.
+
+- The queues and both tag FIFOs are emptied and ``req_ready`` is held low.
+- The scheduler and the checker mark all bank states unknown and load each
+  timing counter with its parameter's value, as if each command had just been
+  issued to each bank.
+- The refresh bookkeeping restarts at eight refreshes owed, so a REFab to
+  each rank follows the start-up PREab and CAS at once.
+- The ACT-2 of an ACT-1 already on the DFI keeps moving through the reset in
+  ``dmc_cmd_build`` and leaves in its normal slot. No new command starts.
+- A clk_core fault flag is cleared only after the clk_safe output stage has
+  acknowledged it (section 8).
+
+Because the counters start as if a REFab had just been issued, the first PREab
+of a rank can leave tRFCab after the counters start. With the reset values its
+REFab can follow tRPab (17 cycles) later, and its first activate a further
+tRFCab later, so the first activate comes about 465 cycles after the release.
+
+A safe reset alone clears only the fault output flip-flops. The synchronizer
+stages carry no reset and still hold the clk_core flags, so the outputs show
+all faults still set in the clk_core domain again at the third clk_safe edge
+after the release, or one edge later if the release is close to an edge. This
+is inside the four cycles of the Mullein-DMC interface, section 7.2.
+
+2.4 Clock-domain crossings
+--------------------------
+
+The only crossings are listed below. Each bit is a level that is synchronized
+alone, so no crossing carries a multi-bit value.
+
+.. table:: Crossings
+
+   ======================  ==============  ========  =======================================
+   signal                  from            to        scheme
+   ======================  ==============  ========  =======================================
+   fault flags (5)         clk_core        clk_safe  sticky level, two-stage synchronizer
+   acknowledgements (5)    clk_safe        clk_core  level, two-stage synchronizer
+   ``rst_core_n``          pin             clk_core  reset synchronizer
+   ``rst_safe_n``          pin             clk_safe  reset synchronizer
+   ======================  ==============  ========  =======================================
+
+Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+1.25 ns and carries ``set_false_path -hold``.
+
+A fault is detected in a clk_core cycle and sets its flag at the end of that
+cycle. The flag reaches the first synchronizer stage within 1.25 ns. Allowing
+one clk_safe edge lost to metastability, the second stage holds it at most
+three clk_safe periods later and the output flip-flop one period after that.
+The output is therefore set within 1.25 ns plus four clk_safe periods
+(21.25 ns), inside the five cycles of the Mullein-DMC interface, section 8.1.
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+The RTL units are listed below in order of difficulty. All units are built at
+full size from the first synthesis.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``dmc_picker``
+     - Oldest eligible entry of each queue with row hits first, choice of read
+       or write, refresh insertion, precharge of a conflicting row,
+       auto-precharge, free slots for ACT-2, start-up sequence, marker of a
+       timing-set switch, column credits, wait bound (section 5)
+   * - ``dmc_queue`` (2)
+     - QUEUE_DEPTH burst entries of flip-flop scoreboard, age matrix,
+       allocation, same-address dependency, payload store of two 32x46
+       two-port SRAMs under byte parity (section 4)
+   * - ``dmc_checker``
+     - Separate shadow state of 32 banks, both ranks and the data bus, with
+       residue-checked counters, decision within the cycle between the command
+       register and the DFI output flip-flops, blocking state (section 7)
+   * - ``dmc_bank_state``
+     - Open flag, open row and timing counters of 32 banks, rank counters
+       (tRRD, tFAW, tPPD, tWTR, refresh with up to eight owed, tRFCab),
+       bank-group counters (tCCD_L), data-bus counters (last column
+       command's rank, direction and time), each counter with a mod-3
+       residue checked every cycle
+   * - ``dmc_timing_set`` (2)
+     - Staged parameters of three frequency set points, active set with
+       precomputed spacings, parity and residues (section 6). One copy serves
+       the scheduler and one the checker.
+   * - ``dmc_cmd_build``
+     - LPDDR5 command encoding into the command register, ACT-2 two slots
+       after each ACT-1
+   * - ``dmc_tag_fifo`` (2)
+     - Read-return and write-completion tags in issue order, one 32x46
+       two-port SRAM each
+   * - ``dmc_req_port``
+     - Pin registers, packet decode, flow control, watermarks, error
+       injection arming
+   * - ``dmc_dp_port``
+     - Data-path handshake and outstanding-burst count
+   * - ``dmc_fault``
+     - Sticky clk_core fault flags and the clk_safe output stage
+   * - wrappers
+     - ``dmc_sram_2p`` (fakeregfile_32x46), ``dmc_clock_gate`` (ICG with test
+       enable), ``dmc_sync``, ``dmc_reset_sync``
+
+3.2 Pipeline
+------------
+
+The clk_core pipeline has six stages. The accepting edge of a request is E0,
+and stage S\ *n* works in the cycle that ends at edge E\ *n*.
+
+.. list-table:: Pipeline
+   :header-rows: 1
+   :widths: 8 22 50 20
+
+   * - stage
+     - unit
+     - work
+     - loaded at the end
+   * - S0
+     - ``dmc_req_port``
+     - Request or packet captured at the accepting edge
+     - pin registers (E0)
+   * - S1
+     - ``dmc_req_port``, ``dmc_queue``
+     - Decode, parity, split into bursts, allocation, scoreboard and payload
+       write, same-address compare against the other queue
+     - entries, payload SRAM
+   * - S2
+     - ``dmc_picker``
+     - Eligibility from registered bank-state flags, oldest eligible entry
+       with row hits first, read or write choice. The winner index addresses
+       the payload SRAM directly.
+     - pick register, SRAM read
+   * - S3
+     - ``dmc_cmd_build``, ``dmc_bank_state``
+     - Command built from the pick register and the payload word. Bank state
+       and counters updated from the pick register.
+     - command register
+   * - S4
+     - ``dmc_checker``
+     - Command judged within the cycle, passed or replaced by a deselect
+     - DFI output flip-flops, tag push
+   * - S5
+     - pins
+     - Command on the DFI
+     -
+
+A read to an idle bank therefore puts its ACT-1 on the DFI in cycle 5, counted
+as in the Mullein-DMC interface, section 1. The limit is 8 cycles, which leaves
+three cycles of margin.
+
+3.3 Command slots
+-----------------
+
+An activate takes two command slots. ACT-1 takes the slot of its pick, and
+ACT-2 follows exactly two slots later (Mullein-DMC interface, section 4.2). The
+picker leaves that slot free and picks no activate in the slot between, so a
+read stream that uses alternate slots keeps them while activates go out in
+the slots between. All commands have the same distance from pick to DFI, so
+each counter is loaded to count from the DFI slot of its command, and the
+activate rules count from ACT-2.
+
+WCK runs in always-on mode. One CAS with WS_FS goes to each rank after each
+core reset, so reads and writes need no CAS.
+
+3.4 Eligibility and bypass
+--------------------------
+
+The eligibility flags that the picker uses are registered, so they are one
+cycle old. The picker therefore masks each entry that the command in the pick
+register affects: an entry of the same bank, an entry that the rank constraint
+started by that command holds back, and after a column command all column
+commands of either rank. The row-hit flags of the entries are updated from a
+registered broadcast of each picked command's rank, bank and row to all
+entries of both queues.
+
+4 Queues and payload
+====================
+
+4.1 Entry scoreboard
+--------------------
+
+Each queue holds QUEUE_DEPTH entries, planned at 32 (section 9.1). The
+scoreboard of an entry is held in flip-flops, with the fields below.
+
+.. table:: Entry scoreboard
+
+   ======================  ===============  ======================================================
+   field                   bits             use
+   ======================  ===============  ======================================================
+   valid                   1                entry holds a burst
+   rank, bank group, bank  1, 2, 2          bank of the burst
+   row                     18               row of the burst
+   column                  6                column, kept for the same-address compare
+   burst number            2                position of the burst within its request
+   row hit, bank open      2                updated from the registered command broadcast
+   age                     QUEUE_DEPTH - 1  one row of the age matrix
+   dependency              1 + 5            youngest older conflicting entry of the other queue
+   parity                  1                even parity over the scoreboard fields
+   ======================  ===============  ======================================================
+
+4.2 Order of requests to one block
+----------------------------------
+
+Requests to the same 32-byte block keep their arrival order across the two
+queues. At enqueue each new burst is compared with all valid entries of the
+other queue on address bits [33:5]. The entry records the youngest older
+conflicting entry and waits until that entry has issued. Within one queue,
+equal addresses have equal eligibility and the age order settles them, so
+waiting on the youngest conflicting entry is enough. A write that a read waits
+on is issued at once, whatever the watermarks (section 5).
+
+4.3 Payload store
+-----------------
+
+Each queue keeps its payload in two 32-word banks of fakeregfile_32x46,
+selected by the low bit of the entry number and addressed by the remaining
+bits, so any QUEUE_DEPTH up to 64 fits. Four of the six SRAMs are payload
+banks. The picker's winner index drives the read address in S2 and the word is
+used in S3.
+
+Each bank has a single write port, while one request brings up to four bursts
+in one cycle. A request therefore writes one payload word, in the bank of the
+entry of its first burst, and that entry is not reused until all bursts of the
+request have issued. When a burst is read, its burst number and write-buffer
+slot are completed from the entry (slot = first slot + burst number, modulo
+64), and the parity bits of the changed bytes are adjusted so that a stored
+parity error still shows.
+
+4.4 Payload word
+----------------
+
+A payload word holds three data bytes, each followed by its even-parity bit,
+so that each 9-bit group has an even number of ones. The layout is given
+below.
+
+.. table:: Payload word
+
+   ======  ======================================================
+   bits    content
+   ======  ======================================================
+   7:0     ID[7:0]
+   8       parity of bits 7:0
+   12:9    QoS
+   14:13   burst number
+   16:15   ID[9:8]
+   17      parity of bits 16:9
+   23:18   write-buffer slot
+   25:24   tied low
+   26      parity of bits 25:18
+   45:27   tied low
+   ======  ======================================================
+
+In the read queue the write-buffer slot is carried but not used.
+
+4.5 Tag FIFOs
+-------------
+
+Each direction has a tag FIFO of 32 words in one 32x46 SRAM. The checker
+pushes the tag (ID, burst number and error flag, 13 bits) when the RD16 or
+WR16 leaves S4. A word holds the tag with one even-parity bit, and the
+remaining bits are tied low. Each done pulse pops one tag, which appears at the
+pins in the third cycle after the edge that samples the pulse. The picker holds
+a credit of 32 column commands for each direction and returns one with each
+pop, so no more than 32 bursts of a direction are outstanding.
+
+4.6 Flow control
+----------------
+
+``req_ready`` is high while each queue has at least 12 free entries
+(Mullein-DMC interface, section 3.3). The threshold covers the packets that the
+registered ``req_ready`` lets in before it falls, which are at most two packets
+of four bursts. With single-burst requests a queue of 32 entries stops filling
+near 22 entries, below the reset high watermark of 24. A stream of single-burst
+writes is then drained because no read is eligible or a read waits on it, not
+by the watermark.
+
+5 Picker
+========
+
+The picker chooses one command in each cycle from the entries of both queues
+and from its refresh and maintenance work. An entry is eligible when the
+scheduler's bank state and timing counters allow its next command (ACT-1,
+RD16 or WR16, or a precharge of a conflicting row), and the entry is not
+masked by the bypass of section 3.4 or held back by its dependency.
+
+In each queue the oldest eligible entry wins, and row hits go before other
+entries. Reads go before writes, with these exceptions:
+
+- Writes are drained from the high watermark down to the low watermark. The
+  watermarks are 24 and 8 after a core reset and are set by a scheduler packet
+  (Mullein-DMC interface, section 5.1).
+- Writes are issued whenever no read is eligible.
+- A write that an older read of the same block waits on is issued at once.
+
+A RD16 or WR16 carries auto-precharge when no other queued entry hits the open
+row. An open row that a waiting entry of the bank does not need is closed by a
+PREpb.
+
+A refresh falls due for each rank every tREFI cycles. While the rank has
+queued work a due refresh is postponed, up to eight owed. When eight are owed
+the picker starts no activate to that rank, closes its banks and issues the
+REFab. After a core reset the picker sends PREab, CAS and REFab to each rank
+before any other command (section 2.3).
+
+The picker leaves the slot two after each ACT-1 free for its ACT-2 and stops
+column commands of a direction that has 32 outstanding (section 4.5). It bounds
+the wait of the entries so that each burst reaches the DFI within 8,192 cycles
+of its acceptance while no fault is set. On an apply packet it takes the new
+timing set at the next free pick slot and sends the NOP marker (section 6).
+
+6 Timing sets and the switch
+============================
+
+Each of the two ``dmc_timing_set`` copies holds the sixteen parameters of the
+Mullein-DMC interface, section 5.2, for each of three frequency set points in a
+staged store, and one active set. The scheduler copy is written by packets of
+kind 2 and the checker copy by packets of kind 3, so software writes the two
+copies separately. At apply the copy computes the spacings that the counters
+load, listed below, and the mod-3 residue of each active field. Parity over
+the active set is checked in each cycle.
+
+.. table:: Precomputed spacings
+
+   ================  =================================  ======  =====
+   field             value                              rule    reset
+   ================  =================================  ======  =====
+   wr_to_pre         WL + 2 + tWR                       T8      39
+   wr_to_rd_same     WL + 2 + tWTR                      T14     19
+   wr_to_rd_other    max(2, WL + 2 + tRTRS - RL)        T15     2
+   rd_to_wr          max(2, RL + 2 + tRTRS - WL)        T13     12
+   col_other_rank    2 + tRTRS                          T12     4
+   ================  =================================  ======  =====
+
+The rule numbers are those of the Mullein-DMC interface, section 4.3. The
+spacings are held in seven bits.
+
+Parameter writes go into the staged store and change nothing until an apply
+packet. The apply makes the scheduler take the staged set of its selected
+set point at the next free pick slot and send a NOP marker to rank 0 down the
+command pipeline. Commands picked after the marker are timed by the new set,
+and they reach S4 after it. The checker takes its staged set when the
+marker passes S4, so both copies judge each command by the same set. If no
+packet of kind 3 was accepted since the last checker switch, the checker keeps
+its set and raises ``fault_config``. The counters of commands already issued
+keep the values that they were loaded with. The switch costs one command slot.
+
+7 Checker
+=========
+
+The checker sits between the command register and the DFI output flip-flops.
+It decodes ``dfi_cs`` and the CA bits of the command itself and judges it
+against its shadow state and its timing set, within the S4 cycle. A legal
+command is loaded into the DFI output flip-flops, and an illegal one is
+replaced by a deselect.
+
+The shadow state covers the 32 banks (open flag, state of the activate pair and
+bank counters), both ranks (tRRD, tFAW window, tPPD, tRPab, tRFCab, CAS sent
+since the reset), the bank groups (tCCD_L) and the data bus (last column
+command's rank, direction and time). Each counter carries a mod-3 residue that
+is checked in each cycle. The checker judges the rules of the Mullein-DMC
+interface, sections 4.2 and 4.3. It does not judge the refresh interval, which
+is the scheduler's duty.
+
+The sixteen-way lookup of the command's bank and the rule compare cannot be
+pipelined, because an illegal command must never reach the PHY. Everything
+that does not depend on the command in S4 is therefore computed into registers
+in the cycle before, so that S4 holds only the lookup, the compare and the
+output select.
+
+After the first illegal command the checker enters a blocking state. It then
+drives only deselects and holds ``dp_*`` and the tag pushes low until a core
+reset, because the scheduler's bank state no longer matches the DRAM. During a
+core reset the output stage still passes the ACT-2 of an ACT-1 that is already
+on the DFI.
+
+8 Faults
+========
+
+Five fault classes are collected. The classes and their outputs are given in
+the Mullein-DMC interface, section 8.1. The units that detect each class are
+listed below.
+
+.. table:: Fault sources
+
+   ================  =========================================================================
+   output            detected by
+   ================  =========================================================================
+   fault_parity      ``dmc_cmd_build`` (payload word at S3, scoreboard parity of the pick),
+                     ``dmc_tag_fifo`` (tag leaving), ``dmc_timing_set`` (active set, each cycle)
+   fault_residue     ``dmc_bank_state`` and ``dmc_checker`` (each counter, each cycle)
+   fault_illegal     ``dmc_checker`` (command replaced by a deselect)
+   fault_config      ``dmc_req_port`` (reserved packet), ``dmc_checker`` (switch with nothing
+                     staged)
+   fault_handshake   ``dmc_dp_port`` (done pulse with nothing outstanding)
+   ================  =========================================================================
+
+``dmc_fault`` keeps one sticky clk_core flag for each class. The flags cross to
+clk_safe through two-stage synchronizers into sticky output flip-flops, which
+only a safe reset clears. Each output flip-flop returns an acknowledgement
+through a two-stage synchronizer to clk_core. The acknowledgement is also held
+high while the safe reset is asserted. A core reset requests the clear of the
+flags, and the clear takes effect once the acknowledgement is seen, so a fault
+detected just before a core reset still reaches its output. A new fault of the
+same class cancels a pending clear.
+
+A parity fault does not stop traffic. The burst is still issued and its tag
+carries ``err``. The error injections of the Mullein-DMC interface, section
+8.2, raise the parity, residue and illegal classes from the pins, and a
+reserved packet or a spare done pulse raises the other two.
+
+9 Size
+======
+
+9.1 Queue depth
+---------------
+
+QUEUE_DEPTH is the sizing parameter of both queues. It is planned at 32 and
+may be set from 24 to 48. It is chosen so that the block comes nearest 50,000
+placed instances, and it is set from the first placed count, not from the
+synthesized one. The estimates below are to be replaced by the first
+synthesis.
+
+9.2 Flip-flop and cell estimate
+-------------------------------
+
+The estimate at QUEUE_DEPTH 32 is given below. The cell counts include the
+flip-flops.
+
+.. table:: Estimate at depth 32
+
+   ================================================  ==========  ======
+   part                                              flip-flops  cells
+   ================================================  ==========  ======
+   two queues with age matrices and address compare  4,400       18,000
+   picker                                            300         8,000
+   scheduler bank and rank state with residues       3,000       9,000
+   checker with shadow state                         2,000       6,500
+   two timing sets                                   1,100       2,500
+   command build, tags, ports, faults                600         2,500
+   total synthesized                                 11,400      46,500
+   ================================================  ==========  ======
+
+Placement adds 10 to 15% (scan and SRAM hold buffers, slew repair under the
+75 ps limit, the clock tree). Only the queues scale with the depth. Taking
+their share as linear in the depth gives the figures below, with the age
+matrices making the deeper queue somewhat larger.
+
+.. table:: Estimate against depth
+
+   =====  ============  =================  ====================
+   depth  queue cells   synthesized cells  placed instances
+   =====  ============  =================  ====================
+   24     13,500        42,000             46,200 to 48,300
+   32     18,000        46,500             51,200 to 53,500
+   48     27,000        55,500             61,100 to 63,800
+   =====  ============  =================  ====================
+
+By this estimate the depth nearest 50,000 placed instances is about 28. The
+sign-off size limit is set at 100,000 cells, twice the estimate, because
+synthesis settings alone move the count by half.
+
+9.3 Core area and outline
+-------------------------
+
+The core area is derived below. The standard-cell area counts each flip-flop as
+an SDFHx1 scan flip-flop (0.3645 um2) and the other cells at the average size
+of about 0.092 um2, close to a NAND2x1 (0.087 um2). The macro area is the LEF
+footprint of fakeregfile_32x46, 6.08 by 16.8 um.
+
+.. table:: Core area
+
+   ==========================================  ===============
+   item                                        area
+   ==========================================  ===============
+   11,400 scan flip-flops at 0.3645 um2        4,155 um2
+   35,100 other cells at about 0.092 um2       3,245 um2
+   standard cells with scan                    7,400 um2
+   six macros at 6.08 x 16.8 = 102.1 um2       613 um2
+   total                                       8,013 um2
+   core at 54% utilization                     14,840 um2
+   ==========================================  ===============
+
+A 2:1 rectangle of 14,840 um2 is 172.3 by 86.1 um. The core is planned at 172
+by 86 um (14,792 um2, 54.2%), which holds 318 rows of 0.27 um. The Liberty
+area attribute of the macro (82.4 um2) is smaller than its footprint, so area
+reports taken from synthesis show 494 um2 for the six macros. All figures of
+this section are estimates until the first synthesis, and the outline is fixed
+from the synthesized area at RTL freeze.
+
+10 Timing budget
+================
+
+10.1 Stage budget
+-----------------
+
+One clk_core stage is budgeted as follows. Cells take a late derate of 1.10
+(5% OCV and 5% aging) and nets 1.05.
+
+.. table:: Stage budget
+
+   ================================================================  ==========
+   item                                                              ps
+   ================================================================  ==========
+   clock period                                                      1,250
+   setup uncertainty                                                 -35
+   clock-to-output, SDFHx1 at SS into 3 to 6 fF, derated             -85
+   setup time                                                        -30
+   late derate on the unshared clock path                            -15
+   skew where gated branches are left unbalanced                     -84
+   logic, derated                                                    1,001
+   logic, nominal SS (1,001 / 1.10)                                  about 910
+   ================================================================  ==========
+
+The RTL is designed to about 910 ps of nominal SS logic per stage, the checker
+stage first. Gated clock branches are balanced against free ones (the gated
+nets are listed to the tree builder, or the gates are placed at the H-tree
+taps), so that skew stays near 30 ps. The 54 ps returned by balancing covers
+the clock-to-output at the top of the load range, which the kit's SS table
+gives as about 105 ps derated at 6 fF and a 40 ps clock transition.
+
+The tightest stages are expected to be the picker (priority select over
+QUEUE_DEPTH entries and the encode into the SRAM address), the broadcast of
+bank state to all queue entries under the 75 ps transition limit, and the
+checker's lookup and compare. Long paths are fixed in the RTL until placed
+timing at SS, with scan flip-flops, clock gates, OCV, aging and uncertainty, is
+within 5% of the period (worst slack no lower than -62 ps). These results are
+planned and not yet measured.
+
+10.2 Stages at the SRAMs
+------------------------
+
+The SRAM has a typical view only. Its arcs take a 10% derate, and its 218 ps
+read time, 240 ps derated, is counted as about 250 ps because the typical table
+does not vary with load or transition. The figures below rest on that view and
+are estimates.
+
+.. table:: SRAM stages (estimates)
+
+   =====  ===============================================  ==============  ==============
+   stage  path                                             derated logic   nominal logic
+   =====  ===============================================  ==============  ==============
+   S2     picker to SRAM read address (setup 55 ps)        976 ps          about 887 ps
+   S3     SRAM read data (250 ps) to command register      836 ps          about 760 ps
+   =====  ===============================================  ==============  ==============
+
+The SRAM inputs also have a typical hold time of 50 ps, so hold buffers are
+placed at the SRAM pin faces.
+
+10.3 Ports
+----------
+
+Inputs go straight to S0 flip-flops at their pins, so 750 ps remain after the
+500 ps input budget for the wire and the setup time. Outputs leave flip-flops
+at their pins. The time left inside the block (625 ps for the DFI, the data
+path and ``req_ready``, 690 ps for the tags) holds one clock insertion delay,
+one clock-to-output and a short wire. The input budgets have a minimum of 0 ns,
+so each input path to an S0 flip-flop needs hold delay close to the clock
+insertion delay. These buffers are part of the placement addition of section
+9.2.
+
+11 Grade
+========
+
+The 15-year automotive mission profile is applied by a grade constraint script
+over the installed kit. The script is sourced by the SDC of each mode. Its
+rules and those of the flow are listed below.
+
+.. list-table:: Grade
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - rule
+     - value
+     - applied by
+   * - aging derate
+     - 5% late on all cell delays for setup, on top of 5% OCV
+     - grade script
+   * - maximum transition, data
+     - 75 ps on the design
+     - grade script
+   * - maximum transition, clock
+     - 45 ps on clock paths (``set_max_transition -clock_path``), held at
+       every corner by sign-off's electrical check
+     - grade script
+   * - clock trunks
+     - root to the last buffer level on M6 and M7 only
+     - clock script, trunk report
+   * - signal layers
+     - M1 to M7, with M8 and M9 for power
+     - flow settings
+   * - threshold voltage
+     - SLVT on at most 35% of instances, LVT first (flip-flops and clock
+       buffers), RVT for leakage recovery
+     - flow settings
+
+The kit's cell libraries use picoseconds and the SRAM library nanoseconds. The
+SDC takes its time unit from the first library read, which is a cell library,
+so the grade script gives its limits in picoseconds (45 and 75).
+
+12 Floorplan
+============
+
+12.1 Outline and pins
+---------------------
+
+The core is a 2:1 rectangle with its long edge south, planned at 172 by 86 um
+(section 9.3). All wide interfaces sit on the south edge, against the channel's
+front-end and data-path block, in that block's order from west to east. The
+pins are placed as listed below.
+
+.. table:: Pin placement
+
+   ==========================  =====  =====  ====  ==================================================
+   group                       edge   layer  pins  position
+   ==========================  =====  =====  ====  ==================================================
+   request and configuration   south  M5     60    1st from west, over the request ingress
+   tags                        south  M5     28    2nd, over the tag output registers
+   DFI command                 south  M5     16    3rd, under the command build and checker
+   data-path handshake         south  M5     10    4th, over the data-path port
+   faults                      east   M4     5     middle of the east edge
+   resets, scan, test mode     north  M5     20    north edge
+   clk_core                    north  M7     1     centre of the north edge
+   clk_safe                    north  M7     1     near the east end of the north edge
+   ==========================  =====  =====  ====  ==================================================
+
+Each south group is centred over the logic that it serves, with a pin-free gap
+between the tag and DFI groups for the tag SRAMs. At one pin every four M5
+tracks (0.192 um), the 114 south pins take 22 um of the 172 um edge, so the
+south edge is limited by the logic strip behind it, not by its pins.
+
+12.2 Macros
+-----------
+
+The six SRAMs are placed as follows. The macro has its pins on M4 along its
+west side, and obstructs M1 to M4.
+
+.. table:: Macro placement
+
+   ===================  =====  ================================================  =======================
+   macros               count  place                                             pins face
+   ===================  =====  ================================================  =======================
+   read-queue payload   2      west core edge, south end of the column           east, mirrored (MY)
+   write-queue payload  2      west core edge, above the read-queue pair         east, mirrored (MY)
+   tag FIFOs            2      flush with the south core edge, in the gap        west, to the tag
+                               between the tag and DFI pin groups                registers (R0)
+   ===================  =====  ================================================  =======================
+
+The payload column is 67.2 um tall in the 86 um core height, which leaves
+18.8 um for halos and channels.
+
+12.3 Unit placement
+-------------------
+
+The units are placed from the data flow as listed below. These positions are a
+first cut, to be corrected from the first placement, the congestion map and the
+worst paths.
+
+.. table:: Unit placement
+
+   ===========================================  ================================================
+   region                                       units
+   ===========================================  ================================================
+   above the request pins                       ``dmc_req_port``
+   east of the payload column, south half       read ``dmc_queue``
+   east of the payload column, north half       write ``dmc_queue``
+   east of the queues                           ``dmc_picker``
+   north band over the picker                   ``dmc_bank_state``, scheduler timing set
+   directly above the DFI pins                  ``dmc_cmd_build``, checker decision, DFI
+                                                output flip-flops
+   east of the DFI logic                        checker shadow state and timing set
+   by the tag SRAMs, west side                  tag output registers
+   above the data-path pins                     ``dmc_dp_port``
+   east edge, by the fault pins                 ``dmc_fault`` clk_safe stage
+   ===========================================  ================================================
+
+12.4 Power grid and IR drop
+---------------------------
+
+The power grid uses the layers below.
+
+.. table:: Power grid
+
+   ==========  ==================================================
+   layers      use
+   ==========  ==================================================
+   M1, M2      rails along the standard-cell rows
+   M5 to M7    straps
+   M8, M9      mesh
+   ==========  ==================================================
+
+The macro supply pins are horizontal M4 bars 5.9 um long, so over the macros
+the M5 straps of each net are placed at a pitch below that length, and each bar
+meets a strap of its net. The static drop is judged from feed points on the M9
+straps at a 50 um pitch, which stand for the SoC's bumps. The limit is 2.5% of
+the supply on each rail. The power comes from the workload run of the
+testbench, with each SRAM taken at 0.6 mW, an estimate, because the macro has a
+typical view only. The drop figure is planned and not yet measured.
+
+13 Clock structure
+==================
+
+clk_core enters on M7 at the centre of the north edge, with its root buffer
+directly below the pin. A trunk on M7 runs from the root to the centre of the
+core (43 um), and an H-tree on M6 and M7 spreads from there to the last buffer
+level, below which the tree builder makes the leaves. With four levels on the
+planned core the tree ends in sixteen taps, each serving a region of 43 by
+21.5 um and about 710 flip-flops.
+
+.. table:: H-tree on the planned core
+
+   =======  =====  ========  ====  ==========
+   level    layer  branch    taps  wire
+   =======  =====  ========  ====  ==========
+   trunk    M7     43 um     1     43 um
+   1        M6     43 um     2     86 um
+   2        M7     21.5 um   4     86 um
+   3        M6     21.5 um   8     172 um
+   4        M7     10.75 um  16    172 um
+   total                           559 um
+   =======  =====  ========  ====  ==========
+
+The level count is confirmed at clock tree synthesis. Clock gates sit at the
+taps or are listed to the tree builder (section 10.1).
+
+clk_safe enters on M7 near the east end of the north edge, with its root buffer
+below the pin, and has a separate trunk on M6 and M7 to the fault logic at the
+middle of the east edge.
+
+Only the pin stubs and vias of trunk buffers may touch layers below M6. The
+clock trunk wire-length report gives the trunk wire of each clock by layer and
+shows this. The report is planned and not yet produced.
+
+14 Scan
+=======
+
+The block has full scan. SDFH scan flip-flops are swapped in by an odb script
+and stitched by location into eight chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 hold the clk_core flip-flops and chain 7 the
+clk_safe ones, so no chain mixes clock domains. At the planned size the
+clk_core chains hold about 1,630 flip-flops each, and one load takes 16.3 us at
+the 100 MHz shift clock. Chain 7 holds the twenty or so flip-flops of the fault
+output stage.
+
+Clock gates are inserted in synthesis on the ICG cell, with the test enable on
+``scan_en``. The four flip-flops of the two reset synchronizers have an
+asynchronous reset, have no scan equivalent in the kit and stay off the
+chains. The flow's default don't-use list for the kit names the SDF and ICG
+cells, so the block's flow settings remove those two entries.
+
+15 Verification
+===============
+
+The RTL is checked against a Python reference model and by a self-checking
+testbench written from the specification. The testbench has an LPDDR5 protocol
+monitor and a memory model that checks read data against the writes. Its runs
+are listed below.
+
+.. table:: Testbench runs
+
+   =====================  ===============================================================
+   run                    checks
+   =====================  ===============================================================
+   +test=workload         sustained row-hit read stream, then mixed traffic, prints
+                          read_column_interval_cycles and gives the activity for power
+   +test=idle_read        idle-bank reads, prints idle_read_activate_cycles
+   +test=random           two-rank random traffic of mixed lengths, seeds 1 and 2
+   +test=ordering         same-block order, false waits, write then read back
+   +test=refresh          refresh postponement and the longest gap between REFab
+   +test=config           timing-set writes and switches under traffic
+   +test=reset_core       core resets in mid-traffic, access in the first cycle after
+   +test=reset_safe       safe resets in mid-traffic and during a standing fault
+   +test=faults           each error injection and its fault output
+   =====================  ===============================================================
+
+Two Murphi models are run by ``make model`` outside CI. The request-and-bank
+model checks data, order and deadlock of the request and bank protocol. The
+pipeline model follows S2 to S4 cycle by cycle with the bypass of section 3.4
+and the ACT-2 slot. A scan shift simulation through each chain and a short
+four-state simulation, in which no control output is unknown after reset,
+complete the checks.

@@ -1,0 +1,449 @@
+// ============================================================================
+// dmc_picker.sv
+// Oldest-first row-hit command picker
+// ============================================================================
+
+module dmc_picker
+  import dmc_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 32,
+  localparam int INDEX_BITS = $clog2(QUEUE_DEPTH)
+) (
+  input  logic                                    clk,
+  input  logic                                    reset,
+
+  input  logic                                    apply_request,
+  input  logic [5:0]                              high_watermark,
+  input  logic [5:0]                              low_watermark,
+  input  logic                                    read_pop,
+  input  logic                                    write_pop,
+  output pick_t                                   pick,
+  output logic                                    apply_now,
+  input  logic [6:0]                              write_free,
+
+  input  logic [QUEUE_DEPTH-1:0]                  read_entry_ready,
+  input  logic [QUEUE_DEPTH-1:0]                  read_entry_hit,
+  input  logic [QUEUE_DEPTH-1:0]                  read_entry_open,
+  input  logic [QUEUE_DEPTH-1:0]                  read_entry_starved,
+  input  logic [QUEUE_DEPTH-1:0][4:0]             read_entry_bank,
+  input  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] read_entry_older,
+  input  logic [31:0]                             read_bank_hit_any,
+  input  logic [31:0]                             read_bank_hit_multiple,
+  input  logic [1:0]                              read_rank_work,
+  input  logic [QUEUE_DEPTH-1:0]                  read_dependency_target,
+  input  logic [4:0]                              read_selected_bank,
+  input  logic [17:0]                             read_selected_row,
+  input  logic [5:0]                              read_selected_column,
+  input  logic                                    read_selected_error,
+
+  input  logic [QUEUE_DEPTH-1:0]                  write_entry_ready,
+  input  logic [QUEUE_DEPTH-1:0]                  write_entry_hit,
+  input  logic [QUEUE_DEPTH-1:0]                  write_entry_open,
+  input  logic [QUEUE_DEPTH-1:0]                  write_entry_starved,
+  input  logic [QUEUE_DEPTH-1:0][4:0]             write_entry_bank,
+  input  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] write_entry_older,
+  input  logic [31:0]                             write_bank_hit_any,
+  input  logic [31:0]                             write_bank_hit_multiple,
+  input  logic [1:0]                              write_rank_work,
+  input  logic [4:0]                              write_selected_bank,
+  input  logic [17:0]                             write_selected_row,
+  input  logic [5:0]                              write_selected_column,
+  input  logic                                    write_selected_error,
+
+  output logic [QUEUE_DEPTH-1:0]                  read_select,
+  output logic [QUEUE_DEPTH-1:0]                  write_select,
+  output logic                                    read_payload_enable,
+  output logic                                    write_payload_enable,
+  output logic                                    read_issue_valid,
+  output logic [INDEX_BITS-1:0]                   read_issue_index,
+  output logic                                    write_issue_valid,
+  output logic [INDEX_BITS-1:0]                   write_issue_index,
+
+  input  logic [31:0]                             activate_ok,
+  input  logic [31:0]                             precharge_ok,
+  input  logic [31:0]                             read_ok,
+  input  logic [31:0]                             write_ok,
+  input  logic [31:0]                             read_auto_precharge_ok,
+  input  logic [31:0]                             write_auto_precharge_ok,
+  input  logic [1:0]                              precharge_all_ok,
+  input  logic [1:0]                              refresh_ok,
+  input  logic [1:0]                              startup_precharge,
+  input  logic [1:0]                              startup_cas,
+  input  logic [1:0]                              refresh_due,
+  input  logic [1:0]                              refresh_urgent,
+  input  logic [1:0]                              rank_open
+);
+
+  localparam int N = QUEUE_DEPTH;
+
+  // ==========================================================================
+  // Control registers
+  // ==========================================================================
+
+  logic       slot_reserved;
+  logic       apply_pending;
+  logic       apply_settling;
+  logic [1:0] refresh_active;
+  logic       drain;
+  logic [5:0] read_outstanding;
+  logic [5:0] write_outstanding;
+  logic [31:0] hit_any;
+  logic [31:0] hit_multiple;
+  logic        starved_waits;
+
+  // ==========================================================================
+  // Masks from the command in the pick register
+  // ==========================================================================
+
+  // The bank-state flags do not yet include the command in the pick register, so every entry and
+  // command that it affects is masked for one cycle.
+
+  logic       pick_activate;
+  logic       pick_column;
+  logic       pick_read;
+  logic       pick_write;
+  logic       pick_precharge;
+  logic       pick_rank_command;
+  logic       pick_busy;
+  logic [4:0] pick_bank;
+
+  assign pick_activate     = (pick.kind == CMD_ACT);
+  assign pick_read         = (pick.kind == CMD_RD);
+  assign pick_write        = (pick.kind == CMD_WR);
+  assign pick_column       = pick_read | pick_write;
+  assign pick_precharge    = (pick.kind == CMD_PREPB);
+  assign pick_rank_command = (pick.kind == CMD_PREAB) | (pick.kind == CMD_REF) | (pick.kind == CMD_CAS);
+  assign pick_busy         = pick_activate | pick_column | pick_precharge | pick_rank_command;
+  assign pick_bank         = {pick.rank, pick.bank_group, pick.bank};
+
+  logic [1:0] rank_masked;
+  logic [1:0] precharge_masked;
+  logic       read_credit;
+  logic       write_credit;
+  logic       auto_precharge_allowed;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      rank_masked[r]      = pick_busy & (pick.rank == r[0]);
+      precharge_masked[r] = (pick.rank == r[0])
+                          & (pick_precharge | (pick.kind == CMD_PREAB) | (pick_column & pick.auto_precharge));
+    end
+  end
+
+  // Credits count the column command in the pick register as outstanding
+  assign read_credit  = (read_outstanding < 6'd31) | ((read_outstanding == 6'd31) & ~pick_read);
+  assign write_credit = (write_outstanding < 6'd31) | ((write_outstanding == 6'd31) & ~pick_write);
+
+  // Auto-precharge checks were made with the old set in the two picks after a switch
+  assign auto_precharge_allowed = ~apply_now & ~apply_settling;
+
+  // ==========================================================================
+  // Per-bank permissions
+  // ==========================================================================
+
+  logic [31:0] bank_masked;
+  logic [31:0] read_column_allowed;
+  logic [31:0] write_column_allowed;
+  logic [31:0] other_allowed;
+  logic [31:0] other_starved_allowed;
+  logic [31:0] read_auto_allowed;
+  logic [31:0] write_auto_allowed;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      logic rank;
+      logic activate_allowed;
+      logic precharge_allowed;
+
+      rank           = b[4];
+      bank_masked[b] = ((pick_activate | pick_column | pick_precharge) & (pick_bank == 5'(b)))
+                     | (pick_rank_command & (pick.rank == rank));
+
+      activate_allowed  = activate_ok[b] & ~bank_masked[b] & ~pick_activate & ~refresh_active[rank];
+      precharge_allowed = precharge_ok[b] & ~bank_masked[b] & ~precharge_masked[rank] & ~refresh_active[rank];
+
+      // Only one of the two applies to a bank, by its open state
+      other_allowed[b]         = activate_allowed | (precharge_allowed & ~hit_any[b]);
+      other_starved_allowed[b] = activate_allowed | precharge_allowed;
+
+      read_column_allowed[b]  = read_ok[b] & ~bank_masked[b] & ~pick_column & ~refresh_active[rank] & read_credit;
+      write_column_allowed[b] = write_ok[b] & ~bank_masked[b] & ~pick_column & ~refresh_active[rank] & write_credit;
+
+      read_auto_allowed[b]  = read_auto_precharge_ok[b] & ~hit_multiple[b] & ~precharge_masked[rank]
+                            & auto_precharge_allowed;
+      write_auto_allowed[b] = write_auto_precharge_ok[b] & ~hit_multiple[b] & ~precharge_masked[rank]
+                            & auto_precharge_allowed;
+    end
+  end
+
+  // ==========================================================================
+  // Oldest eligible entry per queue
+  // ==========================================================================
+
+  logic [1:0][N-1:0]            entry_ready;
+  logic [1:0][N-1:0]            entry_hit;
+  logic [1:0][N-1:0]            entry_starved;
+  logic [1:0][N-1:0][4:0]       entry_bank;
+  logic [1:0][N-1:0][N-1:0]     entry_older;
+  logic [1:0][31:0]             column_allowed;
+  logic [1:0][N-1:0]            candidate;
+  logic [1:0][N-1:0]            winner;
+  logic [1:0]                   any_candidate;
+  logic [1:0]                   any_starved_candidate;
+
+  assign entry_ready    = {write_entry_ready, read_entry_ready};
+  assign entry_hit      = {write_entry_hit, read_entry_hit};
+  assign entry_starved  = {write_entry_starved, read_entry_starved};
+  assign entry_bank     = {write_entry_bank, read_entry_bank};
+  assign entry_older    = {write_entry_older, read_entry_older};
+  assign column_allowed = {write_column_allowed, read_column_allowed};
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      logic [N-1:0] starved_class;
+      logic [N-1:0] hit_class;
+      logic [N-1:0] chosen_class;
+
+      for (int i = 0; i < N; i++) begin
+        logic allowed;
+        if (entry_hit[q][i]) begin
+          allowed = column_allowed[q][entry_bank[q][i]] & (~starved_waits | entry_starved[q][i]);
+        end else if (entry_starved[q][i]) begin
+          allowed = other_starved_allowed[entry_bank[q][i]];
+        end else begin
+          allowed = other_allowed[entry_bank[q][i]];
+        end
+        candidate[q][i] = entry_ready[q][i] & allowed;
+      end
+
+      // Starved entries first, then row hits, then the rest
+      starved_class = candidate[q] & entry_starved[q];
+      hit_class     = candidate[q] & entry_hit[q];
+      any_candidate[q]         = |candidate[q];
+      any_starved_candidate[q] = |starved_class;
+      if (any_starved_candidate[q]) begin
+        chosen_class = starved_class;
+      end else if (|hit_class) begin
+        chosen_class = hit_class;
+      end else begin
+        chosen_class = candidate[q];
+      end
+
+      for (int i = 0; i < N; i++) begin
+        winner[q][i] = chosen_class[i];
+        for (int j = 0; j < N; j++) begin
+          if (j != i) begin
+            winner[q][i] &= ~chosen_class[j] | entry_older[q][i][j];
+          end
+        end
+      end
+    end
+  end
+
+  assign read_select  = winner[0];
+  assign write_select = winner[1];
+
+  // ==========================================================================
+  // Read or write
+  // ==========================================================================
+
+  logic [6:0] write_count;
+  logic       write_waited_on;
+  logic       write_starved;
+  logic       write_preferred;
+  logic       choose_write;
+
+  assign write_count     = 7'(N) - write_free;
+  assign write_waited_on = |read_dependency_target;
+  assign write_starved   = |write_entry_starved;
+
+  // Reads first, except in a drain, for a write that a read waits on, or for a starved write
+  assign write_preferred = (drain | write_waited_on | write_starved) & ~any_starved_candidate[0];
+  assign choose_write    = any_candidate[1] & (~any_candidate[0] | write_preferred);
+
+  // ==========================================================================
+  // Command of the winning entry
+  // ==========================================================================
+
+  logic [N-1:0] queue_winner;
+  logic         queue_hit;
+  logic         queue_open;
+  logic [4:0]   queue_bank;
+  logic [17:0]  queue_row;
+  logic [5:0]   queue_column;
+  logic         queue_error;
+  logic         queue_auto_precharge;
+
+  always_comb begin
+    queue_winner = choose_write ? winner[1] : winner[0];
+    queue_hit    = |(queue_winner & (choose_write ? write_entry_hit : read_entry_hit));
+    queue_open   = |(queue_winner & (choose_write ? write_entry_open : read_entry_open));
+    queue_bank   = choose_write ? write_selected_bank : read_selected_bank;
+    queue_row    = choose_write ? write_selected_row : read_selected_row;
+    queue_column = choose_write ? write_selected_column : read_selected_column;
+    queue_error  = choose_write ? write_selected_error : read_selected_error;
+
+    // Close the row when no other queued burst hits it
+    queue_auto_precharge = choose_write ? write_auto_allowed[queue_bank] : read_auto_allowed[queue_bank];
+  end
+
+  // ==========================================================================
+  // Next pick
+  // ==========================================================================
+
+  pick_t pick_next;
+  logic  queue_column_pick;
+  logic  read_column_pick;
+  logic  write_column_pick;
+
+  always_comb begin
+    pick_next                  = '0;
+    pick_next.kind             = CMD_NONE;
+    queue_column_pick          = 1'b0;
+
+    if (slot_reserved) begin
+      pick_next.kind = CMD_NONE;
+    end else if (apply_pending) begin
+      pick_next.kind = CMD_NOP;
+    end else if (startup_precharge[0] & precharge_all_ok[0] & ~rank_masked[0]) begin
+      pick_next.kind = CMD_PREAB;
+      pick_next.rank = 1'b0;
+    end else if (startup_precharge[1] & precharge_all_ok[1] & ~rank_masked[1]) begin
+      pick_next.kind = CMD_PREAB;
+      pick_next.rank = 1'b1;
+    end else if (startup_cas[0] & ~rank_masked[0]) begin
+      pick_next.kind = CMD_CAS;
+      pick_next.rank = 1'b0;
+    end else if (startup_cas[1] & ~rank_masked[1]) begin
+      pick_next.kind = CMD_CAS;
+      pick_next.rank = 1'b1;
+    end else if (refresh_active[0] & rank_open[0] & precharge_all_ok[0] & ~rank_masked[0]) begin
+      pick_next.kind = CMD_PREAB;
+      pick_next.rank = 1'b0;
+    end else if (refresh_active[0] & ~rank_open[0] & refresh_ok[0] & ~rank_masked[0]) begin
+      pick_next.kind = CMD_REF;
+      pick_next.rank = 1'b0;
+    end else if (refresh_active[1] & rank_open[1] & precharge_all_ok[1] & ~rank_masked[1]) begin
+      pick_next.kind = CMD_PREAB;
+      pick_next.rank = 1'b1;
+    end else if (refresh_active[1] & ~rank_open[1] & refresh_ok[1] & ~rank_masked[1]) begin
+      pick_next.kind = CMD_REF;
+      pick_next.rank = 1'b1;
+    end else if (any_candidate[0] | any_candidate[1]) begin
+      if (queue_hit) begin
+        pick_next.kind           = choose_write ? CMD_WR : CMD_RD;
+        pick_next.auto_precharge = queue_auto_precharge;
+        queue_column_pick        = 1'b1;
+      end else if (queue_open) begin
+        pick_next.kind = CMD_PREPB;
+      end else begin
+        pick_next.kind = CMD_ACT;
+      end
+      pick_next.rank             = queue_bank[4];
+      pick_next.bank_group       = queue_bank[3:2];
+      pick_next.bank             = queue_bank[1:0];
+      pick_next.row              = queue_row;
+      pick_next.column           = queue_column;
+      pick_next.write_queue      = choose_write;
+      pick_next.scoreboard_error = queue_error;
+    end
+
+    read_column_pick  = queue_column_pick & ~choose_write;
+    write_column_pick = queue_column_pick & choose_write;
+  end
+
+  assign read_payload_enable  = read_column_pick;
+  assign write_payload_enable = write_column_pick;
+
+  // ==========================================================================
+  // Pick and issue registers
+  // ==========================================================================
+
+  logic [1:0][INDEX_BITS-1:0] winner_index;
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      winner_index[q] = '0;
+      for (int i = 0; i < N; i++) begin
+        winner_index[q] |= winner[q][i] ? INDEX_BITS'(i) : '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick              <= pick_next;
+    read_issue_index  <= winner_index[0];
+    write_issue_index <= winner_index[1];
+    if (reset) begin
+      pick.kind         <= CMD_NONE;
+      apply_now         <= 1'b0;
+      read_issue_valid  <= 1'b0;
+      write_issue_valid <= 1'b0;
+    end else begin
+      apply_now         <= (pick_next.kind == CMD_NOP);
+      read_issue_valid  <= read_column_pick;
+      write_issue_valid <= write_column_pick;
+    end
+  end
+
+  // ==========================================================================
+  // Control state
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    hit_any       <= read_bank_hit_any | write_bank_hit_any;
+    hit_multiple  <= read_bank_hit_multiple | write_bank_hit_multiple | (read_bank_hit_any & write_bank_hit_any);
+    starved_waits <= |((read_entry_starved & read_entry_ready & read_entry_open & ~read_entry_hit)
+                     | (write_entry_starved & write_entry_ready & write_entry_open & ~write_entry_hit));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_reserved     <= 1'b0;
+      apply_pending     <= 1'b0;
+      apply_settling    <= 1'b0;
+      refresh_active    <= '0;
+      drain             <= 1'b0;
+      read_outstanding  <= '0;
+      write_outstanding <= '0;
+    end else begin
+      slot_reserved  <= pick_activate;
+      apply_pending  <= apply_request | (apply_pending & (pick_next.kind != CMD_NOP));
+      apply_settling <= apply_now;
+
+      // A refresh stays committed until its REFab is picked
+      for (int r = 0; r < 2; r++) begin
+        logic refresh_in_pick;
+        logic refresh_picked;
+        refresh_in_pick = (pick.kind == CMD_REF) & (pick.rank == r[0]);
+        refresh_picked  = (pick_next.kind == CMD_REF) & (pick_next.rank == r[0]);
+        if (refresh_active[r]) begin
+          refresh_active[r] <= ~refresh_picked;
+        end else begin
+          refresh_active[r] <= ~refresh_in_pick
+                             & (refresh_urgent[r] | (refresh_due[r] & ~read_rank_work[r] & ~write_rank_work[r]));
+        end
+      end
+
+      // Write drain between the watermarks
+      if (drain) begin
+        drain <= (write_count > 7'(low_watermark));
+      end else begin
+        drain <= (write_count >= 7'(high_watermark));
+      end
+
+      // Column-command credits
+      if (pick_read & ~read_pop) begin
+        read_outstanding <= read_outstanding + 6'd1;
+      end else if (~pick_read & read_pop & (read_outstanding != 6'd0)) begin
+        read_outstanding <= read_outstanding - 6'd1;
+      end
+      if (pick_write & ~write_pop) begin
+        write_outstanding <= write_outstanding + 6'd1;
+      end else if (~pick_write & write_pop & (write_outstanding != 6'd0)) begin
+        write_outstanding <= write_outstanding - 6'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1391 @@
+// ============================================================================
+// mullein_dmc_tb.sv
+// Self-checking top-level testbench of mullein_dmc
+// ============================================================================
+module mullein_dmc_tb;
+
+  import dmc_tb_pkg::*;
+  import dmc_monitor_pkg::*;
+  import dmc_memory_model_pkg::*;
+  import dmc_data_path_pkg::*;
+  import dmc_request_port_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  localparam real SAFE_PERIOD = 5.0;
+
+  real period_ns = 1.25;
+  bit  clk_core  = 1'b0;
+  bit  clk_safe  = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // clk_safe edges are kept off clk_core edges, as the two are asynchronous
+  initial begin
+    #0.3;
+    forever #(SAFE_PERIOD / 2.0) clk_safe = ~clk_safe;
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic        rst_core_n = 1'b0;
+  logic        rst_safe_n = 1'b0;
+
+  logic        req_valid  = 1'b0;
+  logic [1:0]  req_kind   = '0;
+  logic [33:0] req_addr   = '0;
+  logic [9:0]  req_id     = '0;
+  logic [1:0]  req_len    = '0;
+  logic [3:0]  req_qos    = '0;
+  logic [5:0]  req_wptr   = '0;
+  logic        dp_rd_done = 1'b0;
+  logic        dp_wr_done = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic [7:0]  scan_in    = '0;
+
+  wire         req_ready;
+  wire         tag_rd_valid;
+  wire [9:0]   tag_rd_id;
+  wire [1:0]   tag_rd_burst;
+  wire         tag_rd_err;
+  wire         tag_wr_valid;
+  wire [9:0]   tag_wr_id;
+  wire [1:0]   tag_wr_burst;
+  wire         tag_wr_err;
+  wire [1:0]   dfi_cs;
+  wire [13:0]  dfi_address;
+  wire         dp_wr_valid;
+  wire [5:0]   dp_wr_ptr;
+  wire         dp_rd_valid;
+  wire         fault_parity;
+  wire         fault_residue;
+  wire         fault_illegal;
+  wire         fault_config;
+  wire         fault_handshake;
+  wire [7:0]   scan_out;
+
+  mullein_dmc dut (
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_kind        (req_kind),
+    .req_addr        (req_addr),
+    .req_id          (req_id),
+    .req_len         (req_len),
+    .req_qos         (req_qos),
+    .req_wptr        (req_wptr),
+    .tag_rd_valid    (tag_rd_valid),
+    .tag_rd_id       (tag_rd_id),
+    .tag_rd_burst    (tag_rd_burst),
+    .tag_rd_err      (tag_rd_err),
+    .tag_wr_valid    (tag_wr_valid),
+    .tag_wr_id       (tag_wr_id),
+    .tag_wr_burst    (tag_wr_burst),
+    .tag_wr_err      (tag_wr_err),
+    .dfi_cs          (dfi_cs),
+    .dfi_address     (dfi_address),
+    .dp_wr_valid     (dp_wr_valid),
+    .dp_wr_ptr       (dp_wr_ptr),
+    .dp_rd_valid     (dp_rd_valid),
+    .dp_rd_done      (dp_rd_done),
+    .dp_wr_done      (dp_wr_done),
+    .fault_parity    (fault_parity),
+    .fault_residue   (fault_residue),
+    .fault_illegal   (fault_illegal),
+    .fault_config    (fault_config),
+    .fault_handshake (fault_handshake),
+    .clk_core        (clk_core),
+    .clk_safe        (clk_safe),
+    .rst_core_n      (rst_core_n),
+    .rst_safe_n      (rst_safe_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Models
+  // ==========================================================================
+
+  dmc_monitor      monitor;
+  dmc_memory_model memory;
+  dmc_data_path    data_path;
+  dmc_request_port port;
+
+  logic [11:0]     timing_file [PARAMETERS];
+
+  // ==========================================================================
+  // Core-domain sampling
+  // ==========================================================================
+
+  // Every output is sampled and every input driven at the falling edge of
+  // clk_core, so that a netlist with a zero-delay clock tree sees no race.
+  int   cycle          = 0;
+  int   cycle_limit    = 60000;
+  bit   checking       = 1'b0;
+  bit   was_in_reset   = 1'b1;
+  bit   rst_core_edge  = 1'b0;
+  int   release_cycle  = -100;
+  bit   ready_awaited  = 1'b0;
+  int   dfi_quiet_from = 0;
+  event sampled;
+
+  // Figures and coverage counts
+  bit   stream_measure = 1'b0;
+  int   stream_count   = 0;
+  int   stream_first   = 0;
+  int   stream_last    = 0;
+  int   last_column_rank = -1;
+  bit   last_column_read = 1'b0;
+  int   rank_switches  = 0;
+  int   turnarounds    = 0;
+  int   multi_burst    = 0;
+  int   resets_done    = 0;
+
+  always @(posedge clk_core)
+    rst_core_edge <= rst_core_n;
+
+  always @(negedge clk_core) begin
+    cycle++;
+    if (checking)
+      step();
+    if (cycle > cycle_limit) begin
+      report_error(cycle, "watchdog", $sformatf("run exceeded %0d cycles", cycle_limit));
+      finish_run();
+    end
+    if (error_count >= 20)
+      finish_run();
+    -> sampled;
+  end
+
+  task automatic step();
+    bit       in_reset;
+    command_t command;
+    bit       read_done;
+    bit       write_done;
+    bit       valid;
+    packet_t  packet;
+
+    in_reset = !rst_core_edge;
+    if (in_reset && !was_in_reset)
+      begin_core_reset();
+    if (!in_reset && was_in_reset)
+      end_core_reset();
+    was_in_reset = in_reset;
+
+    // Commands
+    command = monitor.sample(cycle, dfi_cs, dfi_address, in_reset);
+    note_command(command);
+    if (dp_rd_valid != (command.kind == CMD_RD16))
+      report_error(cycle, "data path", $sformatf("dp_rd_valid %0d with %s on the DFI", dp_rd_valid, describe(command)));
+    if (dp_wr_valid != (command.kind == CMD_WR16))
+      report_error(cycle, "data path", $sformatf("dp_wr_valid %0d with %s on the DFI", dp_wr_valid, describe(command)));
+    if (command.kind == CMD_RD16 || command.kind == CMD_WR16)
+      memory.column(cycle, command, int'(dp_wr_ptr));
+
+    // Tags
+    data_path.sample(cycle, in_reset, dp_rd_valid, dp_wr_valid, tag_rd_valid, tag_wr_valid);
+    if (tag_rd_valid && !in_reset)
+      memory.read_tag(cycle, int'(tag_rd_id), int'(tag_rd_burst), tag_rd_err);
+    if (tag_wr_valid && !in_reset)
+      memory.write_tag(cycle, int'(tag_wr_id), int'(tag_wr_burst), tag_wr_err);
+    memory.check_bound(cycle);
+
+    // Request port in and out of reset
+    if (in_reset && req_ready)
+      report_error(cycle, "request port", "req_ready high during core reset");
+    if (ready_awaited && req_ready)
+      ready_awaited = 1'b0;
+    if (ready_awaited && cycle > release_cycle + 3) begin
+      report_error(cycle, "request port", "req_ready not high within 4 cycles of the core reset release");
+      ready_awaited = 1'b0;
+    end
+
+    // Inputs for the next edge
+    data_path.drive(cycle, read_done, write_done);
+    dp_rd_done = read_done;
+    dp_wr_done = write_done;
+    port.step(cycle, req_ready, !in_reset && cycle > release_cycle + 4, valid, packet);
+    drive_request(valid, packet);
+  endtask
+
+  task automatic drive_request(bit valid, packet_t packet);
+    req_valid = valid;
+    if (valid) begin
+      req_kind = 2'(packet.kind);
+      req_addr = packet.address;
+      req_id   = 10'(packet.id);
+      req_len  = 2'(packet.length);
+      req_qos  = 4'(packet.qos);
+      req_wptr = 6'(packet.slot);
+    end else begin
+      req_kind = 2'($urandom);
+      req_addr = {2'($urandom), 32'($urandom)};
+      req_id   = 10'($urandom);
+      req_len  = 2'($urandom);
+      req_qos  = 4'($urandom);
+      req_wptr = 6'($urandom);
+    end
+  endtask
+
+  function automatic void note_command(command_t command);
+    if (command.kind != CMD_DESELECT && dfi_quiet_from != 0 && cycle > dfi_quiet_from)
+      report_error(cycle, "checker", $sformatf("%s on the DFI after the checker blocked a command", describe(command)));
+    if (command.kind != CMD_RD16 && command.kind != CMD_WR16)
+      return;
+    if (last_column_rank >= 0 && last_column_rank != command.rank)
+      rank_switches++;
+    if (last_column_rank >= 0 && last_column_read != (command.kind == CMD_RD16))
+      turnarounds++;
+    last_column_rank = command.rank;
+    last_column_read = (command.kind == CMD_RD16);
+    // The first read of each bank group waits for its own activate, tRRD
+    // after the one before, so the measure starts with the fifth RD16.
+    if (stream_measure && command.kind == CMD_RD16) begin
+      if (stream_count == 4)
+        stream_first = cycle;
+      stream_last = cycle;
+      stream_count++;
+    end
+  endfunction
+
+  function automatic void begin_core_reset();
+    monitor.begin_reset(cycle);
+    memory.core_reset();
+    data_path.core_reset();
+    port.core_reset();
+    core_clear_pending |= core_flag;
+    dfi_quiet_from = 0;
+    last_column_rank = -1;
+    resets_done++;
+  endfunction
+
+  function automatic void end_core_reset();
+    monitor.end_reset(cycle);
+    release_cycle = cycle - 1;
+    ready_awaited = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Fault outputs, sampled in the clk_safe domain
+  // ==========================================================================
+
+  localparam int FAULTS      = 5;
+  localparam int F_PARITY    = 0;
+  localparam int F_RESIDUE   = 1;
+  localparam int F_ILLEGAL   = 2;
+  localparam int F_CONFIG    = 3;
+  localparam int F_HANDSHAKE = 4;
+
+  localparam string FAULT_NAME [FAULTS] = '{
+    "fault_parity", "fault_residue", "fault_illegal", "fault_config", "fault_handshake"
+  };
+
+  wire [FAULTS-1:0] fault_outputs = {fault_handshake, fault_config, fault_illegal, fault_residue, fault_parity};
+
+  bit [FAULTS-1:0]  fault_allowed      = '0;
+  bit [FAULTS-1:0]  fault_previous     = '0;
+  bit [FAULTS-1:0]  core_flag          = '0;
+  bit [FAULTS-1:0]  core_clear_pending = '0;
+  realtime          fault_deadline [FAULTS] = '{0.0, 0.0, 0.0, 0.0, 0.0};
+  int               fault_rises    [FAULTS] = '{0, 0, 0, 0, 0};
+  bit               fault_checking     = 1'b0;
+  bit               safe_in_reset      = 1'b1;
+  bit               reshow_pending     = 1'b0;
+  realtime          safe_asserted_at   = 0.0;
+  realtime          safe_released_at   = -100.0;
+
+  always @(negedge clk_safe)
+    if (fault_checking)
+      check_faults();
+
+  // Both resets together clear the flags of both domains
+  always @(negedge clk_safe)
+    if (!rst_core_n && !rst_safe_n) begin
+      core_flag          = '0;
+      core_clear_pending = '0;
+    end
+
+  function automatic void check_faults();
+    realtime now;
+    bit      window;
+    now    = $realtime;
+    window = safe_in_reset || now < safe_released_at + 4 * SAFE_PERIOD;
+
+    for (int i = 0; i < FAULTS; i++) begin
+      bit value;
+      value = fault_outputs[i];
+
+      if (value && !fault_previous[i]) begin
+        if (!fault_allowed[i] && !core_flag[i])
+          report_error(cycle, "faults", $sformatf("unexpected %s", FAULT_NAME[i]));
+        $display("%s rose in cycle %0d", FAULT_NAME[i], cycle);
+        fault_rises[i]++;
+        core_flag[i]      = 1'b1;
+        fault_deadline[i] = 0.0;
+      end
+
+      // A flag acknowledged during a core reset is cleared in the core domain
+      if (value && core_clear_pending[i]) begin
+        core_flag[i]          = 1'b0;
+        core_clear_pending[i] = 1'b0;
+      end
+
+      if (!value && fault_previous[i] && !window)
+        report_error(cycle, "faults", $sformatf("%s fell without a safe reset", FAULT_NAME[i]));
+      if (value && safe_in_reset && now >= safe_asserted_at + SAFE_PERIOD)
+        report_error(cycle, "faults", $sformatf("%s high %0.1f ns into the safe reset", FAULT_NAME[i], now - safe_asserted_at));
+      if (fault_deadline[i] > 0.0 && now > fault_deadline[i]) begin
+        if (!value)
+          report_error(cycle, "faults", $sformatf("%s not set by its deadline", FAULT_NAME[i]));
+        fault_deadline[i] = 0.0;
+      end
+    end
+
+    if (reshow_pending && now >= safe_released_at + 4 * SAFE_PERIOD) begin
+      reshow_pending = 1'b0;
+      for (int i = 0; i < FAULTS; i++)
+        if (core_flag[i] && !fault_outputs[i])
+          report_error(cycle, "faults", $sformatf("%s not shown again within 4 clk_safe cycles of the safe reset release",
+                                                  FAULT_NAME[i]));
+    end
+    fault_previous = fault_outputs;
+  endfunction
+
+  // The flag is set in the core domain from the detection on
+  function automatic void expect_fault(int index, realtime deadline);
+    fault_allowed[index]  = 1'b1;
+    fault_deadline[index] = deadline;
+    core_flag[index]      = 1'b1;
+  endfunction
+
+  // Deadline for a fault detected by the end of the current cycle
+  function automatic realtime fault_due(int core_cycles);
+    return $realtime + (core_cycles + 1) * period_ns + 6 * SAFE_PERIOD;
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic tick(int cycles = 1);
+    repeat (cycles) @(sampled);
+  endtask
+
+  task automatic assert_safe_reset();
+    rst_safe_n       = 1'b0;
+    safe_in_reset    = 1'b1;
+    safe_asserted_at = $realtime;
+  endtask
+
+  task automatic release_safe_reset();
+    rst_safe_n       = 1'b1;
+    safe_in_reset    = 1'b0;
+    safe_released_at = $realtime;
+    reshow_pending   = 1'b1;
+  endtask
+
+  // At least 4 cycles of clk_safe, 16 of clk_core, in reset
+  task automatic safe_reset(int cycles);
+    assert_safe_reset();
+    tick(cycles);
+    release_safe_reset();
+  endtask
+
+  // A read is waiting at the release, so it is taken in the first ready cycle.
+  // The specification asks for at least 4 cycles of clk_core in reset.
+  task automatic core_reset(int cycles);
+    int accepted_before;
+    int released;
+    rst_core_n = 1'b0;
+    req_valid  = 1'b0;
+    tick(cycles);
+    port.push(random_read());
+    accepted_before = port.packets_accepted;
+    rst_core_n = 1'b1;
+    released   = cycle;
+    while (port.packets_accepted == accepted_before && cycle < released + 40)
+      tick();
+    if (port.packets_accepted == accepted_before || port.last_accept > released + 4)
+      report_error(cycle, "request port", "no request accepted in the first ready cycle after the core reset");
+  endtask
+
+  // Core reset first, so standing faults are acknowledged, then a safe reset
+  task automatic clean_resets();
+    rst_core_n = 1'b0;
+    req_valid  = 1'b0;
+    tick(40);
+    assert_safe_reset();
+    tick(24);
+    release_safe_reset();
+    tick(24);
+    fault_allowed = '0;
+    for (int i = 0; i < FAULTS; i++)
+      fault_deadline[i] = 0.0;
+    rst_core_n = 1'b1;
+    tick(4);
+  endtask
+
+  task automatic wait_startup();
+    int start;
+    start = cycle;
+    while (monitor.startup_step[0] != 3 || monitor.startup_step[1] != 3) begin
+      if (cycle > start + 1000) begin
+        report_error(cycle, "bench", "start-up sequence not finished after 1000 cycles");
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  // Refreshes owed at start-up are paid while the ranks are idle
+  task automatic settle_refresh();
+    int start;
+    wait_startup();
+    start = cycle;
+    while (cycle - max2(monitor.last_refresh[0], monitor.last_refresh[1]) < monitor.active[P_TRFCAB] + 100) begin
+      if (cycle > start + 4000) begin
+        report_error(cycle, "bench", "refreshes still running 4000 cycles after start-up");
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  typedef struct {
+    int read_percent;
+    int rank_mask;
+    int row_base;
+    int rows;
+    int bank_mask;
+    int columns;
+    int longest;
+    int gap_percent;
+  } profile_t;
+
+  bit traffic_running = 1'b0;
+  bit traffic_stop    = 1'b0;
+
+  function automatic packet_t request(int kind, logic [33:0] address, int length, int label);
+    return '{kind: kind, address: address, length: length, qos: $urandom_range(15, 0), id: 0, slot: 0, label: label};
+  endfunction
+
+  function automatic packet_t config_packet(int kind, int operation, int fsp, int index, int value);
+    return '{kind: kind, address: config_body(operation, fsp, index, value), length: $urandom_range(3, 0),
+             qos: $urandom_range(15, 0), id: $urandom_range(1023, 0), slot: $urandom_range(63, 0), label: 0};
+  endfunction
+
+  function automatic packet_t random_request(profile_t profile);
+    int rank;
+    int bank;
+    int row;
+    int column;
+    int kind;
+    do rank = $urandom_range(1, 0); while (!profile.rank_mask[rank]);
+    do bank = $urandom_range(15, 0); while (!profile.bank_mask[bank]);
+    row    = profile.row_base + $urandom_range(profile.rows - 1, 0);
+    column = $urandom_range(profile.columns - 1, 0);
+    kind   = ($urandom_range(99, 0) < profile.read_percent) ? KIND_READ : KIND_WRITE;
+    return request(kind, make_address(rank, bank / 4, bank % 4, row, column) | 34'($urandom_range(31, 0)),
+                   $urandom_range(profile.longest, 0), 0);
+  endfunction
+
+  function automatic packet_t random_read();
+    profile_t any;
+    any = '{read_percent: 100, rank_mask: 3, row_base: 'h3000, rows: 64, bank_mask: 'hffff,
+            columns: 64, longest: 0, gap_percent: 0};
+    return random_request(any);
+  endfunction
+
+  task automatic traffic(profile_t profile, int cycles);
+    int stop;
+    stop            = cycle + cycles;
+    traffic_running = 1'b1;
+    while (cycle < stop && !traffic_stop) begin
+      if (port.backlog.size() < 2 && $urandom_range(99, 0) >= profile.gap_percent) begin
+        packet_t packet;
+        packet = random_request(profile);
+        multi_burst += int'(packet.length > 0);
+        port.push(packet);
+      end
+      tick();
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    while (traffic_running)
+      tick();
+    traffic_stop = 1'b0;
+  endtask
+
+  task automatic drain(int limit = 6000);
+    int start;
+    start = cycle;
+    while (!(port.idle() && memory.pending == 0 && data_path.idle() && monitor.markers_done())) begin
+      if (cycle > start + limit) begin
+        report_error(cycle, "bench", $sformatf("%0d bursts still pending after %0d cycles", memory.pending, limit));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  // Cycle at which the packet is accepted
+  task automatic send(packet_t packet, output int accepted_at);
+    int accepted_before;
+    int start;
+    accepted_before = port.packets_accepted;
+    start  = cycle;
+    port.push(packet);
+    while (port.packets_accepted == accepted_before) begin
+      if (cycle > start + 4000) begin
+        report_error(cycle, "bench", "packet not accepted within 4000 cycles");
+        break;
+      end
+      tick();
+    end
+    accepted_at = port.last_accept;
+  endtask
+
+  task automatic configure(int kind, int operation, int fsp, int index, int value);
+    int accepted_at;
+    send(config_packet(kind, operation, fsp, index, value), accepted_at);
+  endtask
+
+  task automatic wait_markers();
+    int start;
+    start = cycle;
+    while (!monitor.markers_done()) begin
+      if (cycle > start + ISSUE_BOUND) begin
+        report_error(cycle, "bench", "no NOP marker within 2048 cycles of an apply");
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  // A closed bank of a rank, or -1
+  function automatic int closed_bank(int rank);
+    int origin;
+    origin = $urandom_range(15, 0);
+    for (int i = 0; i < 16; i++)
+      if (monitor.bank_closed(rank, (origin + i) % 16))
+        return (origin + i) % 16;
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string test_name;
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($urandom(seed));
+
+    $readmemh("tests/cases/lpddr5_6400_timing.txt", timing_file);
+    for (int i = 0; i < PARAMETERS; i++) begin
+      reset_set[i] = int'(timing_file[i]);
+      $write("%s %0d ", PARAMETER_NAME[i], reset_set[i]);
+    end
+    $write("\n");
+
+    monitor   = new();
+    memory    = new();
+    data_path = new();
+    port      = new(monitor, memory);
+
+    // Outputs are judged once the resets have acted
+    tick(4);
+    checking       = 1'b1;
+    fault_checking = 1'b1;
+    clean_resets();
+
+    case (test_name)
+      "workload":   test_workload();
+      "idle_read":  test_idle_read();
+      "random":     test_random(seed);
+      "ordering":   test_ordering();
+      "refresh":    test_refresh();
+      "config":     test_config();
+      "reset_core": test_reset_core();
+      "reset_safe": test_reset_safe();
+      "faults":     test_faults();
+      default:      report_error(cycle, "bench", $sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("test %s: %0d cycles, %0d read and %0d write tags checked, %0d core resets, %0d markers",
+             test_name, cycle, memory.read_tags_checked, memory.write_tags_checked, resets_done, monitor.markers);
+    $display("longest req_ready lag behind 12 free entries: %0d cycles", port.longest_ready_lag);
+    if (error_count == 0 && memory.read_tags_checked + memory.write_tags_checked == 0)
+      report_error(cycle, "bench", "no tag was checked");
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    logic [33:0] base;
+    real         interval;
+    profile_t    mixed;
+    cycle_limit = 30000;
+    settle_refresh();
+
+    // Sequential row-hit read stream
+    data_path.set_delay(1, 4);
+    base           = make_address(0, 0, 0, 'h123, 0);
+    stream_measure = 1'b1;
+    for (int i = 0; i < 256; i++)
+      port.push(request(KIND_READ, base + 34'(i * 128), 3, 0));
+    while (stream_count < 1024 && cycle < cycle_limit)
+      tick();
+    stream_measure = 1'b0;
+    interval = real'(stream_last - stream_first) / real'(stream_count - 5);
+    $display("stream of %0d RD16, measured from cycle %0d to %0d", stream_count, stream_first, stream_last);
+    $display("FIGURE read_column_interval_cycles %0.3f", interval);
+    drain();
+
+    // Mixed traffic for power activity
+    data_path.set_delay(1, 12);
+    mixed = '{read_percent: 65, rank_mask: 3, row_base: 'h200, rows: 16, bank_mask: 'hffff,
+              columns: 64, longest: 3, gap_percent: 10};
+    traffic(mixed, 6000);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Test: idle_read
+  // ==========================================================================
+
+  task automatic test_idle_read();
+    int worst;
+    int samples;
+    cycle_limit = 20000;
+    worst       = 0;
+    samples     = 0;
+    settle_refresh();
+
+    for (int attempt = 0; attempt < 80 && samples < 24; attempt++) begin
+      int rank;
+      int bank;
+      int accepted_at;
+      int refreshes;
+      int start;
+      drain();
+      tick(24);
+      rank = attempt % 2;
+      bank = closed_bank(rank);
+      if (bank < 0)
+        continue;
+      refreshes = monitor.refresh_total[0] + monitor.refresh_total[1];
+      send(request(KIND_READ, make_address(rank, bank / 4, bank % 4, $urandom_range(4095, 0), $urandom_range(63, 0)),
+                   $urandom_range(1, 0), 0), accepted_at);
+      start = cycle;
+      while (monitor.last_activate_1 <= accepted_at && cycle < start + 400)
+        tick();
+
+      // A refresh in the window is other traffic: the sample is taken again
+      if (monitor.refresh_total[0] + monitor.refresh_total[1] != refreshes ||
+          monitor.last_refresh[rank] > accepted_at - monitor.active[P_TRFCAB] - 32)
+        continue;
+      if (monitor.last_activate_1 <= accepted_at) begin
+        report_error(cycle, "bench", $sformatf("no ACT-1 within 400 cycles of the read accepted in cycle %0d", accepted_at));
+        continue;
+      end
+      if (monitor.last_activate_command.rank != rank ||
+          monitor.last_activate_command.bank_group * 4 + monitor.last_activate_command.bank != bank)
+        report_error(cycle, "bench", $sformatf("ACT-1 of cycle %0d is not to the idle bank read", monitor.last_activate_1));
+      worst = max2(worst, monitor.last_activate_1 - accepted_at);
+      samples++;
+    end
+    if (samples < 24)
+      report_error(cycle, "bench", $sformatf("only %0d idle-bank reads without refresh nearby", samples));
+    $display("%0d idle-bank reads, worst ACT-1 in cycle %0d after acceptance", samples, worst);
+    $display("FIGURE idle_read_activate_cycles %0d", worst);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Test: random two-rank traffic
+  // ==========================================================================
+
+  task automatic stall_data_path(int cycles);
+    int stop;
+    stop = cycle + cycles;
+    while (cycle + 3000 < stop) begin
+      tick(2500);
+      data_path.stall(cycle, 700);
+    end
+  endtask
+
+  task automatic test_random(int seed);
+    profile_t profile;
+    cycle_limit = 30000;
+    data_path.set_delay(1, 16);
+    if (seed % 2 == 1) begin
+      profile = '{read_percent: 60, rank_mask: 3, row_base: $urandom_range('h3fff0, 0), rows: 4,
+                  bank_mask: 'hffff, columns: 8, longest: 3, gap_percent: 15};
+    end else begin
+      profile = '{read_percent: 40, rank_mask: 3, row_base: $urandom_range('h3fff0, 0), rows: 3,
+                  bank_mask: 'h0f0f, columns: 4, longest: 3, gap_percent: 5};
+      port.push(config_packet(KIND_SCHEDULER, OP_WATERMARKS, 0, 0, (4 << 6) | 16));
+    end
+
+    fork
+      traffic(profile, 14000);
+      stall_data_path(14000);
+    join
+    drain();
+
+    $display("rank switches %0d, read-write turnarounds %0d, multi-burst requests %0d, reads of written blocks %0d",
+             rank_switches, turnarounds, multi_burst, memory.same_block_reads);
+    $display("peak outstanding %0d reads, %0d writes", data_path.peak_read_outstanding, data_path.peak_write_outstanding);
+    if (rank_switches < 100 || turnarounds < 100 || multi_burst < 100 || memory.same_block_reads < 50)
+      report_error(cycle, "bench", "random traffic did not reach its coverage counts");
+    if (data_path.peak_read_outstanding < OUTSTANDING)
+      report_error(cycle, "bench", "random traffic never had 32 read bursts outstanding");
+  endtask
+
+  // ==========================================================================
+  // Test: same-address ordering
+  // ==========================================================================
+
+  // Order of two labelled bursts on the DFI
+  task automatic require_before(int first, int second, string what);
+    if (!memory.label_issue.exists(first) || !memory.label_issue.exists(second))
+      report_error(cycle, "ordering", $sformatf("%s: burst never issued", what));
+    else if (memory.label_issue[first] >= memory.label_issue[second])
+      report_error(cycle, "ordering", $sformatf("%s: cycle %0d is not before cycle %0d", what,
+                                                memory.label_issue[first], memory.label_issue[second]));
+  endtask
+
+  // Read stream over one row of four banks, kept one request ahead
+  bit stream_stop = 1'b0;
+
+  task automatic row_stream(int rank, int bank, int row, int columns);
+    int i;
+    i = 0;
+    while (!stream_stop) begin
+      if (port.backlog.size() == 0) begin
+        port.push(request(KIND_READ, make_address(rank, 0, bank, row, i % columns), 3, 0));
+        i++;
+      end
+      tick();
+    end
+  endtask
+
+  task automatic test_ordering();
+    logic [33:0] a;
+    logic [33:0] z;
+    int          accepted_at;
+    cycle_limit = 20000;
+    data_path.set_delay(1, 8);
+    wait_startup();
+
+    // Write then read, with a later write behind the read
+    a = make_address(0, 1, 2, 'h40, 5);
+    port.push(request(KIND_WRITE, a, 0, 0));
+    port.push(request(KIND_READ,  a, 0, 0));
+    port.push(request(KIND_WRITE, a, 0, 0));
+    port.push(request(KIND_READ,  a, 0, 0));
+    drain();
+
+    // Read then write while the write queue drains from its high watermark
+    a = make_address(0, 2, 1, 'h41, 9);
+    port.push(request(KIND_WRITE, a, 0, 0));
+    drain();
+    for (int i = 0; i < 26; i++)
+      port.push(request(KIND_WRITE, make_address(1, i % 4, (i / 4) % 4, 'h50 + i, i), 0, 0));
+    port.push(request(KIND_READ,  a, 0, 0));
+    port.push(request(KIND_WRITE, a, 0, 0));
+    port.push(request(KIND_READ,  a, 0, 0));
+    drain();
+
+    // Write then write, then reads of both lengths
+    a = make_address(1, 3, 0, 'h42, 17);
+    port.push(request(KIND_WRITE, a, 3, 0));
+    port.push(request(KIND_WRITE, a + 34'h20, 0, 0));
+    port.push(request(KIND_WRITE, a + 34'h20, 1, 0));
+    port.push(request(KIND_READ,  a, 3, 0));
+    port.push(request(KIND_READ,  a + 34'h40, 0, 0));
+    drain();
+
+    // Reads of different lengths over writes that cross a bank group, a
+    // column, a bank and a rank boundary
+    z = make_address(0, 2, 3, 'h43, 63);
+    port.push(request(KIND_WRITE, z, 3, 0));
+    port.push(request(KIND_READ,  z + 34'h20, 0, 0));
+    port.push(request(KIND_READ,  z + 34'h40, 1, 0));
+    port.push(request(KIND_READ,  z - 34'h20, 3, 0));
+    port.push(request(KIND_WRITE, z + 34'h40, 1, 0));
+    port.push(request(KIND_READ,  z, 2, 0));
+    port.push(request(KIND_READ,  z + 34'h60, 0, 0));
+    drain();
+
+    // Wrap of the byte address past 2^34
+    z = 34'h3_ffff_ffc0;
+    port.push(request(KIND_WRITE, z, 3, 0));
+    port.push(request(KIND_READ,  34'h0, 1, 0));
+    port.push(request(KIND_READ,  z + 34'h20, 3, 0));
+    drain();
+
+    // Read after two writes to one block
+    a = make_address(1, 0, 2, 'h44, 33);
+    port.push(request(KIND_WRITE, a, 1, 0));
+    port.push(request(KIND_WRITE, a + 34'h20, 0, 0));
+    port.push(request(KIND_READ,  a + 34'h20, 0, 0));
+    port.push(request(KIND_READ,  a, 0, 0));
+    drain();
+
+    // Same row, other column: the read must not wait for the write
+    stream_stop = 1'b0;
+    fork
+      row_stream(0, 1, 'h45, 32);
+      begin
+        tick(200);
+        send(request(KIND_WRITE, make_address(0, 1, 1, 'h45, 40), 0, 1), accepted_at);
+        send(request(KIND_READ,  make_address(0, 1, 1, 'h45, 41), 0, 2), accepted_at);
+        tick(400);
+        stream_stop = 1'b1;
+      end
+    join
+    drain();
+    require_before(2, 1, "read of the open row behind a write to another column of it");
+    if (memory.label_issue.exists(2))
+      $display("read behind a same-row write issued %0d cycles after acceptance", memory.label_issue[2] - accepted_at);
+
+    // Write-then-read-back with a full read queue, below the low watermark
+    stream_stop = 1'b0;
+    fork
+      row_stream(1, 2, 'h46, 64);
+      begin
+        tick(100);
+        for (int i = 0; i < 28; i++)
+          send(request(KIND_WRITE, make_address(0, i % 4, i / 8, 'h47 + i % 3, i), 0, 100 + i), accepted_at);
+        tick(300);
+        for (int i = 0; i < 28; i++)
+          send(request(KIND_READ, make_address(0, i % 4, i / 8, 'h47 + i % 3, i), 0, 200 + i), accepted_at);
+        tick(200);
+        stream_stop = 1'b1;
+      end
+    join
+    drain();
+    for (int i = 0; i < 28; i++)
+      require_before(100 + i, 200 + i, $sformatf("read-back %0d after its write", i));
+  endtask
+
+  // ==========================================================================
+  // Test: refresh postponement and bound
+  // ==========================================================================
+
+  task automatic set_refresh_interval(int interval);
+    configure(KIND_SCHEDULER, OP_WRITE, 0, P_TREFI, interval);
+    configure(KIND_CHECKER,   OP_WRITE, 0, P_TREFI, interval);
+    configure(KIND_SCHEDULER, OP_APPLY, 0, 0, 0);
+    wait_markers();
+  endtask
+
+  task automatic test_refresh();
+    profile_t busy;
+    bit       triggered;
+    int       interval;
+    int       trigger [3];
+    cycle_limit = 40000;
+    interval    = 400;
+    trigger     = '{8 * interval + 8, 7 * interval + 200, 7 * interval + 16};
+    data_path.set_delay(1, 6);
+    busy = '{read_percent: 50, rank_mask: 3, row_base: 'h800, rows: 64, bank_mask: 'hffff,
+             columns: 64, longest: 3, gap_percent: 0};
+    wait_startup();
+    set_refresh_interval(interval);
+
+    // Core reset while rank 0 owes seven or eight refreshes. Busy traffic
+    // starts just after an idle REFab, so the debt starts from none.
+    triggered = 1'b0;
+    for (int attempt = 0; attempt < 3 && !triggered; attempt++) begin
+      int start;
+      int refreshes;
+      settle_refresh();
+      start = cycle;
+      while (monitor.refresh_age(0) > 4 && cycle < start + 2 * interval)
+        tick();
+      fork
+        traffic(busy, 6000);
+      join_none
+      refreshes = monitor.refresh_total[0];
+      start     = cycle;
+      while (cycle < start + 5000 && !triggered && monitor.refresh_total[0] == refreshes) begin
+        if (monitor.refresh_age(0) >= trigger[attempt]) begin
+          $display("core reset %0d cycles after the last REFab to rank 0", monitor.refresh_age(0));
+          core_reset(8);
+          triggered = 1'b1;
+        end
+        tick();
+      end
+      if (!triggered) begin
+        $display("rank 0 refreshed ahead of the reset point, attempt %0d", attempt);
+        stop_traffic();
+        drain();
+      end
+    end
+    if (!triggered)
+      report_error(cycle, "bench", "refreshes of a busy rank were never postponed to seven or more");
+    wait_startup();
+    tick(1500);
+    stop_traffic();
+    drain();
+
+    // Steady postponement under load, then an idle stretch
+    set_refresh_interval(interval);
+    fork
+      traffic(busy, 5000);
+    join
+    drain();
+    tick(1500);
+    $display("longest gap between REFab commands: rank 0 %0d, rank 1 %0d cycles",
+             monitor.longest_refresh_gap[0], monitor.longest_refresh_gap[1]);
+    if (monitor.longest_refresh_gap[0] < 6 * interval)
+      report_error(cycle, "bench", "no refresh postponement was seen");
+  endtask
+
+  // ==========================================================================
+  // Test: timing-set changes under traffic
+  // ==========================================================================
+
+  task automatic test_config();
+    profile_t    background;
+    timing_set_t other;
+    int          accepted_at;
+    cycle_limit = 30000;
+    data_path.set_delay(1, 10);
+    background = '{read_percent: 60, rank_mask: 3, row_base: 'h900, rows: 8, bank_mask: 'hffff,
+                   columns: 16, longest: 3, gap_percent: 30};
+    fork
+      traffic(background, 100000);
+    join_none
+    tick(600);
+
+    // Staged values change nothing before their apply
+    configure(KIND_SCHEDULER, OP_WRITE, 0, P_TRCD, 8);
+    configure(KIND_CHECKER,   OP_WRITE, 0, P_TRCD, 30);
+    tick(500);
+
+    // Scheduler copy first; the value is wider than tRCD and truncates to 16
+    configure(KIND_SCHEDULER, OP_WRITE, 0, P_TRCD, 'h050);
+    configure(KIND_CHECKER,   OP_WRITE, 0, P_TRCD, 16);
+    configure(KIND_SCHEDULER, OP_APPLY, 0, 0, 0);
+    wait_markers();
+    tick(500);
+
+    // Checker copy first
+    configure(KIND_CHECKER,   OP_WRITE, 0, P_TRAS, 38);
+    configure(KIND_CHECKER,   OP_WRITE, 0, P_TRPPB, 17);
+    configure(KIND_SCHEDULER, OP_WRITE, 0, P_TRAS, 38);
+    configure(KIND_SCHEDULER, OP_WRITE, 0, P_TRPPB, 17);
+    configure(KIND_SCHEDULER, OP_APPLY, 0, 0, 0);
+    wait_markers();
+    tick(500);
+
+    // Back-to-back packets
+    port.push(config_packet(KIND_SCHEDULER, OP_WRITE, 0, P_TRRD, 5));
+    port.push(config_packet(KIND_CHECKER,   OP_WRITE, 0, P_TRRD, 5));
+    port.push(config_packet(KIND_SCHEDULER, OP_WRITE, 0, P_TWTR, 10));
+    port.push(config_packet(KIND_CHECKER,   OP_WRITE, 0, P_TWTR, 10));
+    port.push(config_packet(KIND_SCHEDULER, OP_WRITE, 0, P_TFAW, 20));
+    port.push(config_packet(KIND_CHECKER,   OP_WRITE, 0, P_TFAW, 20));
+    port.push(config_packet(KIND_SCHEDULER, OP_WATERMARKS, 0, 0, (6 << 6) | 20));
+    port.push(config_packet(KIND_SCHEDULER, OP_APPLY, 0, 0, 0));
+    wait_markers();
+    tick(500);
+
+    // Frequency set point 1 with a slower set, then back to set point 0.
+    // RL and WL stay, because a burst in flight keeps its own latency.
+    other = reset_set;
+    other[P_TRCD]   = 18;
+    other[P_TRAS]   = 40;
+    other[P_TRPPB]  = 17;
+    other[P_TRPAB]  = 19;
+    other[P_TRRD]   = 5;
+    other[P_TFAW]   = 20;
+    other[P_TWR]    = 30;
+    other[P_TRTP]   = 7;
+    other[P_TWTR]   = 9;
+    other[P_TRFCAB] = 240;
+    other[P_TREFI]  = 3000;
+    for (int i = 0; i < PARAMETERS; i++) begin
+      port.push(config_packet(KIND_SCHEDULER, OP_WRITE, 1, i, other[i]));
+      port.push(config_packet(KIND_CHECKER,   OP_WRITE, 1, i, other[i]));
+    end
+    configure(KIND_CHECKER,   OP_SELECT, 1, 0, 0);
+    configure(KIND_SCHEDULER, OP_SELECT, 1, 0, 0);
+    configure(KIND_SCHEDULER, OP_APPLY, 0, 0, 0);
+    wait_markers();
+    tick(800);
+    configure(KIND_SCHEDULER, OP_SELECT, 0, 0, 0);
+    configure(KIND_CHECKER,   OP_SELECT, 0, 0, 0);
+    configure(KIND_SCHEDULER, OP_APPLY, 0, 0, 0);
+    wait_markers();
+    tick(500);
+
+    // Apply with nothing staged for the checker
+    fault_allowed[F_CONFIG] = 1'b1;
+    configure(KIND_SCHEDULER, OP_APPLY, 0, 0, 0);
+    wait_markers();
+    $display("marker of the apply with nothing staged in cycle %0d", cycle);
+    expect_fault(F_CONFIG, fault_due(1));
+    tick(800);
+
+    stop_traffic();
+    drain();
+    if (port.applies != monitor.markers || port.stale_applies != 1)
+      report_error(cycle, "bench", $sformatf("%0d applies, %0d markers, %0d applies with nothing staged",
+                                             port.applies, monitor.markers, port.stale_applies));
+    if (fault_rises[F_CONFIG] != 1)
+      report_error(cycle, "bench", "fault_config did not rise exactly once");
+  endtask
+
+  // ==========================================================================
+  // Test: core resets in mid-traffic
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    profile_t moving;
+    cycle_limit = 30000;
+    data_path.set_delay(1, 10);
+    moving = '{read_percent: 60, rank_mask: 3, row_base: 'ha00, rows: 32, bank_mask: 'hffff,
+               columns: 64, longest: 3, gap_percent: 20};
+    fork
+      traffic(moving, 100000);
+    join_none
+    tick(800);
+
+    // At every offset from an ACT-1 on the DFI, the first two before its ACT-2
+    for (int offset = 0; offset <= 4; offset++) begin
+      int start;
+      start = cycle;
+      while (monitor.last_activate_1 != cycle && cycle < start + 2000)
+        tick();
+      if (monitor.last_activate_1 != cycle)
+        report_error(cycle, "bench", "no ACT-1 seen for a core reset");
+      tick(offset);
+
+      // Done pulses in reset are ignored
+      if (offset == 2) begin
+        rst_core_n = 1'b0;
+        req_valid  = 1'b0;
+        tick(2);
+        data_path.extra_read_done  = 1'b1;
+        data_path.extra_write_done = 1'b1;
+      end
+      core_reset(4 + offset);
+      tick(600 + $urandom_range(200, 0));
+    end
+    stop_traffic();
+    drain();
+
+    // Activates still in the pipeline, from a read to an idle bank
+    for (int offset = 1; offset <= 4; offset++) begin
+      int rank;
+      int bank;
+      int accepted_at;
+      settle_refresh();
+      drain();
+      rank = offset % 2;
+      bank = closed_bank(rank);
+      if (bank < 0)
+        bank = 0;
+      send(request(KIND_READ, make_address(rank, bank / 4, bank % 4, $urandom_range(4095, 0), 7), 0, 0), accepted_at);
+      while (cycle < accepted_at + 5 - offset)
+        tick();
+      core_reset(4);
+      wait_startup();
+    end
+
+    fork
+      traffic(moving, 1500);
+    join
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Test: safe resets
+  // ==========================================================================
+
+  task automatic spurious_done(bit write);
+    if (write)
+      data_path.extra_write_done = 1'b1;
+    else
+      data_path.extra_read_done = 1'b1;
+  endtask
+
+  task automatic test_reset_safe();
+    profile_t moving;
+    real      delays [4] = '{1.0, 2.0, 3.0, 4.0};
+    cycle_limit = 30000;
+    data_path.set_delay(1, 10);
+    moving = '{read_percent: 60, rank_mask: 3, row_base: 'hb00, rows: 16, bank_mask: 'hffff,
+               columns: 64, longest: 3, gap_percent: 20};
+    fork
+      traffic(moving, 100000);
+    join_none
+    tick(800);
+
+    // Safe reset alone, shortest and longer, during traffic
+    safe_reset(20);
+    tick(300);
+    safe_reset(60);
+    tick(300);
+
+    // A standing fault survives a safe reset
+    stop_traffic();
+    drain();
+    spurious_done(1'b0);
+    expect_fault(F_HANDSHAKE, fault_due(1));
+    tick(60);
+    fork
+      traffic(moving, 100000);
+    join_none
+    tick(200);
+    safe_reset(24);
+    tick(300);
+
+    // A core reset clears the acknowledged flag, a safe reset the output
+    core_reset(60);
+    tick(600);
+    safe_reset(24);
+    tick(200);
+    if (fault_handshake)
+      report_error(cycle, "faults", "fault_handshake shown again after its core reset and a safe reset");
+    stop_traffic();
+    drain();
+
+    // A fault 1 to 4 ns before the core reset is not lost
+    foreach (delays[i]) begin
+      clean_resets();
+      wait_startup();
+      tick(20);
+      spurious_done(1'b1);
+      fault_allowed[F_HANDSHAKE] = 1'b1;
+      tick();
+      @(posedge clk_core);
+      expect_fault(F_HANDSHAKE, $realtime + 6 * SAFE_PERIOD);
+      #(delays[i]);
+      rst_core_n = 1'b0;
+      req_valid  = 1'b0;
+      tick(60);
+      rst_core_n = 1'b1;
+      wait_startup();
+      if (!fault_handshake)
+        report_error(cycle, "faults", $sformatf("fault_handshake lost by a core reset %0.1f ns after it", delays[i]));
+      safe_reset(24);
+      tick(40);
+      if (fault_handshake)
+        report_error(cycle, "faults", "fault_handshake shown again after its core reset and a safe reset");
+    end
+
+    // Both resets together clear a standing fault in both domains
+    spurious_done(1'b0);
+    expect_fault(F_HANDSHAKE, fault_due(1));
+    tick(60);
+    rst_core_n = 1'b0;
+    req_valid  = 1'b0;
+    assert_safe_reset();
+    tick(24);
+    release_safe_reset();
+    tick(8);
+    rst_core_n = 1'b1;
+    wait_startup();
+    if (fault_handshake)
+      report_error(cycle, "faults", "fault_handshake shown again after both resets together");
+
+    fork
+      traffic(moving, 1500);
+    join
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Test: error injections and fault classes
+  // ==========================================================================
+
+  // One read or write burst to a closed bank, and its column command cycle
+  task automatic one_burst(int kind, int length, output int issued);
+    int rank;
+    int bank;
+    int accepted_at;
+    int label;
+    label = 1000 + cycle;
+    rank  = $urandom_range(1, 0);
+    bank  = closed_bank(rank);
+    if (bank < 0)
+      bank = 0;
+    send(request(kind, make_address(rank, bank / 4, bank % 4, $urandom_range(4095, 0), $urandom_range(63, 0)),
+                 length, label), accepted_at);
+    drain();
+    issued = memory.label_issue.exists(label) ? memory.label_issue[label] : cycle;
+  endtask
+
+  task automatic inject(int kind, int bits);
+    configure(kind, OP_INJECT, 0, 0, bits);
+    tick(4);
+  endtask
+
+  task automatic light_traffic(int cycles);
+    profile_t light;
+    light = '{read_percent: 50, rank_mask: 3, row_base: 'hc00, rows: 8, bank_mask: 'hffff,
+              columns: 64, longest: 1, gap_percent: 60};
+    fork
+      traffic(light, cycles);
+    join
+    drain();
+  endtask
+
+  task automatic segment(string name);
+    $display("segment: %s", name);
+    clean_resets();
+    wait_startup();
+  endtask
+
+  // A two-burst request after the injection, then a one-burst request
+  task automatic tagged_injection(int bit_number, int kind, int error_tags, string name);
+    int errors;
+    int issued;
+    segment(name);
+    fault_allowed[F_PARITY] = 1'b1;
+    inject(KIND_SCHEDULER, 1 << bit_number);
+    errors = memory.error_tags;
+    one_burst(kind, 1, issued);
+    expect_fault(F_PARITY, $realtime + 6 * SAFE_PERIOD);
+    one_burst(kind, 0, issued);
+    if (memory.error_tags != errors + error_tags)
+      report_error(cycle, "faults", $sformatf("%s: %0d tags with err, expected %0d", name,
+                                              memory.error_tags - errors, error_tags));
+  endtask
+
+  task automatic standing_injection(int kind, int bit_number, int fault, string name);
+    int errors;
+    segment(name);
+    fault_allowed[fault] = 1'b1;
+    errors = memory.error_tags;
+    inject(kind, 1 << bit_number);
+    expect_fault(fault, fault_due(800));
+    light_traffic(700);
+    tick(100);
+    if (memory.error_tags != errors)
+      report_error(cycle, "faults", $sformatf("%s: a tag has err", name));
+  endtask
+
+  task automatic reserved_packet(int kind, int operation, int fsp, string name);
+    segment(name);
+    fault_allowed[F_CONFIG] = 1'b1;
+    configure(kind, operation, fsp, 2, 20);
+    expect_fault(F_CONFIG, fault_due(16));
+    light_traffic(300);
+    tick(40);
+  endtask
+
+  task automatic test_faults();
+    int accepted_at;
+    int issued;
+    int start;
+    cycle_limit = 40000;
+    data_path.set_delay(1, 6);
+
+    // Tag and payload parity
+    tagged_injection(0, KIND_READ,  2, "read payload parity");
+    tagged_injection(1, KIND_WRITE, 2, "write payload parity");
+    tagged_injection(2, KIND_READ,  1, "read tag parity");
+    tagged_injection(3, KIND_WRITE, 1, "write tag parity");
+    tagged_injection(4, KIND_READ,  1, "read scoreboard parity");
+
+    // Counter residues and timing-set parity
+    standing_injection(KIND_SCHEDULER, 5, F_RESIDUE, "scheduler counter residue");
+    standing_injection(KIND_SCHEDULER, 6, F_PARITY,  "scheduler tRCD parity");
+    standing_injection(KIND_CHECKER,   0, F_RESIDUE, "checker counter residue");
+    standing_injection(KIND_CHECKER,   1, F_PARITY,  "checker tRCD parity");
+
+    // Activate pair sent twice: only deselects follow the first pair, and
+    // later requests fill the queue unanswered until req_ready falls
+    segment("activate sent twice");
+    settle_refresh();
+    fault_allowed[F_ILLEGAL] = 1'b1;
+    inject(KIND_SCHEDULER, 8'h80);
+    start = monitor.last_activate_2;
+    send(request(KIND_READ, make_address(0, 1, 1, 'h77, 3), 0, 0), accepted_at);
+    while (monitor.last_activate_2 == start && cycle < accepted_at + 200)
+      tick();
+    dfi_quiet_from         = cycle;
+    memory.blocked         = 1'b1;
+    data_path.tags_blocked = 1'b1;
+    expect_fault(F_ILLEGAL, fault_due(32));
+    tick(100);
+    start = port.packets_accepted;
+    for (int i = 0; i < 40; i++)
+      port.push(random_read());
+    tick(600);
+    if (port.packets_accepted - start < QUEUE_DEPTH - READY_FREE - 1 || port.idle() || req_ready)
+      report_error(cycle, "faults", $sformatf("%0d of 40 reads accepted after the checker blocked a command, req_ready %0d",
+                                              port.packets_accepted - start, req_ready));
+    port.backlog.delete();
+    tick(200);
+
+    // Reserved configuration packets
+    reserved_packet(KIND_SCHEDULER, 5, 0, "reserved operation");
+    reserved_packet(KIND_CHECKER, OP_APPLY, 0, "apply to the checker");
+    reserved_packet(KIND_CHECKER, OP_WATERMARKS, 0, "watermarks to the checker");
+    reserved_packet(KIND_SCHEDULER, OP_WRITE, 3, "set point 3");
+
+    // Done pulses with nothing outstanding
+    segment("read done with nothing outstanding");
+    spurious_done(1'b0);
+    expect_fault(F_HANDSHAKE, fault_due(1));
+    tick(60);
+    one_burst(KIND_READ, 1, issued);
+    segment("write done with nothing outstanding");
+    spurious_done(1'b1);
+    expect_fault(F_HANDSHAKE, fault_due(1));
+    tick(60);
+    one_burst(KIND_WRITE, 1, issued);
+
+    // A core reset disarms every injection
+    segment("injections cleared by a core reset");
+    inject(KIND_SCHEDULER, 8'h1f);
+    clean_resets();
+    wait_startup();
+    issued = memory.error_tags;
+    light_traffic(600);
+    if (memory.error_tags != issued)
+      report_error(cycle, "faults", "an injection survived the core reset");
+    segment("end");
+    light_traffic(300);
+  endtask
+
+endmodule
