@@ -117,9 +117,14 @@ It never depends on ``req_valid``. It is high while each of the read and write
 queues has at least 12 free entries, counting the entries of every packet
 already accepted, so a packet can be accepted in every cycle while it stays
 high. Configuration packets take no entry but are accepted under the same
-rule. ``req_ready`` is low while the core reset is asserted and rises within 4
-cycles after ``rst_core_n`` is released. The queue depth is 32 entries per
-direction.
+rule. The queue depth is 24 entries per direction.
+
+The entry of a burst is free again at the latest in the cycle after its RD16
+or WR16 is on the DFI. The entry of the first burst of a request holds the
+payload word of the whole request, so it stays in use until every burst of
+that request has its command on the DFI. ``req_ready`` follows a change of
+occupancy within 8 cycles. It is low while the core reset is asserted and
+rises within 4 cycles after ``rst_core_n`` is released.
 
 4 Commands on the DFI
 =====================
@@ -353,7 +358,9 @@ passes it. If no packet of kind 3 with operation 0 or 1 was accepted since the
 checker's last switch, the checker keeps its set and ``fault_config`` is set.
 The counters of commands already issued keep the values they were loaded with,
 so a distance that starts before the marker is judged by the old set even when
-the later command of the pair follows the marker.
+the later command of the pair follows the marker. An activate whose ACT-1
+leaves before the marker counts as before it, even when its ACT-2 follows the
+marker.
 
 6 Tags and the data-path handshake
 ==================================
@@ -385,7 +392,7 @@ the clock running. A core reset alone does the following.
 - ``dfi_cs`` is 0, except that an ACT-1 already on the DFI is completed by its
   ACT-2 in its normal cycle. ``dp_*`` and ``tag_*`` valid outputs are low.
 - Both timing sets return to their reset values (section 5.2), the watermarks
-  to one half and one eighth of the queue depth (16 and 4), and every armed
+  to one half and one eighth of the queue depth (12 and 3), and every armed
   error injection is cleared.
 - Every bank state is unknown. After the release, each rank receives PREab,
   then CAS, then REFab, in that order, before any other command. Every timing

@@ -6,7 +6,7 @@
 module mullein_dmc
   import dmc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic                 req_valid,
   output logic                 req_ready,

@@ -20,6 +20,7 @@ package dmc_memory_model_pkg;
     int           accepted;
     int           expected_writer;
     burst_state_t state;
+    bit           commanded;
     bit           error_expected;
     int           label;
   } burst_t;
@@ -29,6 +30,8 @@ package dmc_memory_model_pkg;
     command_t command;
     int       writer;
     bit       tag_error;
+    int       number;
+    bit       ambiguous;
   } read_command_t;
 
   typedef struct {
@@ -54,6 +57,16 @@ package dmc_memory_model_pkg;
     int             request_first   [1024];
     int             request_length  [1024];
     int             request_pending [1024];
+
+    // Queue entries held by the first burst of a partly issued request
+    bit             request_write     [1024];
+    int             request_commanded [1024];
+    bit             first_commanded   [1024];
+    int             held_reads;
+    int             held_writes;
+
+    // RD16 commands whose burst the address does not settle before the tag
+    int             ambiguous_reads;
 
     // Writer of each block: latest accepted, and last on the DFI
     int             latest_write [longint];
@@ -95,6 +108,9 @@ package dmc_memory_model_pkg;
         request_length[i]  = 0;
         request_pending[i] = 0;
       end
+      held_reads      = 0;
+      held_writes     = 0;
+      ambiguous_reads = 0;
       for (int i = 0; i < 64; i++)
         slot_owner[i] = 0;
       read_issued          = 0;
@@ -158,6 +174,9 @@ package dmc_memory_model_pkg;
       request_first[packet.id]   = next_sequence;
       request_length[packet.id]  = packet.length + 1;
       request_pending[packet.id] = packet.length + 1;
+      request_write[packet.id]     = is_write;
+      request_commanded[packet.id] = 0;
+      first_commanded[packet.id]   = 1'b0;
 
       for (int k = 0; k <= packet.length; k++) begin
         burst_t      burst;
@@ -173,6 +192,7 @@ package dmc_memory_model_pkg;
         burst.slot            = (packet.slot + k) % 64;
         burst.accepted        = now;
         burst.state           = BURST_QUEUED;
+        burst.commanded       = 1'b0;
         burst.error_expected  = 1'b0;
         burst.expected_writer = 0;
         burst.label           = (k == 0) ? packet.label : 0;
@@ -199,6 +219,53 @@ package dmc_memory_model_pkg;
     endfunction
 
     // ========================================================================
+    // Queue entries in use
+    // ========================================================================
+
+    function bit holds_entry(int id);
+      return request_length[id] > 1 && first_commanded[id] && request_commanded[id] < request_length[id];
+    endfunction
+
+    function void mark_commanded(int number, bit value);
+      int id;
+      bit held_before;
+      id = bursts[number].id;
+      if (bursts[number].commanded == value)
+        return;
+      held_before = holds_entry(id);
+      bursts[number].commanded = value;
+      request_commanded[id] += value ? 1 : -1;
+      if (bursts[number].index == 0)
+        first_commanded[id] = value;
+      if (request_write[id])
+        held_writes += int'(holds_entry(id)) - int'(held_before);
+      else
+        held_reads += int'(holds_entry(id)) - int'(held_before);
+    endfunction
+
+    // A RD16 is taken to be the oldest uncommanded read of its block, and
+    // its tag corrects that. A wrong guess moves at most two held entries.
+    function int read_entries_unsure();
+      return 2 * ambiguous_reads;
+    endfunction
+
+    function void correct_guess(int guess, int number);
+      if (guess == number)
+        return;
+      if (bursts[number].commanded) begin
+        foreach (read_commands[i])
+          if (read_commands[i].number == number) begin
+            read_commands[i].number = guess;
+            return;
+          end
+        return;
+      end
+      mark_commanded(number, 1'b1);
+      if (guess != 0 && bursts.exists(guess))
+        mark_commanded(guess, 1'b0);
+    endfunction
+
+    // ========================================================================
     // Column commands on the DFI
     // ========================================================================
 
@@ -214,9 +281,22 @@ package dmc_memory_model_pkg;
       end
 
       if (command.kind == CMD_RD16) begin
+        int guess;
+        int candidates;
+        guess      = 0;
+        candidates = 0;
+        foreach (bursts[n])
+          if (!bursts[n].is_write && !bursts[n].commanded && bursts[n].address == address) begin
+            if (guess == 0)
+              guess = n;
+            candidates++;
+          end
+        if (guess != 0)
+          mark_commanded(guess, 1'b1);
+        ambiguous_reads += int'(candidates > 1);
         read_commands.push_back('{cycle: now, command: command,
                                   writer: contents.exists(block) ? contents[block] : 0,
-                                  tag_error: arm_read_tag});
+                                  tag_error: arm_read_tag, number: guess, ambiguous: candidates > 1});
         arm_read_tag = 1'b0;
         read_issued++;
         return;
@@ -246,8 +326,9 @@ package dmc_memory_model_pkg;
           report_error(now, "memory model", $sformatf("%s of %s comes %0d cycles after acceptance",
                                                       describe(command), name_of(number),
                                                       now - bursts[number].accepted));
-        contents[block]         = number;
+        contents[block]       = number;
         bursts[number].state  = BURST_ISSUED;
+        mark_commanded(number, 1'b1);
         if (bursts[number].label != 0)
           label_issue[bursts[number].label] = now;
         write_commands.push_back('{cycle: now, number: number, tag_error: arm_write_tag});
@@ -271,6 +352,7 @@ package dmc_memory_model_pkg;
         return;
       end
       entry = read_commands.pop_front();
+      ambiguous_reads -= int'(entry.ambiguous);
       if (request_pending[id] == 0 || index >= request_length[id]) begin
         report_error(now, "memory model", $sformatf("read tag ID %0d burst %0d names no pending burst", id, index));
         return;
@@ -293,6 +375,8 @@ package dmc_memory_model_pkg;
                      $sformatf("read ID %0d burst %0d of block %h by the RD16 of cycle %0d returns %s, the order requires %s",
                                id, index, burst.address, entry.cycle, name_of(entry.writer),
                                name_of(burst.expected_writer)));
+      if (address == burst.address)
+        correct_guess(entry.number, number);
       if (entry.writer != 0)
         same_block_reads++;
       if (burst.label != 0)
@@ -396,6 +480,9 @@ package dmc_memory_model_pkg;
       write_accepts.delete();
       read_issued          = 0;
       write_issued         = 0;
+      held_reads           = 0;
+      held_writes          = 0;
+      ambiguous_reads      = 0;
       read_bound_reported  = 1'b0;
       write_bound_reported = 1'b0;
       blocked              = 1'b0;

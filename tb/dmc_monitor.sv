@@ -54,6 +54,7 @@ package dmc_monitor_pkg;
 
     // One bound per rule and resource: the earliest legal cycle and its source
     bound_t          t1  [2][16];
+    bound_t          t1_refresh  [2];
     bound_t          t2_activate [2];
     bound_t          t2_refresh  [2];
     bound_t          t3  [2][16];
@@ -121,6 +122,7 @@ package dmc_monitor_pkg;
       markers         = 0;
       t11             = '{at: NEVER, from: NEVER};
       for (int r = 0; r < 2; r++) begin
+        t1_refresh[r]  = '{at: NEVER, from: NEVER};
         t2_activate[r] = '{at: NEVER, from: NEVER};
         t2_refresh[r]  = '{at: NEVER, from: NEVER};
         t5[r]          = '{at: NEVER, from: NEVER};
@@ -347,7 +349,7 @@ package dmc_monitor_pkg;
       r = command.rank;
       require(t16[r], now, "T16 (REFab to any command, same rank)", describe(command));
       require(t5[r], now, "T5 (activate to activate, same rank)", describe(command));
-      require(t6[r][t6_next[r]], now, "T6 (tFAW, activate to the fifth activate)", describe(command));
+      require(t6[r][t6_next[r]], now, "T6 (tFAW, activate to the fourth activate after it)", describe(command));
       if (bank_state[r][b] != BANK_OPENING && !activate_1_before_reset)
         fail(now, $sformatf("%s to a bank in state %s", describe(command), bank_state[r][b].name()));
       bank_state[r][b]    = BANK_OPEN;
@@ -442,6 +444,7 @@ package dmc_monitor_pkg;
       require(t9[r],    now, "T9 (precharge to precharge, tPPD)", what);
       bank_state[r][b] = BANK_CLOSED;
       t1[r][b]         = raised(t1[r][b], now + active[P_TRPPB], now);
+      t1_refresh[r]    = raised(t1_refresh[r], now + active[P_TRPPB], now);
       t9[r]            = raised(t9[r], now + active[P_TPPD], now);
     endfunction
 
@@ -472,6 +475,7 @@ package dmc_monitor_pkg;
       for (int b = 0; b < 16; b++)
         if (bank_state[r][b] != BANK_CLOSED)
           fail(now, $sformatf("%s while BG %0d BA %0d is %s", what, b / 4, b % 4, bank_state[r][b].name()));
+      require(t1_refresh[r], now, "T1 (PREpb to REFab of its rank)", what);
       require(t2_refresh[r], now, "T2 (PREab to REFab, same rank)", what);
       t16[r] = raised(t16[r], now + active[P_TRFCAB], now);
       if (since_refresh[r] > longest_refresh_gap[r])
@@ -531,7 +535,8 @@ package dmc_monitor_pkg;
         require(t7[r][b], now, "T7 (RD16 to precharge, tRTP)", what);
         require(t8[r][b], now, "T8 (WR16 to precharge, write recovery)", what);
         require(t9[r],    now, "T9 (precharge to precharge, tPPD)", what);
-        t1[r][b] = raised(t1[r][b], now + event_entry.precharge_to_activate, now);
+        t1[r][b]      = raised(t1[r][b], now + event_entry.precharge_to_activate, now);
+        t1_refresh[r] = raised(t1_refresh[r], now + event_entry.precharge_to_activate, now);
         t9[r]    = raised(t9[r], now + event_entry.precharge_to_precharge, now);
         if (bank_state[r][b] == BANK_CLOSING)
           bank_state[r][b] = BANK_CLOSED;

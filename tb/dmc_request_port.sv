@@ -31,9 +31,11 @@ package dmc_request_port_pkg;
     int      reads_accepted_before;
     int      writes_accepted_before;
 
-    // Column commands seen on the DFI one and two samples ago
+    // Column commands and held entries one and two samples ago
     int      reads_issued_before  [2];
     int      writes_issued_before [2];
+    int      reads_held_before    [2];
+    int      writes_held_before   [2];
 
     int      ready_lag;
     int      longest_ready_lag;
@@ -73,6 +75,8 @@ package dmc_request_port_pkg;
       writes_accepted_before = 0;
       reads_issued_before    = '{0, 0};
       writes_issued_before   = '{0, 0};
+      reads_held_before      = '{0, 0};
+      writes_held_before     = '{0, 0};
       for (int f = 0; f < 3; f++)
         scheduler_staged[f] = reset_set;
       scheduler_select = 0;
@@ -99,6 +103,10 @@ package dmc_request_port_pkg;
       writes_issued_before[1] = writes_issued_before[0];
       reads_issued_before[0]  = memory.read_issued;
       writes_issued_before[0] = memory.write_issued;
+      reads_held_before[1]    = reads_held_before[0];
+      writes_held_before[1]   = writes_held_before[0];
+      reads_held_before[0]    = memory.held_reads + memory.read_entries_unsure();
+      writes_held_before[0]   = memory.held_writes;
 
       if (!current_valid && backlog.size() > 0)
         take_next();
@@ -154,10 +162,11 @@ package dmc_request_port_pkg;
         report_error(now, "request port", $sformatf("%0d reads and %0d writes accepted and not issued, queue depth %0d",
                                                     queued_reads, queued_writes, QUEUE_DEPTH));
 
-      // Pessimistic count: every packet accepted, and an entry freed by the
-      // cycle after its command is on the DFI
-      queued_reads  = reads_accepted - reads_issued_before[1];
-      queued_writes = writes_accepted - writes_issued_before[1];
+      // Pessimistic count: every packet accepted, an entry freed by the
+      // cycle after its command is on the DFI, and the first entry of a
+      // request held until every burst of it is on the DFI
+      queued_reads  = reads_accepted - reads_issued_before[1] + reads_held_before[1];
+      queued_writes = writes_accepted - writes_issued_before[1] + writes_held_before[1];
       if (!ready && QUEUE_DEPTH - queued_reads >= READY_FREE && QUEUE_DEPTH - queued_writes >= READY_FREE) begin
         ready_lag++;
         if (ready_lag > longest_ready_lag)

@@ -64,14 +64,11 @@ package dmc_tb_pkg;
   localparam int OP_INJECT     = 3;
   localparam int OP_WATERMARKS = 4;
 
-  localparam int QUEUE_DEPTH   = 32;
+  localparam int QUEUE_DEPTH   = 24;
   localparam int READY_FREE    = 12;
+  localparam int READY_LAG     = 8;
   localparam int OUTSTANDING   = 32;
   localparam int ISSUE_BOUND   = 8192;
-
-  // The specification gives no latency from the release of a queue entry to
-  // req_ready, so req_ready may follow the bench's count this much later.
-  localparam int READY_LAG     = 8;
 
   typedef struct {
     int          kind;

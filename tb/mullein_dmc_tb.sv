@@ -139,6 +139,10 @@ module mullein_dmc_tb;
   event sampled;
 
   // Figures and coverage counts
+  // DFI printout window, from +trace_from= and +trace_to=
+  int   trace_from     = 0;
+  int   trace_to       = -1;
+
   bit   stream_measure = 1'b0;
   int   stream_count   = 0;
   int   stream_first   = 0;
@@ -184,6 +188,8 @@ module mullein_dmc_tb;
     // Commands
     command = monitor.sample(cycle, dfi_cs, dfi_address, in_reset);
     note_command(command);
+    if (command.kind != CMD_DESELECT && cycle >= trace_from && cycle <= trace_to)
+      $display("DFI cycle %0d: %s", cycle, describe(command));
     if (dp_rd_valid != (command.kind == CMD_RD16))
       report_error(cycle, "data path", $sformatf("dp_rd_valid %0d with %s on the DFI", dp_rd_valid, describe(command)));
     if (dp_wr_valid != (command.kind == CMD_WR16))
@@ -571,7 +577,7 @@ module mullein_dmc_tb;
     start = cycle;
     while (!monitor.markers_done()) begin
       if (cycle > start + ISSUE_BOUND) begin
-        report_error(cycle, "bench", "no NOP marker within 2048 cycles of an apply");
+        report_error(cycle, "bench", $sformatf("no NOP marker within %0d cycles of an apply", ISSUE_BOUND));
         return;
       end
       tick();
@@ -598,6 +604,8 @@ module mullein_dmc_tb;
     int seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($urandom(seed));
@@ -756,7 +764,7 @@ module mullein_dmc_tb;
     end else begin
       profile = '{read_percent: 40, rank_mask: 3, row_base: $urandom_range('h3fff0, 0), rows: 3,
                   bank_mask: 'h0f0f, columns: 4, longest: 3, gap_percent: 5};
-      port.push(config_packet(KIND_SCHEDULER, OP_WATERMARKS, 0, 0, (4 << 6) | 16));
+      port.push(config_packet(KIND_SCHEDULER, OP_WATERMARKS, 0, 0, ((QUEUE_DEPTH / 8) << 6) | (QUEUE_DEPTH / 2)));
     end
 
     fork
@@ -822,7 +830,7 @@ module mullein_dmc_tb;
     a = make_address(0, 2, 1, 'h41, 9);
     port.push(request(KIND_WRITE, a, 0, 0));
     drain();
-    for (int i = 0; i < 26; i++)
+    for (int i = 0; i < QUEUE_DEPTH - 6; i++)
       port.push(request(KIND_WRITE, make_address(1, i % 4, (i / 4) % 4, 'h50 + i, i), 0, 0));
     port.push(request(KIND_READ,  a, 0, 0));
     port.push(request(KIND_WRITE, a, 0, 0));
@@ -888,17 +896,17 @@ module mullein_dmc_tb;
       row_stream(1, 2, 'h46, 64);
       begin
         tick(100);
-        for (int i = 0; i < 28; i++)
+        for (int i = 0; i < QUEUE_DEPTH - 4; i++)
           send(request(KIND_WRITE, make_address(0, i % 4, i / 8, 'h47 + i % 3, i), 0, 100 + i), accepted_at);
         tick(300);
-        for (int i = 0; i < 28; i++)
+        for (int i = 0; i < QUEUE_DEPTH - 4; i++)
           send(request(KIND_READ, make_address(0, i % 4, i / 8, 'h47 + i % 3, i), 0, 200 + i), accepted_at);
         tick(200);
         stream_stop = 1'b1;
       end
     join
     drain();
-    for (int i = 0; i < 28; i++)
+    for (int i = 0; i < QUEUE_DEPTH - 4; i++)
       require_before(100 + i, 200 + i, $sformatf("read-back %0d after its write", i));
   endtask
 
@@ -1021,7 +1029,7 @@ module mullein_dmc_tb;
     port.push(config_packet(KIND_CHECKER,   OP_WRITE, 0, P_TWTR, 10));
     port.push(config_packet(KIND_SCHEDULER, OP_WRITE, 0, P_TFAW, 20));
     port.push(config_packet(KIND_CHECKER,   OP_WRITE, 0, P_TFAW, 20));
-    port.push(config_packet(KIND_SCHEDULER, OP_WATERMARKS, 0, 0, (6 << 6) | 20));
+    port.push(config_packet(KIND_SCHEDULER, OP_WATERMARKS, 0, 0, ((QUEUE_DEPTH / 4) << 6) | (QUEUE_DEPTH / 2 + 2)));
     port.push(config_packet(KIND_SCHEDULER, OP_APPLY, 0, 0, 0));
     wait_markers();
     tick(500);
@@ -1333,7 +1341,9 @@ module mullein_dmc_tb;
     standing_injection(KIND_CHECKER,   1, F_PARITY,  "checker tRCD parity");
 
     // Activate pair sent twice: only deselects follow the first pair, and
-    // later requests fill the queue unanswered until req_ready falls
+    // later requests fill the queue unanswered until req_ready falls. Up to
+    // one column credit per outstanding burst can be picked and dropped
+    // before the queue fills, so the reads sent are well over both counts.
     segment("activate sent twice");
     settle_refresh();
     fault_allowed[F_ILLEGAL] = 1'b1;
@@ -1348,12 +1358,13 @@ module mullein_dmc_tb;
     expect_fault(F_ILLEGAL, fault_due(32));
     tick(100);
     start = port.packets_accepted;
-    for (int i = 0; i < 40; i++)
+    for (int i = 0; i < 2 * (QUEUE_DEPTH + OUTSTANDING); i++)
       port.push(random_read());
-    tick(600);
+    tick(3000);
+    $display("%0d reads accepted after the checker blocked a command", port.packets_accepted - start);
     if (port.packets_accepted - start < QUEUE_DEPTH - READY_FREE - 1 || port.idle() || req_ready)
-      report_error(cycle, "faults", $sformatf("%0d of 40 reads accepted after the checker blocked a command, req_ready %0d",
-                                              port.packets_accepted - start, req_ready));
+      report_error(cycle, "faults", $sformatf("%0d of %0d reads accepted after the checker blocked a command, req_ready %0d",
+                                              port.packets_accepted - start, 2 * (QUEUE_DEPTH + OUTSTANDING), req_ready));
     port.backlog.delete();
     tick(200);
 
