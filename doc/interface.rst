@@ -256,8 +256,9 @@ two reads of one block.
 The scheduler prefers, among the bursts whose commands are legal, row hits
 over other bursts and older over younger. Reads go before writes, except that
 writes are drained from the high watermark down to the low watermark, writes
-are issued whenever no read is eligible, and a write that an older-arrived read
-of the same block waits on is issued at once. Open rows are closed by
+are issued whenever no read is eligible, and writes are drained at once, in
+their usual order, while a read waits on a write of the same block that
+arrived before it. Open rows are closed by
 auto-precharge when no other queued burst hits them. Every burst reaches the
 DFI within 8,192 cycles of its acceptance, while no fault is set.
 
