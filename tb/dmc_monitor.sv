@@ -98,6 +98,8 @@ package dmc_monitor_pkg;
     int              last_activate_2;
     command_t        last_activate_command;
     int              markers;
+    int              activates;
+    int              bank_precharges;
 
     // ========================================================================
     // Construction and resets
@@ -120,6 +122,8 @@ package dmc_monitor_pkg;
       last_activate_command = '{kind: CMD_DESELECT, rank: 0, bank_group: 0, bank: 0, column: 0,
                                 auto_precharge: 1'b0, row_part: 0, row: 0};
       markers         = 0;
+      activates       = 0;
+      bank_precharges = 0;
       t11             = '{at: NEVER, from: NEVER};
       for (int r = 0; r < 2; r++) begin
         t1_refresh[r]  = '{at: NEVER, from: NEVER};
@@ -360,6 +364,7 @@ package dmc_monitor_pkg;
       t6[r][t6_next[r]]   = '{at: now + active[P_TFAW], from: now};
       t6_next[r]          = (t6_next[r] + 1) % 4;
       last_activate_2     = now;
+      activates++;
     endfunction
 
     function void column_command(int now, command_t command, int b);
@@ -446,6 +451,7 @@ package dmc_monitor_pkg;
       t1[r][b]         = raised(t1[r][b], now + active[P_TRPPB], now);
       t1_refresh[r]    = raised(t1_refresh[r], now + active[P_TRPPB], now);
       t9[r]            = raised(t9[r], now + active[P_TPPD], now);
+      bank_precharges++;
     endfunction
 
     function void precharge_all(int now, command_t command);
@@ -570,6 +576,14 @@ package dmc_monitor_pkg;
 
     function bit bank_closed(int r, int b);
       return bank_state[r][b] == BANK_CLOSED;
+    endfunction
+
+    function bit bank_open(int r, int b);
+      return bank_state[r][b] == BANK_OPEN;
+    endfunction
+
+    function bit row_open(int r, int b, int row);
+      return bank_state[r][b] == BANK_OPEN && open_row[r][b] == row;
     endfunction
 
     function bit markers_done();

@@ -550,14 +550,14 @@ module mullein_dmc_tb;
     end
   endtask
 
-  // Cycle at which the packet is accepted
+  // Cycle at which the packet is accepted, after every packet queued ahead of it
   task automatic send(packet_t packet, output int accepted_at);
-    int accepted_before;
+    int accepted_target;
     int start;
-    accepted_before = port.packets_accepted;
+    accepted_target = port.packets_accepted + port.backlog.size() + int'(port.current_valid) + 1;
     start  = cycle;
     port.push(packet);
-    while (port.packets_accepted == accepted_before) begin
+    while (port.packets_accepted < accepted_target) begin
       if (cycle > start + 4000) begin
         report_error(cycle, "bench", "packet not accepted within 4000 cycles");
         break;
@@ -908,6 +908,49 @@ module mullein_dmc_tb;
     drain();
     for (int i = 0; i < QUEUE_DEPTH - 4; i++)
       require_before(100 + i, 200 + i, $sformatf("read-back %0d after its write", i));
+
+    // Row hits in all four bank groups
+    row_hit_phase(KIND_WRITE, 0, 1, 'h48, 12);
+    row_hit_phase(KIND_READ,  1, 3, 'h49, 12);
+    row_hit_phase(KIND_WRITE, 1, 2, 'h4a, 12);
+  endtask
+
+  // The first request opens one row in each bank group, and every later
+  // burst hits one of those rows, so no other activate or PREpb may follow.
+  // A row that a read left open may need one PREpb first. A phase with a
+  // refresh in it is run again on another row.
+  task automatic row_hit_phase(int kind, int rank, int bank, int row, int requests);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      int activates;
+      int precharges;
+      int refreshes;
+      int misses;
+      int open_elsewhere;
+      settle_refresh();
+      drain();
+      misses         = 0;
+      open_elsewhere = 0;
+      for (int g = 0; g < 4; g++) begin
+        bit hit;
+        hit             = monitor.row_open(rank, g * 4 + bank, row + attempt);
+        misses         += int'(!hit);
+        open_elsewhere += int'(monitor.bank_open(rank, g * 4 + bank) && !hit);
+      end
+      activates  = monitor.activates;
+      precharges = monitor.bank_precharges;
+      refreshes  = monitor.refresh_total[rank];
+      for (int i = 0; i < requests; i++)
+        port.push(request(kind, make_address(rank, 0, bank, row + attempt, i), 3, 0));
+      drain();
+      if (monitor.refresh_total[rank] != refreshes)
+        continue;
+      if (monitor.activates - activates > misses || monitor.bank_precharges - precharges > open_elsewhere)
+        report_error(cycle, "ordering", $sformatf("%0d activates and %0d PREpb for %0d requests to four rows, %0d not open",
+                                                  monitor.activates - activates, monitor.bank_precharges - precharges,
+                                                  requests, misses));
+      return;
+    end
+    report_error(cycle, "bench", "every row-hit phase had a refresh in it");
   endtask
 
   // ==========================================================================
@@ -990,6 +1033,7 @@ module mullein_dmc_tb;
 
   task automatic test_config();
     profile_t    background;
+    profile_t    writes;
     timing_set_t other;
     int          accepted_at;
     cycle_limit = 30000;
@@ -1033,6 +1077,17 @@ module mullein_dmc_tb;
     port.push(config_packet(KIND_SCHEDULER, OP_APPLY, 0, 0, 0));
     wait_markers();
     tick(500);
+
+    // Set points 2 and 1 keep their reset values where nothing was written
+    for (int fsp = 2; fsp >= 1; fsp--) begin
+      configure(KIND_SCHEDULER, OP_WRITE, fsp, P_TRCD, 16 + fsp);
+      configure(KIND_CHECKER,   OP_WRITE, fsp, P_TRCD, 16 + fsp);
+      configure(KIND_CHECKER,   OP_SELECT, fsp, 0, 0);
+      configure(KIND_SCHEDULER, OP_SELECT, fsp, 0, 0);
+      configure(KIND_SCHEDULER, OP_APPLY, 0, 0, 0);
+      wait_markers();
+      tick(500);
+    end
 
     // Frequency set point 1 with a slower set, then back to set point 0.
     // RL and WL stay, because a burst in flight keeps its own latency.
@@ -1078,6 +1133,22 @@ module mullein_dmc_tb;
                                              port.applies, monitor.markers, port.stale_applies));
     if (fault_rises[F_CONFIG] != 1)
       report_error(cycle, "bench", "fault_config did not rise exactly once");
+
+    // Every residue of tWR and tPPD, under write traffic with auto-precharge
+    writes = '{read_percent: 20, rank_mask: 3, row_base: 'h980, rows: 32, bank_mask: 'hffff,
+               columns: 64, longest: 3, gap_percent: 20};
+    for (int i = 0; i < 9; i++) begin
+      configure(KIND_SCHEDULER, OP_WRITE, 0, P_TWR,  28 + i % 3);
+      configure(KIND_CHECKER,   OP_WRITE, 0, P_TWR,  28 + i % 3);
+      configure(KIND_SCHEDULER, OP_WRITE, 0, P_TPPD, 2 + i / 3);
+      configure(KIND_CHECKER,   OP_WRITE, 0, P_TPPD, 2 + i / 3);
+      configure(KIND_SCHEDULER, OP_APPLY, 0, 0, 0);
+      wait_markers();
+      fork
+        traffic(writes, 300);
+      join
+      drain();
+    end
   endtask
 
   // ==========================================================================
@@ -1234,6 +1305,24 @@ module mullein_dmc_tb;
     if (fault_handshake)
       report_error(cycle, "faults", "fault_handshake shown again after both resets together");
 
+    // Test mode bypasses both reset synchronizers
+    spurious_done(1'b1);
+    expect_fault(F_HANDSHAKE, fault_due(1));
+    tick(60);
+    test_mode = 1'b1;
+    tick(4);
+    safe_reset(24);
+    tick(40);
+    core_reset(8);
+    wait_startup();
+    tick(100);
+    safe_reset(24);
+    tick(40);
+    if (fault_handshake)
+      report_error(cycle, "faults", "fault_handshake shown again after a core and a safe reset in test mode");
+    test_mode = 1'b0;
+    tick(4);
+
     fork
       traffic(moving, 1500);
     join
@@ -1259,6 +1348,12 @@ module mullein_dmc_tb;
                  length, label), accepted_at);
     drain();
     issued = memory.label_issue.exists(label) ? memory.label_issue[label] : cycle;
+  endtask
+
+  // A safe reset alone leaves the flag set, so the output shows it again
+  task automatic safe_reset_alone();
+    safe_reset(24);
+    tick(40);
   endtask
 
   task automatic inject(int kind, int bits);
@@ -1296,6 +1391,7 @@ module mullein_dmc_tb;
     if (memory.error_tags != errors + error_tags)
       report_error(cycle, "faults", $sformatf("%s: %0d tags with err, expected %0d", name,
                                               memory.error_tags - errors, error_tags));
+    safe_reset_alone();
   endtask
 
   task automatic standing_injection(int kind, int bit_number, int fault, string name);
@@ -1309,6 +1405,7 @@ module mullein_dmc_tb;
     tick(100);
     if (memory.error_tags != errors)
       report_error(cycle, "faults", $sformatf("%s: a tag has err", name));
+    safe_reset_alone();
   endtask
 
   task automatic reserved_packet(int kind, int operation, int fsp, string name);
@@ -1318,6 +1415,42 @@ module mullein_dmc_tb;
     expect_fault(F_CONFIG, fault_due(16));
     light_traffic(300);
     tick(40);
+    safe_reset_alone();
+  endtask
+
+  // The flag is set a few cycles before the core reset, well before the
+  // output stage can acknowledge it, so the output must still rise.
+  task automatic fault_before_core_reset(int fault, realtime delay, string name);
+    int start;
+    segment(name);
+    fault_allowed[fault] = 1'b1;
+    if (fault == F_PARITY) begin
+      settle_refresh();
+      inject(KIND_SCHEDULER, 8'h04);
+      port.push(request(KIND_READ, make_address(0, 2, 1, 'h5a, 3), 0, 0));
+      start = cycle;
+      while (!(tag_rd_valid && tag_rd_err) && cycle < start + 400)
+        tick();
+      if (!tag_rd_valid)
+        report_error(cycle, "faults", $sformatf("%s: no read tag with err", name));
+    end else begin
+      configure(KIND_SCHEDULER, 5, 0, 2, 20);
+      tick(2);
+      @(posedge clk_core);
+    end
+    expect_fault(fault, $realtime + 6 * SAFE_PERIOD);
+    #(delay);
+    rst_core_n = 1'b0;
+    req_valid  = 1'b0;
+    tick(24);
+    rst_core_n = 1'b1;
+    wait_startup();
+    if (!fault_outputs[fault])
+      report_error(cycle, "faults", $sformatf("%s: %s lost by the core reset", name, FAULT_NAME[fault]));
+    safe_reset_alone();
+    if (fault_outputs[fault])
+      report_error(cycle, "faults", $sformatf("%s: %s shown again after its core reset and a safe reset", name,
+                                              FAULT_NAME[fault]));
   endtask
 
   task automatic test_faults();
@@ -1380,11 +1513,18 @@ module mullein_dmc_tb;
     expect_fault(F_HANDSHAKE, fault_due(1));
     tick(60);
     one_burst(KIND_READ, 1, issued);
+    safe_reset_alone();
     segment("write done with nothing outstanding");
     spurious_done(1'b1);
     expect_fault(F_HANDSHAKE, fault_due(1));
     tick(60);
     one_burst(KIND_WRITE, 1, issued);
+    safe_reset_alone();
+
+    // Faults just before a core reset
+    for (int i = 0; i < 4; i++)
+      fault_before_core_reset(F_PARITY, 0.1 + 1.3 * i, "tag parity just before a core reset");
+    fault_before_core_reset(F_CONFIG, 1.0, "reserved packet just before a core reset");
 
     // A core reset disarms every injection
     segment("injections cleared by a core reset");
