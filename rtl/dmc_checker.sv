@@ -253,6 +253,9 @@ module dmc_checker
   logic [ALL_BANKS-1:0] bank_effect;
   logic [ALL_BANKS-1:0] bank_residue_error;
 
+  logic [ALL_BANKS-1:0][5:0] bank_auto_tppd;
+  logic [ALL_BANKS-1:0][1:0] bank_auto_tppd_residue;
+
   for (genvar b = 0; b < ALL_BANKS; b++) begin : bank
 
     localparam int  RANK          = b / BANKS;
@@ -278,9 +281,17 @@ module dmc_checker
     logic       pending_next;
     logic       effect;
 
+    logic              issue_auto_precharge;
+    logic [5:0]        auto_tppd;
+    logic [1:0]        auto_tppd_residue;
+    logic signed [9:0] read_window_low;
+    logic signed [9:0] write_window_low;
+
     assign hit      = command_single & (command_index == 5'(b));
     assign rank_hit = command_single & (command_rank == 1'(RANK));
     assign effect   = pending & (to_precharge <= 7'd1);
+
+    assign issue_auto_precharge = hit & is_column & auto_precharge;
 
     // Activate to column command
     always_comb begin
@@ -363,6 +374,19 @@ module dmc_checker
       pending                  <= pending_next;
     end
 
+    // The implied precharge keeps the tPPD of the set that timed its column
+    // command, because a timing-set switch may come before it takes effect.
+    always_ff @(posedge clk) begin
+      if (issue_auto_precharge) begin
+        auto_tppd         <= timing.tppd;
+        auto_tppd_residue <= timing_residue.tppd;
+      end
+    end
+
+    // Near window below a pending auto-precharge, by its own tPPD
+    assign read_window_low  = issue_auto_precharge ? read_near_low : read_effect_limit - 10'(auto_tppd);
+    assign write_window_low = issue_auto_precharge ? write_near_low : write_effect_limit - 10'(auto_tppd);
+
     // Bank permissions for the next slot
     assign allow_act_next[b]        = ~open_next & (precharge_to_act_next <= 8'd1);
     assign allow_column_next[b]     = open_next & (act_to_column_next <= 7'd1);
@@ -377,12 +401,14 @@ module dmc_checker
     assign bank_activate_ready_next[b]  = precharge_to_act_next <= 8'd1;
     assign bank_near_precharge_next[b]  = pending_next & ($signed(10'(to_precharge_next)) <= precharge_near_limit);
     assign bank_near_read_next[b]       = pending_next
-                                        & ($signed(10'(to_precharge_next)) > read_near_low)
+                                        & ($signed(10'(to_precharge_next)) > read_window_low)
                                         & ($signed(10'(to_precharge_next)) < read_near_high);
     assign bank_near_write_next[b]      = pending_next
-                                        & ($signed(10'(to_precharge_next)) > write_near_low)
+                                        & ($signed(10'(to_precharge_next)) > write_window_low)
                                         & ($signed(10'(to_precharge_next)) < write_near_high);
     assign bank_effect[b]               = effect;
+    assign bank_auto_tppd[b]            = auto_tppd;
+    assign bank_auto_tppd_residue[b]    = auto_tppd_residue;
 
     assign bank_residue_error[b] = (residue_of(9'(act_to_column)) != act_to_column_residue)
                                  | (residue_of(9'(to_precharge)) != to_precharge_residue)
@@ -406,6 +432,8 @@ module dmc_checker
 
     logic             selected;
     logic             effect;
+    logic [5:0]       effect_tppd;
+    logic [1:0]       effect_tppd_residue;
     rank_phase_e      phase;
     rank_phase_e      phase_next;
     logic [5:0]       preab_to_act;
@@ -459,6 +487,18 @@ module dmc_checker
 
     assign selected = command_single & (command_rank == 1'(r));
     assign effect   = |bank_effect[r*BANKS +: BANKS];
+
+    // tPPD of the auto-precharge that takes effect
+    always_comb begin
+      effect_tppd         = 6'd0;
+      effect_tppd_residue = 2'd0;
+      for (int i = 0; i < BANKS; i++) begin
+        if (bank_effect[r*BANKS + i]) begin
+          effect_tppd         = effect_tppd | bank_auto_tppd[r*BANKS + i];
+          effect_tppd_residue = effect_tppd_residue | bank_auto_tppd_residue[r*BANKS + i];
+        end
+      end
+    end
 
     // Start-up order after a core reset: PREab, CAS, REFab
     always_comb begin
@@ -539,9 +579,12 @@ module dmc_checker
       if (reset) begin
         pre_to_pre_next         = RESET_PRE_TO_PRE;
         pre_to_pre_residue_next = residue_of(9'(RESET_PRE_TO_PRE));
-      end else if ((selected & (is_prepb | is_preab)) | effect) begin
+      end else if (selected & (is_prepb | is_preab)) begin
         pre_to_pre_next         = timing.tppd;
         pre_to_pre_residue_next = timing_residue.tppd;
+      end else if (effect) begin
+        pre_to_pre_next         = effect_tppd;
+        pre_to_pre_residue_next = effect_tppd_residue;
       end
     end
 
