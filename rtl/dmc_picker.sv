@@ -30,11 +30,11 @@ module dmc_picker
   input  logic [31:0]                             read_bank_hit_any,
   input  logic [31:0]                             read_bank_hit_multiple,
   input  logic [1:0]                              read_rank_work,
-  input  logic [QUEUE_DEPTH-1:0]                  read_dependency_target,
+  input  logic                                    read_dependency_wait,
   input  logic [4:0]                              read_selected_bank,
   input  logic [17:0]                             read_selected_row,
   input  logic [5:0]                              read_selected_column,
-  input  logic                                    read_selected_error,
+  input  logic [QUEUE_DEPTH-1:0]                  read_entry_error,
 
   input  logic [QUEUE_DEPTH-1:0]                  write_entry_ready,
   input  logic [QUEUE_DEPTH-1:0]                  write_entry_hit,
@@ -48,7 +48,7 @@ module dmc_picker
   input  logic [4:0]                              write_selected_bank,
   input  logic [17:0]                             write_selected_row,
   input  logic [5:0]                              write_selected_column,
-  input  logic                                    write_selected_error,
+  input  logic [QUEUE_DEPTH-1:0]                  write_entry_error,
 
   output logic [QUEUE_DEPTH-1:0]                  read_select,
   output logic [QUEUE_DEPTH-1:0]                  write_select,
@@ -104,7 +104,9 @@ module dmc_picker
   logic       pick_write;
   logic       pick_precharge;
   logic       pick_rank_command;
+  logic       pick_bank_command;
   logic       pick_busy;
+  logic       pick_closes;
   logic [4:0] pick_bank;
 
   assign pick_activate     = (pick.kind == CMD_ACT);
@@ -113,26 +115,26 @@ module dmc_picker
   assign pick_column       = pick_read | pick_write;
   assign pick_precharge    = (pick.kind == CMD_PREPB);
   assign pick_rank_command = (pick.kind == CMD_PREAB) | (pick.kind == CMD_REF) | (pick.kind == CMD_CAS);
-  assign pick_busy         = pick_activate | pick_column | pick_precharge | pick_rank_command;
+  assign pick_bank_command = pick_activate | pick_column | pick_precharge;
+  assign pick_busy         = pick_bank_command | pick_rank_command;
+  assign pick_closes       = pick_precharge | (pick.kind == CMD_PREAB) | (pick_column & pick.auto_precharge);
   assign pick_bank         = {pick.rank, pick.bank_group, pick.bank};
 
   logic [1:0] rank_masked;
   logic [1:0] precharge_masked;
-  logic       read_credit;
-  logic       write_credit;
+  logic [1:0] credit;
   logic       auto_precharge_allowed;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       rank_masked[r]      = pick_busy & (pick.rank == r[0]);
-      precharge_masked[r] = (pick.rank == r[0])
-                          & (pick_precharge | (pick.kind == CMD_PREAB) | (pick_column & pick.auto_precharge));
+      precharge_masked[r] = pick_closes & (pick.rank == r[0]);
     end
   end
 
   // Credits count the column command in the pick register as outstanding
-  assign read_credit  = (read_outstanding < 6'd31) | ((read_outstanding == 6'd31) & ~pick_read);
-  assign write_credit = (write_outstanding < 6'd31) | ((write_outstanding == 6'd31) & ~pick_write);
+  assign credit[0] = (read_outstanding < 6'd31) | ((read_outstanding == 6'd31) & ~pick_read);
+  assign credit[1] = (write_outstanding < 6'd31) | ((write_outstanding == 6'd31) & ~pick_write);
 
   // Auto-precharge checks were made with the old set in the two picks after a switch
   assign auto_precharge_allowed = ~apply_now & ~apply_settling;
@@ -141,38 +143,28 @@ module dmc_picker
   // Per-bank permissions
   // ==========================================================================
 
-  logic [31:0] bank_masked;
-  logic [31:0] read_column_allowed;
-  logic [31:0] write_column_allowed;
-  logic [31:0] other_allowed;
-  logic [31:0] other_starved_allowed;
-  logic [31:0] read_auto_allowed;
-  logic [31:0] write_auto_allowed;
+  // Registered flags only, so that the pick register enters each entry's term last
+  logic [1:0][31:0] column_allowed;
+  logic [31:0]      other_allowed;
+  logic [31:0]      other_starved_allowed;
+  logic [1:0][31:0] auto_allowed;
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      logic rank;
-      logic activate_allowed;
-      logic precharge_allowed;
+      logic refresh_held;
 
-      rank           = b[4];
-      bank_masked[b] = ((pick_activate | pick_column | pick_precharge) & (pick_bank == 5'(b)))
-                     | (pick_rank_command & (pick.rank == rank));
+      refresh_held = refresh_active[b / 16];
 
-      activate_allowed  = activate_ok[b] & ~bank_masked[b] & ~pick_activate & ~refresh_active[rank];
-      precharge_allowed = precharge_ok[b] & ~bank_masked[b] & ~precharge_masked[rank] & ~refresh_active[rank];
+      column_allowed[0][b] = read_ok[b] & ~refresh_held;
+      column_allowed[1][b] = write_ok[b] & ~refresh_held;
 
       // Only one of the two applies to a bank, by its open state
-      other_allowed[b]         = activate_allowed | (precharge_allowed & ~hit_any[b]);
-      other_starved_allowed[b] = activate_allowed | precharge_allowed;
+      other_allowed[b]         = (activate_ok[b] | (precharge_ok[b] & ~hit_any[b])) & ~refresh_held;
+      other_starved_allowed[b] = (activate_ok[b] | precharge_ok[b]) & ~refresh_held;
 
-      read_column_allowed[b]  = read_ok[b] & ~bank_masked[b] & ~pick_column & ~refresh_active[rank] & read_credit;
-      write_column_allowed[b] = write_ok[b] & ~bank_masked[b] & ~pick_column & ~refresh_active[rank] & write_credit;
-
-      read_auto_allowed[b]  = read_auto_precharge_ok[b] & ~hit_multiple[b] & ~precharge_masked[rank]
-                            & auto_precharge_allowed;
-      write_auto_allowed[b] = write_auto_precharge_ok[b] & ~hit_multiple[b] & ~precharge_masked[rank]
-                            & auto_precharge_allowed;
+      // Close the row when no other queued burst hits it
+      auto_allowed[0][b] = read_auto_precharge_ok[b] & ~hit_multiple[b];
+      auto_allowed[1][b] = write_auto_precharge_ok[b] & ~hit_multiple[b];
     end
   end
 
@@ -182,21 +174,23 @@ module dmc_picker
 
   logic [1:0][N-1:0]            entry_ready;
   logic [1:0][N-1:0]            entry_hit;
+  logic [1:0][N-1:0]            entry_open;
   logic [1:0][N-1:0]            entry_starved;
+  logic [1:0][N-1:0]            entry_error;
   logic [1:0][N-1:0][4:0]       entry_bank;
   logic [1:0][N-1:0][N-1:0]     entry_older;
-  logic [1:0][31:0]             column_allowed;
   logic [1:0][N-1:0]            candidate;
   logic [1:0][N-1:0]            winner;
   logic [1:0]                   any_candidate;
   logic [1:0]                   any_starved_candidate;
 
-  assign entry_ready    = {write_entry_ready, read_entry_ready};
-  assign entry_hit      = {write_entry_hit, read_entry_hit};
-  assign entry_starved  = {write_entry_starved, read_entry_starved};
-  assign entry_bank     = {write_entry_bank, read_entry_bank};
-  assign entry_older    = {write_entry_older, read_entry_older};
-  assign column_allowed = {write_column_allowed, read_column_allowed};
+  assign entry_ready   = {write_entry_ready, read_entry_ready};
+  assign entry_hit     = {write_entry_hit, read_entry_hit};
+  assign entry_open    = {write_entry_open, read_entry_open};
+  assign entry_starved = {write_entry_starved, read_entry_starved};
+  assign entry_error   = {write_entry_error, read_entry_error};
+  assign entry_bank    = {write_entry_bank, read_entry_bank};
+  assign entry_older   = {write_entry_older, read_entry_older};
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
@@ -205,15 +199,35 @@ module dmc_picker
       logic [N-1:0] chosen_class;
 
       for (int i = 0; i < N; i++) begin
-        logic allowed;
+        logic [4:0] bank;
+        logic       allowed;
+        logic       same_bank;
+        logic       same_rank;
+        logic       masked;
+
+        bank = entry_bank[q][i];
+
         if (entry_hit[q][i]) begin
-          allowed = column_allowed[q][entry_bank[q][i]] & (~starved_waits | entry_starved[q][i]);
+          allowed = column_allowed[q][bank] & (~starved_waits | entry_starved[q][i]);
         end else if (entry_starved[q][i]) begin
-          allowed = other_starved_allowed[entry_bank[q][i]];
+          allowed = other_starved_allowed[bank];
         end else begin
-          allowed = other_allowed[entry_bank[q][i]];
+          allowed = other_allowed[bank];
         end
-        candidate[q][i] = entry_ready[q][i] & allowed;
+
+        // An open bank takes a precharge and a closed one an activate, as the entry's own flag says
+        same_bank = (bank == pick_bank);
+        same_rank = (bank[4] == pick.rank);
+        masked    = (same_bank & pick_bank_command) | (same_rank & pick_rank_command);
+        if (entry_hit[q][i]) begin
+          masked |= pick_column | ~credit[q];
+        end else if (entry_open[q][i]) begin
+          masked |= same_rank & pick_closes;
+        end else begin
+          masked |= pick_activate;
+        end
+
+        candidate[q][i] = entry_ready[q][i] & allowed & ~masked;
       end
 
       // Starved entries first, then row hits, then the rest
@@ -248,48 +262,96 @@ module dmc_picker
   // ==========================================================================
 
   logic [6:0] write_count;
-  logic       write_waited_on;
   logic       write_starved;
   logic       write_preferred;
   logic       choose_write;
 
   assign write_count     = 7'(N) - write_free;
-  assign write_waited_on = |read_dependency_target;
   assign write_starved   = |write_entry_starved;
 
   // Reads first, except in a drain, for a write that a read waits on, or for a starved write
-  assign write_preferred = (drain | write_waited_on | write_starved) & ~any_starved_candidate[0];
+  assign write_preferred = (drain | read_dependency_wait | write_starved) & ~any_starved_candidate[0];
   assign choose_write    = any_candidate[1] & (~any_candidate[0] | write_preferred);
 
   // ==========================================================================
   // Command of the winning entry
   // ==========================================================================
 
-  logic [N-1:0] queue_winner;
-  logic         queue_hit;
-  logic         queue_open;
-  logic [4:0]   queue_bank;
-  logic [17:0]  queue_row;
-  logic [5:0]   queue_column;
-  logic         queue_error;
-  logic         queue_auto_precharge;
+  logic [1:0]       winner_hit;
+  logic [1:0]       winner_open;
+  logic [1:0]       winner_error;
+  logic [1:0]       winner_auto_precharge;
+  logic [1:0][4:0]  selected_bank;
+  logic             queue_hit;
+  logic             queue_open;
+  logic [4:0]       queue_bank;
+  logic [17:0]      queue_row;
+  logic [5:0]       queue_column;
+  logic             queue_error;
+  logic             queue_auto_precharge;
+
+  assign selected_bank = {write_selected_bank, read_selected_bank};
 
   always_comb begin
-    queue_winner = choose_write ? winner[1] : winner[0];
-    queue_hit    = |(queue_winner & (choose_write ? write_entry_hit : read_entry_hit));
-    queue_open   = |(queue_winner & (choose_write ? write_entry_open : read_entry_open));
-    queue_bank   = choose_write ? write_selected_bank : read_selected_bank;
-    queue_row    = choose_write ? write_selected_row : read_selected_row;
-    queue_column = choose_write ? write_selected_column : read_selected_column;
-    queue_error  = choose_write ? write_selected_error : read_selected_error;
+    for (int q = 0; q < 2; q++) begin
+      winner_hit[q]            = |(winner[q] & entry_hit[q]);
+      winner_open[q]           = |(winner[q] & entry_open[q]);
+      winner_error[q]          = |(winner[q] & entry_error[q]);
+      winner_auto_precharge[q] = auto_allowed[q][selected_bank[q]] & ~precharge_masked[selected_bank[q][4]];
+    end
 
-    // Close the row when no other queued burst hits it
-    queue_auto_precharge = choose_write ? write_auto_allowed[queue_bank] : read_auto_allowed[queue_bank];
+    queue_hit            = choose_write ? winner_hit[1] : winner_hit[0];
+    queue_open           = choose_write ? winner_open[1] : winner_open[0];
+    queue_error          = choose_write ? winner_error[1] : winner_error[0];
+    queue_bank           = choose_write ? write_selected_bank : read_selected_bank;
+    queue_row            = choose_write ? write_selected_row : read_selected_row;
+    queue_column         = choose_write ? write_selected_column : read_selected_column;
+    queue_auto_precharge = auto_precharge_allowed
+                         & (choose_write ? winner_auto_precharge[1] : winner_auto_precharge[0]);
   end
 
   // ==========================================================================
   // Next pick
   // ==========================================================================
+
+  // Slot, marker, start-up and refresh commands come first and never wait on the queues
+  cmd_kind_e fixed_kind;
+  logic      fixed_rank;
+  logic      fixed_taken;
+
+  always_comb begin
+    fixed_kind  = CMD_NONE;
+    fixed_rank  = 1'b0;
+    fixed_taken = 1'b1;
+
+    if (slot_reserved) begin
+      fixed_kind = CMD_NONE;
+    end else if (apply_pending) begin
+      fixed_kind = CMD_NOP;
+    end else if (startup_precharge[0] & precharge_all_ok[0] & ~rank_masked[0]) begin
+      fixed_kind = CMD_PREAB;
+    end else if (startup_precharge[1] & precharge_all_ok[1] & ~rank_masked[1]) begin
+      fixed_kind = CMD_PREAB;
+      fixed_rank = 1'b1;
+    end else if (startup_cas[0] & ~rank_masked[0]) begin
+      fixed_kind = CMD_CAS;
+    end else if (startup_cas[1] & ~rank_masked[1]) begin
+      fixed_kind = CMD_CAS;
+      fixed_rank = 1'b1;
+    end else if (refresh_active[0] & rank_open[0] & precharge_all_ok[0] & ~rank_masked[0]) begin
+      fixed_kind = CMD_PREAB;
+    end else if (refresh_active[0] & ~rank_open[0] & refresh_ok[0] & ~rank_masked[0]) begin
+      fixed_kind = CMD_REF;
+    end else if (refresh_active[1] & rank_open[1] & precharge_all_ok[1] & ~rank_masked[1]) begin
+      fixed_kind = CMD_PREAB;
+      fixed_rank = 1'b1;
+    end else if (refresh_active[1] & ~rank_open[1] & refresh_ok[1] & ~rank_masked[1]) begin
+      fixed_kind = CMD_REF;
+      fixed_rank = 1'b1;
+    end else begin
+      fixed_taken = 1'b0;
+    end
+  end
 
   pick_t pick_next;
   logic  queue_column_pick;
@@ -297,39 +359,12 @@ module dmc_picker
   logic  write_column_pick;
 
   always_comb begin
-    pick_next                  = '0;
-    pick_next.kind             = CMD_NONE;
-    queue_column_pick          = 1'b0;
+    pick_next         = '0;
+    pick_next.kind    = fixed_kind;
+    pick_next.rank    = fixed_rank;
+    queue_column_pick = 1'b0;
 
-    if (slot_reserved) begin
-      pick_next.kind = CMD_NONE;
-    end else if (apply_pending) begin
-      pick_next.kind = CMD_NOP;
-    end else if (startup_precharge[0] & precharge_all_ok[0] & ~rank_masked[0]) begin
-      pick_next.kind = CMD_PREAB;
-      pick_next.rank = 1'b0;
-    end else if (startup_precharge[1] & precharge_all_ok[1] & ~rank_masked[1]) begin
-      pick_next.kind = CMD_PREAB;
-      pick_next.rank = 1'b1;
-    end else if (startup_cas[0] & ~rank_masked[0]) begin
-      pick_next.kind = CMD_CAS;
-      pick_next.rank = 1'b0;
-    end else if (startup_cas[1] & ~rank_masked[1]) begin
-      pick_next.kind = CMD_CAS;
-      pick_next.rank = 1'b1;
-    end else if (refresh_active[0] & rank_open[0] & precharge_all_ok[0] & ~rank_masked[0]) begin
-      pick_next.kind = CMD_PREAB;
-      pick_next.rank = 1'b0;
-    end else if (refresh_active[0] & ~rank_open[0] & refresh_ok[0] & ~rank_masked[0]) begin
-      pick_next.kind = CMD_REF;
-      pick_next.rank = 1'b0;
-    end else if (refresh_active[1] & rank_open[1] & precharge_all_ok[1] & ~rank_masked[1]) begin
-      pick_next.kind = CMD_PREAB;
-      pick_next.rank = 1'b1;
-    end else if (refresh_active[1] & ~rank_open[1] & refresh_ok[1] & ~rank_masked[1]) begin
-      pick_next.kind = CMD_REF;
-      pick_next.rank = 1'b1;
-    end else if (any_candidate[0] | any_candidate[1]) begin
+    if (~fixed_taken & (any_candidate[0] | any_candidate[1])) begin
       if (queue_hit) begin
         pick_next.kind           = choose_write ? CMD_WR : CMD_RD;
         pick_next.auto_precharge = queue_auto_precharge;
@@ -352,8 +387,9 @@ module dmc_picker
     write_column_pick = queue_column_pick & choose_write;
   end
 
-  assign read_payload_enable  = read_column_pick;
-  assign write_payload_enable = write_column_pick;
+  // Reads are free, so a queue reads its winner's word whenever it holds a ready row hit
+  assign read_payload_enable  = |(read_entry_ready & read_entry_hit);
+  assign write_payload_enable = |(write_entry_ready & write_entry_hit);
 
   // ==========================================================================
   // Pick and issue registers
@@ -380,7 +416,7 @@ module dmc_picker
       read_issue_valid  <= 1'b0;
       write_issue_valid <= 1'b0;
     end else begin
-      apply_now         <= (pick_next.kind == CMD_NOP);
+      apply_now         <= (fixed_kind == CMD_NOP);
       read_issue_valid  <= read_column_pick;
       write_issue_valid <= write_column_pick;
     end
@@ -408,7 +444,7 @@ module dmc_picker
       write_outstanding <= '0;
     end else begin
       slot_reserved  <= pick_activate;
-      apply_pending  <= apply_request | (apply_pending & (pick_next.kind != CMD_NOP));
+      apply_pending  <= apply_request | (apply_pending & slot_reserved);
       apply_settling <= apply_now;
 
       // A refresh stays committed until its REFab is picked
@@ -416,7 +452,7 @@ module dmc_picker
         logic refresh_in_pick;
         logic refresh_picked;
         refresh_in_pick = (pick.kind == CMD_REF) & (pick.rank == r[0]);
-        refresh_picked  = (pick_next.kind == CMD_REF) & (pick_next.rank == r[0]);
+        refresh_picked  = (fixed_kind == CMD_REF) & (fixed_rank == r[0]);
         if (refresh_active[r]) begin
           refresh_active[r] <= ~refresh_picked;
         end else begin

@@ -50,12 +50,12 @@ module dmc_queue
   output logic [31:0]                             bank_hit_any,
   output logic [31:0]                             bank_hit_multiple,
   output logic [1:0]                              rank_work,
-  output logic [QUEUE_DEPTH-1:0]                  dependency_target,
+  output logic                                    dependency_wait,
 
   output logic [4:0]                              selected_bank,
   output logic [17:0]                             selected_row,
   output logic [5:0]                              selected_column,
-  output logic                                    selected_error
+  output logic [QUEUE_DEPTH-1:0]                  entry_error
 );
 
   localparam int N = QUEUE_DEPTH;
@@ -80,7 +80,6 @@ module dmc_queue
   logic [N-1:0][28:0]           address;
   logic [N-1:0][INDEX_BITS-1:0] head;
   logic [N-1:0][1:0]            burst;
-  logic [N-1:0]                 parity;
   logic [N-1:0][INDEX_BITS-1:0] dependency_index;
 
   // allocation slots, registered from the next free set
@@ -402,11 +401,19 @@ module dmc_queue
   logic [INDEX_BITS-1:0] head_index;
   logic                  scoreboard_armed;
   logic                  scoreboard_flip;
+  logic [3:0]            burst_parity;
 
   always_comb begin
     head_index = '0;
     for (int i = 0; i < N; i++) begin
       head_index |= slot[0][i] ? INDEX_BITS'(i) : '0;
+    end
+  end
+
+  // Parity of each burst's fields, shared by the entries that can take the burst
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      burst_parity[k] = ^{burst_block[k], head_index, 2'(k)};
     end
   end
 
@@ -426,11 +433,13 @@ module dmc_queue
     logic [28:0]           new_address;
     logic [1:0]            new_burst;
     logic [INDEX_BITS-1:0] new_dependency;
+    logic                  new_parity;
     logic [28:0]           stored_address;
     logic [INDEX_BITS-1:0] stored_head;
     logic [1:0]            stored_burst;
     logic [INDEX_BITS-1:0] stored_dependency;
     logic                  stored_parity;
+    logic                  stored_error;
 
     dmc_clock_gate u_gate (
       .clk         (clk),
@@ -442,9 +451,11 @@ module dmc_queue
     always_comb begin
       new_address    = '0;
       new_dependency = '0;
+      new_parity     = 1'b0;
       for (int k = 0; k < 4; k++) begin
         new_address    |= slot[k][i] ? burst_block[k] : '0;
         new_dependency |= slot[k][i] ? other_match_index[k] : '0;
+        new_parity     |= slot[k][i] & burst_parity[k];
       end
       new_burst = allocate_burst[i];
     end
@@ -454,14 +465,24 @@ module dmc_queue
       stored_head       <= head_index;
       stored_burst      <= new_burst;
       stored_dependency <= new_dependency;
-      stored_parity     <= (^{new_address, head_index, new_burst}) ^ (scoreboard_flip & slot[0][i]);
+      stored_parity     <= new_parity ^ (scoreboard_flip & slot[0][i]);
+    end
+
+    // The check runs in the cycle before a pick and is registered. In the first cycle of an entry
+    // the flag takes the value that the check of the newly written fields gives.
+    always_ff @(posedge clk) begin
+      if (allocate[i]) begin
+        stored_error <= scoreboard_flip & slot[0][i];
+      end else begin
+        stored_error <= (^{stored_address, stored_head, stored_burst}) ^ stored_parity;
+      end
     end
 
     assign address[i]          = stored_address;
     assign head[i]             = stored_head;
     assign burst[i]            = stored_burst;
     assign dependency_index[i] = stored_dependency;
-    assign parity[i]           = stored_parity;
+    assign entry_error[i]      = stored_error;
   end
 
   // ==========================================================================
@@ -542,18 +563,11 @@ module dmc_queue
     end
   end
 
-  // Entries of the other queue that a burst of this queue waits on
-  if (WRITE_QUEUE) begin : g_no_target
-    assign dependency_target = '0;
-  end else begin : g_target
-    always_comb begin
-      for (int j = 0; j < N; j++) begin
-        dependency_target[j] = 1'b0;
-        for (int i = 0; i < N; i++) begin
-          dependency_target[j] |= valid[i] & dependency_valid[i] & (dependency_index[i] == INDEX_BITS'(j));
-        end
-      end
-    end
+  // A burst of this queue waits on an entry of the other queue
+  if (WRITE_QUEUE) begin : g_no_wait
+    assign dependency_wait = 1'b0;
+  end else begin : g_wait
+    assign dependency_wait = |(valid & dependency_valid);
   end
 
   // ==========================================================================
@@ -563,25 +577,21 @@ module dmc_queue
   logic [28:0]           selected_address;
   logic [INDEX_BITS-1:0] selected_head;
   logic [1:0]            selected_burst;
-  logic                  selected_parity;
 
   always_comb begin
     selected_address = '0;
     selected_head    = '0;
     selected_burst   = '0;
-    selected_parity  = 1'b0;
     for (int i = 0; i < N; i++) begin
       selected_address |= select[i] ? address[i] : '0;
       selected_head    |= select[i] ? head[i] : '0;
       selected_burst   |= select[i] ? burst[i] : '0;
-      selected_parity  |= select[i] & parity[i];
     end
   end
 
   assign selected_bank   = {selected_address[10], selected_address[1:0], selected_address[9:8]};
   assign selected_row    = selected_address[28:11];
   assign selected_column = selected_address[7:2];
-  assign selected_error  = (^{selected_address, selected_head, selected_burst}) ^ selected_parity;
 
   // ==========================================================================
   // Payload store

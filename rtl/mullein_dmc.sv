@@ -189,11 +189,11 @@ module mullein_dmc
   logic [31:0]                         read_bank_hit_any;
   logic [31:0]                         read_bank_hit_multiple;
   logic [1:0]                          read_rank_work;
-  logic [QUEUE_DEPTH-1:0]              read_dependency_target;
+  logic                                read_dependency_wait;
   logic [4:0]                          read_selected_bank;
   logic [17:0]                         read_selected_row;
   logic [5:0]                          read_selected_column;
-  logic                                read_selected_error;
+  logic [QUEUE_DEPTH-1:0]              read_entry_error;
 
   // write queue
   logic [3:0]                          write_match_valid;
@@ -210,7 +210,7 @@ module mullein_dmc
   logic [4:0]                          write_selected_bank;
   logic [17:0]                         write_selected_row;
   logic [5:0]                          write_selected_column;
-  logic                                write_selected_error;
+  logic [QUEUE_DEPTH-1:0]              write_entry_error;
 
   // picker to queues
   logic [QUEUE_DEPTH-1:0]              read_select;
@@ -265,11 +265,11 @@ module mullein_dmc
     .bank_hit_any             (read_bank_hit_any),
     .bank_hit_multiple        (read_bank_hit_multiple),
     .rank_work                (read_rank_work),
-    .dependency_target        (read_dependency_target),
+    .dependency_wait          (read_dependency_wait),
     .selected_bank            (read_selected_bank),
     .selected_row             (read_selected_row),
     .selected_column          (read_selected_column),
-    .selected_error           (read_selected_error)
+    .entry_error              (read_entry_error)
   );
 
   // ==========================================================================
@@ -315,11 +315,11 @@ module mullein_dmc
     .bank_hit_any             (write_bank_hit_any),
     .bank_hit_multiple        (write_bank_hit_multiple),
     .rank_work                (write_rank_work),
-    .dependency_target        (),
+    .dependency_wait          (),
     .selected_bank            (write_selected_bank),
     .selected_row             (write_selected_row),
     .selected_column          (write_selected_column),
-    .selected_error           (write_selected_error)
+    .entry_error              (write_entry_error)
   );
 
   // ==========================================================================
@@ -348,11 +348,11 @@ module mullein_dmc
     .read_bank_hit_any        (read_bank_hit_any),
     .read_bank_hit_multiple   (read_bank_hit_multiple),
     .read_rank_work           (read_rank_work),
-    .read_dependency_target   (read_dependency_target),
+    .read_dependency_wait     (read_dependency_wait),
     .read_selected_bank       (read_selected_bank),
     .read_selected_row        (read_selected_row),
     .read_selected_column     (read_selected_column),
-    .read_selected_error      (read_selected_error),
+    .read_entry_error         (read_entry_error),
     .write_entry_ready        (write_entry_ready),
     .write_entry_hit          (write_entry_hit),
     .write_entry_open         (write_entry_open),
@@ -365,7 +365,7 @@ module mullein_dmc
     .write_selected_bank      (write_selected_bank),
     .write_selected_row       (write_selected_row),
     .write_selected_column    (write_selected_column),
-    .write_selected_error     (write_selected_error),
+    .write_entry_error        (write_entry_error),
     .read_select              (read_select),
     .write_select             (write_select),
     .read_payload_enable      (read_payload_enable),
