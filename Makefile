@@ -1,0 +1,159 @@
+# ============================================================================
+# Makefile
+# Synthesis, layout, views and checks of Mullein-DMC
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 8
+VARIANT    ?= base
+
+BUILD      := build
+FLOW_WORK  := $(abspath $(BUILD)/flow)
+RESULTS    := $(FLOW_WORK)/results/asap7/mullein_dmc/$(VARIANT)
+LOGS       := $(FLOW_WORK)/logs/asap7/mullein_dmc/$(VARIANT)
+REPORTS    := $(FLOW_WORK)/reports/asap7/mullein_dmc/$(VARIANT)
+OPENROAD   := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# The platform sets its own list, so the scan-less DFFHQx4 is barred here
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
+
+export FLOW_HOME
+
+.PHONY: all synth floorplan place cts route final gds views signoff model ci-flow \
+        check-flow check-flow-test check-targets check-targets-test cell-count report-timing picture
+
+all: final
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+synth:
+	mkdir -p $(BUILD)
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+gds: final
+	$(ORFS) gds
+
+# Rerun one stage from the database that the stage before it saved, without
+# checking what changed upstream, e.g. make redo-place
+redo-%:
+	$(ORFS) do-$*
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each corner's timing view is written in a session of its own, because with
+# both corners loaded the fast view takes the slow clock-to-output
+VIEWS := $(BUILD)/views
+
+views: gds
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(RESULTS)/mullein_dmc.lef $(RESULTS)/mullein_dmc_slow.lib $(RESULTS)/mullein_dmc_fast.lib $(VIEWS)/
+	cp constraints/func.sdc constraints/scan_shift.sdc constraints/grade.tcl $(VIEWS)/
+
+# ============================================================================
+# Sign-off and models
+# ============================================================================
+
+signoff: views check-targets cell-count
+	signoff run signoff/mullein_dmc.toml
+
+model:
+	bash model/run_models.sh
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Synthesis and the flow through placement, then the checks of constraints,
+# macros and supplies; build/flow/ci is where CI's early sign-off looks
+ci-flow: place
+	ln -sfn results/asap7/mullein_dmc/$(VARIANT) $(BUILD)/flow/ci
+	$(MAKE) --no-print-directory check-flow
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+PLACED     ?= $(RESULTS)/3_place.odb
+FLOORPLAN  ?= $(RESULTS)/2_1_floorplan.odb
+
+check-flow: check-flow-test
+	CHECK_ODB=$(abspath $(PLACED)) $(ORFS) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow
+
+# The check is first run on a copy of the placed design that
+# tests/cases/bad_flow.tcl breaks, with tests/cases/bad_flow.sdc, and must
+# report each fault listed in tests/cases/bad_flow.expected
+check-flow-test:
+	mkdir -p $(BUILD)/flow/check-test
+	CHECK_ODB=$(abspath $(PLACED)) BAD_ODB=$(abspath $(BUILD)/flow/check-test/bad_flow.odb) \
+	    $(OPENROAD) tests/cases/bad_flow.tcl > $(BUILD)/flow/check-test/break_flow.log 2>&1
+	! CHECK_ODB=$(abspath $(BUILD)/flow/check-test/bad_flow.odb) CHECK_SDCS=tests/cases/bad_flow.sdc \
+	    $(ORFS) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_bad \
+	    > $(BUILD)/flow/check-test/check_flow.log 2>&1
+	while read -r expected; do \
+	    grep -q "^FAIL: .*$$expected" $(BUILD)/flow/check-test/check_flow.log || \
+	        { echo "the check missed: $$expected"; exit 1; }; \
+	done < tests/cases/bad_flow.expected
+	@echo "check-flow fails on each broken input"
+
+check-targets: check-targets-test
+	CHECK_ODB=$(abspath $(PLACED)) FLOORPLAN_ODB=$(abspath $(FLOORPLAN)) \
+	    $(ORFS) run RUN_SCRIPT=flow/check_targets.tcl RUN_LOG_NAME_STEM=check_targets
+
+# The check is first run on a copy of the placed design that
+# tests/cases/bad_targets.tcl breaks, and must fail there on each target
+# listed in tests/cases/bad_targets.expected
+check-targets-test:
+	mkdir -p $(BUILD)/flow/check-test
+	CHECK_ODB=$(abspath $(PLACED)) BAD_ODB=$(abspath $(BUILD)/flow/check-test/bad.odb) \
+	    $(OPENROAD) tests/cases/bad_targets.tcl > $(BUILD)/flow/check-test/break.log 2>&1
+	! CHECK_ODB=$(abspath $(BUILD)/flow/check-test/bad.odb) FLOORPLAN_ODB=$(abspath $(FLOORPLAN)) \
+	    $(ORFS) run RUN_SCRIPT=flow/check_targets.tcl RUN_LOG_NAME_STEM=check_targets_bad \
+	    MAX_ROUTING_LAYER=M8 > $(BUILD)/flow/check-test/check.log 2>&1
+	while read -r expected; do \
+	    grep -q "^FAIL  $$expected" $(BUILD)/flow/check-test/check.log || \
+	        { echo "the check missed: $$expected"; exit 1; }; \
+	done < tests/cases/bad_targets.expected
+	@echo "check-targets fails on each broken target"
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+cell-count:
+	SYNTH_ODB=$(RESULTS)/1_synth.odb PLACED_ODB=$(abspath $(PLACED)) COUNT_REPORT=$(REPORTS)/cell_count.txt \
+	    $(OPENROAD) flow/count_cells.tcl
+
+report-timing:
+	TIMING_ODB=$(abspath $(PLACED)) TIMING_SDC=constraints/func.sdc \
+	    $(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(notdir $(basename $(PLACED)))
+
+picture:
+	PICTURE_ODB=$(abspath $(PLACED)) PICTURE_PNG=$(abspath $(BUILD)/flow/mullein_dmc_$(notdir $(basename $(PLACED))).png) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl

@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk
+# ORFS settings of mullein_dmc, by stage
+# ============================================================================
+
+export DESIGN_NAME     = mullein_dmc
+export PLATFORM        = asap7
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export VERILOG_FILES   = rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE        = constraints/flow.sdc
+export FLOW_SDC        = constraints/flow.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# LVT first gives the flops and clock buffers
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The stock metrics take minutes a stage at this size; make report-timing
+# gives the figures that are used
+export SKIP_REPORT_METRICS   = 1
+
+# The platform estimates clock wires at 51 ohm/um, almost three times M5
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# The stock full and half adder map gives slow carry chains at SS
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# Scoreboards and timing tables are flip-flop arrays by design, far above
+# the check's default of 4,096 bits
+export SYNTH_MEMORY_MAX_BITS  = 65536
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Margins of 2.16 um east and west and 1.08 um north and south keep the die at 2:1
+export CORE_UTILIZATION       = 54
+export CORE_ASPECT_RATIO      = 0.5
+export CORE_MARGIN            = 1.08 1.08 2.16 2.16
+
+export PRE_FLOORPLAN_TCL      = flow/scan_swap.tcl
+export FOOTPRINT_TCL          = flow/pins.tcl
+export MACRO_PLACEMENT_TCL    = flow/macros.tcl
+export MACRO_PLACE_HALO       = 2 2
+export MACRO_ROWS_HALO_X      = 1.08
+export MACRO_ROWS_HALO_Y      = 1.08
+export PDN_TCL                = flow/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/place_io.tcl
+export PLACE_DENSITY_LB_ADDON        = 0.20
+export POST_DETAIL_PLACE_TCL         = flow/post_place.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7

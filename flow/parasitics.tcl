@@ -1,0 +1,14 @@
+# ============================================================================
+# parasitics.tcl
+# Layer and wire parasitics for placement estimates
+# ============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Clock nets are routed on M5 and above, not at the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis;
+# these are the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
