@@ -7,15 +7,15 @@
 Mullein-DMC design review
 =========================
 
-The plan was reviewed before design work began, by reviewers who had no part
-in it and who worked from the requirements and the plan alone. Each finding
-was shown by a concrete failing case. The table below gives each finding with
-its fix, now part of the Mullein-DMC specification, and the test or run that
-covers it, which is either in place or planned.
+The plan was reviewed before design work began, from the requirements and the
+plan alone. Each finding was shown by a concrete failing case. The table below
+gives each finding with its fix, now part of the Mullein-DMC specification,
+the test or run that covers it, and the state of that cover. Every testbench
+run named below passes on the design.
 
 .. list-table:: Findings
    :header-rows: 1
-   :widths: 6 26 8 30 22 8
+   :widths: 6 24 7 27 20 16
 
    * - no.
      - failing case
@@ -34,7 +34,7 @@ covers it, which is either in place or planned.
        every column command of both ranks.
      - ``+test=random`` seeds 1 and 2, with the monitor checking DQ occupancy
        and gaps. Pipeline model.
-     - in place
+     - passes in ``+test=random`` seeds 1 and 2 and the pipeline model
    * - DR-02
      - An activate picked in cycle t put ACT-1 in t+1, and a row-hit read
        picked in t+1 collided with ACT-2 in t+2. Counters were one cycle off,
@@ -46,7 +46,7 @@ covers it, which is either in place or planned.
      - ``+test=workload``, with read_column_interval_cycles measured over a
        stream that crosses into new banks and the monitor checking tAAD and
        tRCD from the real slots. Pipeline model.
-     - in place
+     - passes in ``+test=workload`` (2.000) and the pipeline model
    * - DR-03
      - A 64-byte read at 0x1000 covers bank groups 0 and 1, but its entry held
        one bank, so the second burst was never activated. A 32-byte read at
@@ -57,7 +57,7 @@ covers it, which is either in place or planned.
      - ``+test=random`` with mixed lengths and read data checked by the memory
        model. ``+test=ordering`` with overlapping writes and reads of
        different lengths.
-     - in place
+     - passes in ``+test=random`` and ``+test=ordering``
    * - DR-04
      - A read to 0x0080 falsely waited on a write to 0x0000. A read behind two
        writes to one block waited on the first and returned stale data.
@@ -67,7 +67,7 @@ covers it, which is either in place or planned.
      - ``+test=ordering``, with no false wait on the same row and another
        column (checked by latency) and a read after two writes to one block
        (checked by data). Request-and-bank model.
-     - in place
+     - passes in ``+test=ordering`` and the request-and-bank model
    * - DR-05
      - tRCD raised from 15 to 16 cycles by two packets. The checker's copy
        changed a few cycles before or after the scheduler's, so a legal read
@@ -79,7 +79,7 @@ covers it, which is either in place or planned.
        switches when the marker passes S4.
      - ``+test=config`` with both packet orders, back-to-back packets and a
        set-point switch under traffic, and no fault expected.
-     - in place
+     - passes in ``+test=config``
    * - DR-06
      - A core reset after eight postponed refreshes restarted the refresh
        interval with nothing owed, so about 17 refresh intervals passed
@@ -89,7 +89,7 @@ covers it, which is either in place or planned.
        start-up precharge at once.
      - ``+test=refresh`` with a core reset at the eighth postponement and the
        monitor checking the longest gap between refreshes.
-     - in place
+     - passes in ``+test=refresh``
    * - DR-07
      - A core reset in the cycle after ACT-1 sent the DFI to deselect and left
        half an activate.
@@ -98,7 +98,7 @@ covers it, which is either in place or planned.
        goes to deselect.
      - ``+test=reset_core`` with core resets at every offset of an activate in
        mid-traffic, and an access in the first cycle after each reset ends.
-     - in place
+     - passes in ``+test=reset_core``
    * - DR-08
      - A core reset 3 ns after a residue fault cleared the core flag before any
        clk_safe edge had sampled it.
@@ -108,7 +108,7 @@ covers it, which is either in place or planned.
        safe reset.
      - ``+test=faults`` with a fault injected just before a core reset.
        ``+test=reset_safe`` with a safe reset during a standing fault.
-     - in place
+     - passes in ``+test=faults`` and ``+test=reset_safe``
    * - DR-09
      - A write drain stopped at the low watermark. Reads to the remaining
        written blocks waited with no drain to come, and a full read queue
@@ -116,9 +116,9 @@ covers it, which is either in place or planned.
      - medium
      - A write that a read waits on is issued at once, and writes are issued
        whenever no read is eligible.
-     - ``+test=ordering`` with writes read back. Deadlock property of the
+     - ``+test=ordering`` with writes read back. Bounded-wait property of the
        request-and-bank model.
-     - in place
+     - passes in ``+test=ordering`` and the model's bounded-wait property
    * - DR-10
      - The sign-off size limit of 100,000 cells lets 140,000 synthesized cells
        pass, because the check allows 1.5 times the setting.
@@ -128,7 +128,8 @@ covers it, which is either in place or planned.
        come nearest 50,000 placed instances.
      - The project's size report, giving placed instances against 50,000 at
        each trial.
-     - in place
+     - in place, r02 99,560 cells at depth 24 against 100,000, r03 122,076
+       placed
    * - DR-11
      - A BUFx12f clock net passes 45 ps at TT (36.9 ps) and fails at SS
        (53.7 ps), and H-tree nets have no register pin, so a check at register
@@ -137,9 +138,10 @@ covers it, which is either in place or planned.
      - The grade script sets 45 ps on clock paths
        (``set_max_transition -clock_path``, in the SDC's time unit), which
        sign-off's electrical check holds at every corner.
-     - The grade check, seen to fail once on an SDC without the clock-path
-       limit. Clock transition at SS and FF.
-     - planned
+     - The grade script's clock-path limit. Clock transition at SS and FF
+       after clock tree synthesis.
+     - limit set. Clock slew at SS and FF planned, since no clock tree is
+       built yet.
    * - DR-12
      - With SS clock-to-output (85 ps derated), 84 ps of skew on unbalanced
        gated branches and clock-path derate, a stage has about 910 ps of
@@ -149,7 +151,7 @@ covers it, which is either in place or planned.
        first. Gated clock branches are balanced against free ones.
      - Placed timing at SS with scan, clock gates, OCV, aging and uncertainty
        within 5% of the period, then routed timing.
-     - planned
+     - open, r03 -283 ps. Picker loop restructured, placement pending.
    * - DR-13
      - Scan and SRAM hold buffers, slew repair and the clock tree add about
        5,000 instances, so depth 32 may place 52,000 to 54,000.
@@ -157,7 +159,7 @@ covers it, which is either in place or planned.
      - QUEUE_DEPTH is set from the first placed count, with room for hold
        buffers at the SRAM pin faces.
      - The first placement's instance count and the depth chosen from it.
-     - in place
+     - in place, depth 24 kept at 122,076 placed (r03)
    * - DR-14
      - Clock pins on M5 put the root net on M5, and clk_safe had no trunk to
        its sinks at the east edge.
@@ -165,4 +167,4 @@ covers it, which is either in place or planned.
      - Clock pins on M7 with the root buffer under each, and a separate M6 and
        M7 trunk for clk_safe.
      - The clock trunk wire-length report by layer.
-     - planned
+     - planned, since no clock tree is built yet

@@ -99,8 +99,8 @@ registers, calibration and training done at the set point in use, before
 ``rst_core_n`` is released, because the block sends no mode-register or
 calibration command. After the release ``req_ready`` rises within 4 cycles,
 and the block sends PREab, CAS and REFab to each rank before any other
-command. With the reset values of the timing set, the first activate follows
-the release by about 465 cycles.
+command. With the reset values of the timing set, the first PREab follows the
+release by about 222 cycles and the first activate by about 470 cycles.
 
 Cycles in core reset are not counted in the refresh bound of the Mullein-DMC
 interface, section 4.4, and no REFab leaves during a core reset. The SoC keeps
@@ -123,7 +123,7 @@ Mullein-DMC interface, section 7, and is summarized below.
    * - ``rst_core_n``
      - Both queues and tag FIFOs (their requests are lost with no tag), both
        timing sets (back to the LPDDR5-6400 values at FSP 0), the watermarks
-       (24 and 8), armed error injections, the checker's blocking state and
+       (12 and 3), armed error injections, the checker's blocking state and
        the bank state. ``req_ready`` is low and done pulses are ignored.
      - Fault outputs. A clk_core fault flag stays set until the output stage
        has acknowledged it.
@@ -135,8 +135,10 @@ Mullein-DMC interface, section 7, and is summarized below.
 5 Front-end and data-path block
 ===============================
 
-The channel's front-end and data-path block must meet the following
-obligations.
+Each queue of the block holds 24 bursts. ``req_ready`` is registered and is
+high while each queue has at least 12 free entries, so the front-end may send
+one packet in every cycle while it is high. The channel's front-end and
+data-path block must meet the following obligations.
 
 - Burst *k* of a write takes its data from write-buffer slot (``req_wptr`` +
   *k*) modulo 64, which must hold the data when ``dp_wr_valid`` shows that
@@ -153,8 +155,10 @@ obligations.
   with nothing outstanding sets ``fault_handshake``.
 - Requests accepted before a core reset are lost with no tag. The front-end
   releases their write-buffer slots and fails or repeats them.
-- After an illegal command the block accepts and drops requests and returns
-  no tags until a core reset, which the safety manager applies.
+- After an illegal command the block sends only deselects and returns no tags
+  until a core reset, which the safety manager applies. Requests accepted
+  after it are never answered, and ``req_ready`` falls once the queues have
+  no room.
 
 6 Safety manager
 ================
@@ -198,8 +202,8 @@ whole sequence.
    next free pick slot and sends a NOP marker to rank 0, and the checker
    switches when the marker passes it.
 4. Check that ``fault_config`` stays low. It is set when no packet of kind 3
-   was accepted since the checker's last switch, and the checker then keeps
-   its old set.
+   with operation 0 or 1 was accepted since the checker's last switch, and
+   the checker then keeps its old set. A packet for FSP 3 also sets it.
 
 The block's part of a set-point change is the switch of its two timing sets.
 The change in the DRAM (mode-register writes, clock change) is made outside the
@@ -209,8 +213,9 @@ block, and the SoC orders the apply with it.
 -----------------------------
 
 The write-queue watermarks are set by one packet (kind 2, operation 4) and take
-effect at once. A core reset returns both timing sets to the LPDDR5-6400 values
-at FSP 0 and the watermarks to 24 and 8. A channel run with other values needs
+effect at once. The block does not check that the high watermark is above the
+low one. A core reset returns both timing sets to the LPDDR5-6400 values
+at FSP 0 and the watermarks to 12 and 3. A channel run with other values needs
 them written and applied again after each core reset.
 
 8 Power and IR drop
@@ -261,5 +266,9 @@ The project's Makefile builds the views below from a clean checkout.
   PREab, REFab, CAS and NOP only. It sends no mode-register, calibration,
   power-down, self-refresh or per-bank refresh command.
 - The checker judges the legality of each command, not the refresh interval.
-- The core outline (planned at 172 by 86 um) and the instance count are
-  estimates until the first synthesis. The outline is fixed at RTL freeze.
+- The core outline is about 218 by 109 um (23,844 um2), from the synthesis at
+  the queue depth of 24, and the block places 122,076 instances. The outline
+  is fixed at RTL freeze. Placed timing at SS is not yet met, and the views of
+  section 9 are not yet built.
+- A timing-set switch can shorten a distance that an older command started
+  under the old set, where a counter is reloaded with a smaller value.

@@ -258,9 +258,15 @@ over other bursts and older over younger. Reads go before writes, except that
 writes are drained from the high watermark down to the low watermark, writes
 are issued whenever no read is eligible, and writes are drained at once, in
 their usual order, while a read waits on a write of the same block that
-arrived before it. Open rows are closed by
-auto-precharge when no other queued burst hits them. Every burst reaches the
-DFI within 8,192 cycles of its acceptance, while no fault is set.
+arrived before it. A column command carries auto-precharge when no other
+queued burst hits its row, no timing-set marker left in the two cycles before
+it, and the auto-precharge meets rules T4 and T9 at the cycle in which it takes
+effect. It never carries it while another queued
+burst hits the same row. Because the scheduler sends a read as early as
+tRCD allows, a read to a freshly opened row (RD16 earlier than ACT-2 + tRAS -
+tRTP) carries no auto-precharge, and its row stays open until a burst to
+another row of the bank or a refresh closes it. Every burst reaches the DFI
+within 8,192 cycles of its acceptance, while no fault is set.
 
 The block meets two performance figures.
 
@@ -397,8 +403,9 @@ the clock running. A core reset alone does the following.
   error injection is cleared.
 - Every bank state is unknown. After the release, each rank receives PREab,
   then CAS, then REFab, in that order, before any other command. Every timing
-  counter starts at its parameter's value, as if each command had just been
-  issued to every bank.
+  counter starts at the largest distance that any command could load into it
+  (tRFCab for the rank counters), as if each command had just been issued to
+  every bank.
 - A fault flag already set in the clk_core domain stays set until the clk_safe
   output stage has acknowledged it (section 8.1), so a fault that led to the
   reset is never lost.

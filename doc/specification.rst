@@ -24,8 +24,8 @@ judges each command in the cycle before it leaves, and replaces an illegal one
 by a deselect.
 
 The block is one flat hardened level, ``mullein_dmc``, in the ASAP7 PDK. It is
-closed at 800 MHz at the SS corner (0.63 V, 100 C) under the automotive grade
-of section 11. The SoC places eight copies, one for each x16 channel. What is
+to be closed at 800 MHz at the SS corner (0.63 V, 100 C) under the automotive
+grade of section 11. The SoC places eight copies, one for each x16 channel. What is
 seen at the ports is specified in the Mullein-DMC interface and is not repeated
 here.
 
@@ -121,9 +121,12 @@ What a reset of one domain alone does at the ports is given in the Mullein-DMC
 interface, section 7. Inside the block a core reset does the following.
 
 - The queues and both tag FIFOs are emptied and ``req_ready`` is held low.
+- The watermarks return to one half and one eighth of QUEUE_DEPTH (12 and 3),
+  and every armed error injection is cleared.
 - The scheduler and the checker mark all bank states unknown and load each
-  timing counter with its parameter's value, as if each command had just been
-  issued to each bank.
+  timing counter with the largest value that any command could load (for
+  example 224, 54 and 39), as if each command had been issued to each bank in
+  the last reset cycle.
 - The refresh bookkeeping restarts at eight refreshes owed, so a REFab to
   each rank follows the start-up PREab and CAS at once.
 - The ACT-2 of an ACT-1 already on the DFI keeps moving through the reset in
@@ -132,9 +135,13 @@ interface, section 7. Inside the block a core reset does the following.
   acknowledged it (section 8).
 
 Because the counters start as if a REFab had just been issued, the first PREab
-of a rank can leave tRFCab after the counters start. With the reset values its
-REFab can follow tRPab (17 cycles) later, and its first activate a further
-tRFCab later, so the first activate comes about 465 cycles after the release.
+of a rank leaves about 222 cycles after the release. With the reset values its
+REFab follows tRPab (17 cycles) later, and its first activate a further tRFCab
+later, so the first activate comes about 470 cycles after the release. The
+other seven owed refreshes then go while the rank has no queued work.
+
+The start-up order of each rank is strict. A second CAS, or a second PREab
+before the CAS, is illegal and is blocked by the checker.
 
 A safe reset alone clears only the fault output flip-flops. The synchronizer
 stages carry no reset and still hold the clk_core flags, so the outputs show
@@ -278,9 +285,16 @@ An activate takes two command slots. ACT-1 takes the slot of its pick, and
 ACT-2 follows exactly two slots later (Mullein-DMC interface, section 4.2). The
 picker leaves that slot free and picks no activate in the slot between, so a
 read stream that uses alternate slots keeps them while activates go out in
-the slots between. All commands have the same distance from pick to DFI, so
-each counter is loaded to count from the DFI slot of its command, and the
-activate rules count from ACT-2.
+the slots between. The pick in the ACT-2 slot has no command of its own
+(kind CMD_NONE), and the checker blocks anything other than the expected ACT-2
+in that slot, a deselect included.
+
+All commands have the same distance from pick to DFI, so each counter counts
+from the DFI slot of its command, and the activate rules count from ACT-2. A
+scheduler counter is loaded with the rule distance less two, because it is
+read by the pick one cycle after the command has left the pick register. A
+checker counter counts down before it judges and is loaded with the full
+distance.
 
 WCK runs in always-on mode. One CAS with WS_FS goes to each rank after each
 core reset, so reads and writes need no CAS.
@@ -290,9 +304,11 @@ core reset, so reads and writes need no CAS.
 
 The eligibility flags that the picker uses are registered, so they are one
 cycle old. The picker therefore masks each entry that the command in the pick
-register affects: an entry of the same bank, an entry that the rank constraint
-started by that command holds back, and after a column command all column
-commands of either rank. The row-hit flags of the entries are updated from a
+register affects: an entry of the same bank (every bank of the rank after a
+PREab or REFab), an entry that the rank constraint started by that command
+holds back (an activate after an activate, a precharge after a precharge in
+the same rank), and after a column command all column commands of either
+rank. The row-hit flags of the entries are updated from a
 registered broadcast of each picked command's rank, bank and row to all
 entries of both queues.
 
@@ -302,7 +318,7 @@ entries of both queues.
 4.1 Entry scoreboard
 --------------------
 
-Each queue holds QUEUE_DEPTH entries, planned at 32 (section 9.1). The
+Each queue holds QUEUE_DEPTH entries, set to 24 (section 9.1). The
 scoreboard of an entry is held in flip-flops, with the fields below.
 
 .. table:: Entry scoreboard
@@ -329,8 +345,14 @@ queues. At enqueue each new burst is compared with all valid entries of the
 other queue on address bits [33:5]. The entry records the youngest older
 conflicting entry and waits until that entry has issued. Within one queue,
 equal addresses have equal eligibility and the age order settles them, so
-waiting on the youngest conflicting entry is enough. A write that a read waits
-on is issued at once, whatever the watermarks (section 5).
+waiting on the youngest conflicting entry is enough. While a read waits on a
+write, the writes are drained at once, whatever the watermarks, in their usual
+order (section 5.1). Issuing the awaited write ahead of older writes to the
+same block would break the write order.
+
+A burst allocated in the same cycle as the pick of the entry that it depends
+on is a case that the protocol models do not reach (section 15.3), so it
+needs a directed test.
 
 4.3 Payload store
 -----------------
@@ -344,10 +366,11 @@ used in S3.
 Each bank has a single write port, while one request brings up to four bursts
 in one cycle. A request therefore writes one payload word, in the bank of the
 entry of its first burst, and that entry is not reused until all bursts of the
-request have issued. When a burst is read, its burst number and write-buffer
-slot are completed from the entry (slot = first slot + burst number, modulo
-64), and the parity bits of the changed bytes are adjusted so that a stored
-parity error still shows.
+request have issued. When a burst is read in S3, its burst number and
+write-buffer slot are completed from the entry (slot = first slot + burst
+number, modulo 64), and the parity bits of the changed bytes are adjusted so
+that a stored parity error still shows. A parity error in the word therefore
+marks the tag of every burst of the request.
 
 4.4 Payload word
 ----------------
@@ -389,13 +412,15 @@ pop, so no more than 32 bursts of a direction are outstanding.
 4.6 Flow control
 ----------------
 
-``req_ready`` is high while each queue has at least 12 free entries
-(Mullein-DMC interface, section 3.3). The threshold covers the packets that the
-registered ``req_ready`` lets in before it falls, which are at most two packets
-of four bursts. With single-burst requests a queue of 32 entries stops filling
-near 22 entries, below the reset high watermark of 24. A stream of single-burst
-writes is then drained because no read is eligible or a read waits on it, not
-by the watermark.
+``req_ready`` is registered. It is high while each queue has at least 12 free
+entries after the bursts of the packet in the pin registers, which the
+registered free count does not yet hold (Mullein-DMC interface, section 3.3).
+The threshold covers the packets that the registered ``req_ready`` lets in
+before it falls, which are at most two packets of four bursts.
+
+With single-burst requests a queue of 24 entries stops filling at about 13
+entries, just above the reset high watermark of 12, so a stream of writes
+starts a drain by the watermark.
 
 5 Picker
 ========
@@ -406,30 +431,70 @@ scheduler's bank state and timing counters allow its next command (ACT-1,
 RD16 or WR16, or a precharge of a conflicting row), and the entry is not
 masked by the bypass of section 3.4 or held back by its dependency.
 
+5.1 Order
+---------
+
 In each queue the oldest eligible entry wins, and row hits go before other
 entries. Reads go before writes, with these exceptions:
 
 - Writes are drained from the high watermark down to the low watermark. The
-  watermarks are 24 and 8 after a core reset and are set by a scheduler packet
-  (Mullein-DMC interface, section 5.1).
+  watermarks are 12 and 3 after a core reset and are set by a scheduler packet
+  (Mullein-DMC interface, section 5.1). The block does not check that the high
+  watermark is above the low one.
 - Writes are issued whenever no read is eligible.
-- A write that an older read of the same block waits on is issued at once.
+- While a read waits on an older write of the same block, writes are drained
+  at once in their usual order.
+- A starved write goes first (section 5.4).
+
+The picker stops column commands of a direction that has 32 bursts
+outstanding. Its credits count from the pick of a RD16 or WR16 to the pop of
+its tag (section 4.5). After the checker has blocked a command no tag is
+popped, so the credits run out, the queues fill and ``req_ready`` falls.
+
+5.2 Precharge and auto-precharge
+--------------------------------
 
 A RD16 or WR16 carries auto-precharge when no other queued entry hits the open
 row. An open row that a waiting entry of the bank does not need is closed by a
 PREpb.
 
-A refresh falls due for each rank every tREFI cycles. While the rank has
-queued work a due refresh is postponed, up to eight owed. When eight are owed
-the picker starts no activate to that rank, closes its banks and issues the
-REFab. After a core reset the picker sends PREab, CAS and REFab to each rank
-before any other command (section 2.3).
+All precharges of a rank, explicit or automatic, are kept in issue order and
+at least tPPD apart (rule T9 applies to PREpb and PREab alike). A column
+command whose auto-precharge would break that spacing is issued without
+auto-precharge. A PREab is never sent while an auto-precharge is pending in
+its rank, and a REFab waits tRPpb after each PREpb or auto-precharge of its
+rank (rule T1). The auto-precharge of a read to an idle bank takes effect no
+earlier than tRAS after its activate (rule T4).
 
-The picker leaves the slot two after each ACT-1 free for its ACT-2 and stops
-column commands of a direction that has 32 outstanding (section 4.5). It bounds
-the wait of the entries so that each burst reaches the DFI within 8,192 cycles
-of its acceptance while no fault is set. On an apply packet it takes the new
-timing set at the next free pick slot and sends the NOP marker (section 6).
+5.3 Refresh
+-----------
+
+A refresh falls due for each rank every tREFI cycles. A due refresh goes at
+once to a rank with no queued work, as a PREab if any bank is open and then a
+REFab, and it takes only a slot that no burst wants. Once started, it runs
+until its REFab. While the rank has queued work a due refresh is postponed, up
+to eight owed. When eight are owed the refresh is urgent. The picker then
+starts no activate, column command or PREpb to that rank, waits for an
+outstanding ACT-2, closes the banks and issues the REFab. After a core reset
+the picker sends PREab, CAS and REFab to each rank before any other command
+(section 2.3).
+
+5.4 Wait bound and timing-set switch
+------------------------------------
+
+An entry is starved once its age passes a threshold between 512 and 767
+cycles. One starved entry is served at a time, and its class (read or write)
+masks the other, because an urgent read and an urgent write can otherwise
+hold each other back without end. While a starved entry waits for a PREpb,
+the column commands of all other entries are held. Each burst thus reaches
+the DFI within 8,192 cycles of its acceptance while no fault is set. The
+reference model's worst case is 2,676 cycles, for 24 reads and 24 writes to
+different rows of one bank, so the bound was set at 8,192 cycles and not at
+the 2,048 cycles first planned.
+
+On an apply packet the picker takes the new timing set at the next free pick
+slot and sends the NOP marker to rank 0 (section 6). The marker goes before
+every other command except an ACT-2.
 
 6 Timing sets and the switch
 ============================
@@ -439,8 +504,13 @@ Mullein-DMC interface, section 5.2, for each of three frequency set points in a
 staged store, and one active set. The scheduler copy is written by packets of
 kind 2 and the checker copy by packets of kind 3, so software writes the two
 copies separately. At apply the copy computes the spacings that the counters
-load, listed below, and the mod-3 residue of each active field. Parity over
-the active set is checked in each cycle.
+load, listed below, and the mod-3 residue of each active field.
+
+Each parameter carries one parity bit over its value and residue. The staged
+parity moves into the active set at apply, the active set is checked in each
+cycle, and the spacings are checked in each cycle by recomputing their
+residues. The staged store has no parity check of its own, so an error there
+shows only after the next apply.
 
 .. table:: Precomputed spacings
 
@@ -454,18 +524,33 @@ the active set is checked in each cycle.
    col_other_rank    2 + tRTRS                          T12     4
    ================  =================================  ======  =====
 
-The rule numbers are those of the Mullein-DMC interface, section 4.3. The
-spacings are held in seven bits.
+The rule numbers are those of the Mullein-DMC interface, section 4.3. RL and
+WL are five-bit parameters, so no spacing exceeds 96 cycles and each is held in
+seven bits.
 
 Parameter writes go into the staged store and change nothing until an apply
 packet. The apply makes the scheduler take the staged set of its selected
 set point at the next free pick slot and send a NOP marker to rank 0 down the
 command pipeline. Commands picked after the marker are timed by the new set,
-and they reach S4 after it. The checker takes its staged set when the
-marker passes S4, so both copies judge each command by the same set. If no
-packet of kind 3 was accepted since the last checker switch, the checker keeps
-its set and raises ``fault_config``. The counters of commands already issued
-keep the values that they were loaded with. The switch costs one command slot.
+and they reach S4 after it. The checker switches within the cycle in which the
+marker passes S4, so the command right after the marker is judged by the new
+set and both copies judge each command by the same set. The switch costs one
+command slot.
+
+The checker's set counts as staged only after a packet of kind 3 with
+operation 0 or 1. If no such packet was accepted since the last checker
+switch, the checker keeps its set and raises ``fault_config``. A packet for
+FSP 3 raises ``fault_config`` and is ignored, whatever its operation.
+
+The counters of commands already issued keep the values that they were loaded
+with. The counters of an activate use the set in force at its ACT-1, so an
+activate whose ACT-1 leaves before the marker counts as before it. The tPPD
+of a pending auto-precharge is that of the set in force when its column
+command left. The scheduler issues the two picks after the marker without
+auto-precharge, because their auto-precharge checks were made with the old
+set. A counter that is reloaded after a switch with a smaller value drops the
+longer distance of the older command, so the old set's distance is not
+held in that case (section 15.4).
 
 7 Checker
 =========
@@ -481,8 +566,21 @@ bank counters), both ranks (tRRD, tFAW window, tPPD, tRPab, tRFCab, CAS sent
 since the reset), the bank groups (tCCD_L) and the data bus (last column
 command's rank, direction and time). Each counter carries a mod-3 residue that
 is checked in each cycle. The checker judges the rules of the Mullein-DMC
-interface, sections 4.2 and 4.3. It does not judge the refresh interval, which
-is the scheduler's duty.
+interface, sections 4.2 and 4.3, and the following conditions:
+
+- A RD16 or WR16 with auto-precharge is judged with its implied PREpb. That
+  precharge must meet T4 against the activate, T7 or T8 against the earlier
+  column commands of the bank, and tPPD against every explicit precharge and
+  every other pending auto-precharge of the rank.
+- A REFab needs every bank of its rank closed, no auto-precharge pending and
+  tRPpb since the last precharge of each bank (T1).
+- Each rank receives PREab, CAS and REFab in that order after a core reset.
+- The NOP marker is legal at any time on rank 0, during start-up and tRFCab
+  included. A NOP on rank 1 and ``dfi_cs`` of 3 are illegal.
+- The slot two after an ACT-1 holds its ACT-2 and nothing else.
+
+The checker keeps no open row, because no rule uses it. It does not judge the
+refresh interval, which is the scheduler's duty.
 
 The sixteen-way lookup of the command's bank and the rule compare cannot be
 pipelined, because an illegal command must never reach the PHY. Everything
@@ -492,9 +590,12 @@ output select.
 
 After the first illegal command the checker enters a blocking state. It then
 drives only deselects and holds ``dp_*`` and the tag pushes low until a core
-reset, because the scheduler's bank state no longer matches the DRAM. During a
-core reset the output stage still passes the ACT-2 of an ACT-1 that is already
-on the DFI.
+reset, because the scheduler's bank state no longer matches the DRAM. The tag
+FIFOs hold ``tag_*_valid`` low from the cycle after the blocked slot.
+
+``dmc_cmd_build`` sends the ACT-2 two slots after every ACT-1 that passed S4
+at an edge outside reset, even when the core reset has been asserted since,
+and the checker passes that ACT-2 during the reset.
 
 8 Faults
 ========
@@ -521,7 +622,8 @@ listed below.
 clk_safe through two-stage synchronizers into sticky output flip-flops, which
 only a safe reset clears. Each output flip-flop returns an acknowledgement
 through a two-stage synchronizer to clk_core. The acknowledgement is also held
-high while the safe reset is asserted. A core reset requests the clear of the
+high while the safe reset is asserted, so both resets together clear every
+flag. A core reset requests the clear of the
 flags, and the clear takes effect once the acknowledgement is seen, so a fault
 detected just before a core reset still reaches its output. A new fault of the
 same class cancels a pending clear.
@@ -529,7 +631,15 @@ same class cancels a pending clear.
 A parity fault does not stop traffic. The burst is still issued and its tag
 carries ``err``. The error injections of the Mullein-DMC interface, section
 8.2, raise the parity, residue and illegal classes from the pins, and a
-reserved packet or a spare done pulse raises the other two.
+reserved packet or a spare done pulse raises the other two. The injections
+behave as follows where the interface leaves a choice.
+
+- A payload parity injection marks the one word of the request, so the tag of
+  every burst of that request carries ``err``.
+- A timing-set parity injection inverts the stored parity of the active tRCD
+  at the next edge, and the error stays until the next apply or core reset.
+- The duplicate activate injection takes the place of the next pick, which is
+  lost. The copy of the ACT-1 is blocked and receives no ACT-2.
 
 9 Size
 ======
@@ -537,78 +647,78 @@ reserved packet or a spare done pulse raises the other two.
 9.1 Queue depth
 ---------------
 
-QUEUE_DEPTH is the sizing parameter of both queues. It is planned at 32 and
-may be set from 24 to 48. It is chosen so that the block comes nearest 50,000
-placed instances, and it is set from the first placed count, not from the
-synthesized one. The estimates below are to be replaced by the first
-synthesis.
+QUEUE_DEPTH is the sizing parameter of both queues and may be set from 24 to
+48. The rule is to choose the depth at which the block comes nearest 50,000
+placed instances (Mullein-DMC design review, finding DR-13). The first
+synthesis at the planned depth of 32 (run r01) gave 115,959 cells, so every
+depth in the range places well above 50,000 instances. QUEUE_DEPTH is
+therefore set to 24, the smallest depth of the range.
 
-9.2 Flip-flop and cell estimate
--------------------------------
+9.2 Cell count
+--------------
 
-The estimate at QUEUE_DEPTH 32 is given below. The cell counts include the
-flip-flops.
+The synthesized and placed counts are given below. The synthesis runs use LVT
+first, the speed script of ABC and no adder map. The counts include the six
+macros.
 
-.. table:: Estimate at depth 32
+.. table:: Measured size
 
-   ================================================  ==========  ======
-   part                                              flip-flops  cells
-   ================================================  ==========  ======
-   two queues with age matrices and address compare  4,400       18,000
-   picker                                            300         8,000
-   scheduler bank and rank state with residues       3,000       9,000
-   checker with shadow state                         2,000       6,500
-   two timing sets                                   1,100       2,500
-   command build, tags, ports, faults                600         2,500
-   total synthesized                                 11,400      46,500
-   ================================================  ==========  ======
+   ============================  ===========  ===========  ===========
+   figure                        r01, 32      r02, 24      r03, 24
+   ============================  ===========  ===========  ===========
+   stage                         synthesis    synthesis    placement
+   instances                     115,959      99,560       122,076
+   flip-flops                    9,565        8,229        8,233
+   clock gates                   74           58           n/a
+   taps and end caps             0            0            2,674
+   cell area (um2)               14,234       12,184       14,787
+   ============================  ===========  ===========  ===========
 
-Placement adds 10 to 15% (scan and SRAM hold buffers, slew repair under the
-75 ps limit, the clock tree). Only the queues scale with the depth. Taking
-their share as linear in the depth gives the figures below, with the age
-matrices making the deeper queue somewhat larger.
+The cell area of r01 and r02 includes the macros at their Liberty area
+(494 um2 for six). That of r03 is the placed standard-cell area without taps.
 
-.. table:: Estimate against depth
+The synthesized count is 2.3 times the plan's estimate of 46,500 cells. The
+flip-flop count is close to the estimate of 11,400, so the difference is
+combinational logic: the same-block compare of each new burst against every
+entry of the other queue, the bank-flag selects of each entry, the age
+matrices, and the mod-3 residue check of each timing counter of the bank state
+and the checker (129 counters in the checker alone). The share of each unit is
+listed below, from a hierarchical generic synthesis at depth 32 (run r01).
 
-   =====  ============  =================  ====================
-   depth  queue cells   synthesized cells  placed instances
-   =====  ============  =================  ====================
-   24     13,500        42,000             46,200 to 48,300
-   32     18,000        46,500             51,200 to 53,500
-   48     27,000        55,500             61,100 to 63,800
-   =====  ============  =================  ====================
+.. table:: Cells by unit at depth 32 (r01, generic synthesis)
 
-By this estimate the depth nearest 50,000 placed instances is about 28. The
-sign-off size limit is set at 100,000 cells, twice the estimate, because
-synthesis settings alone move the count by half.
+   ===============================  =======
+   unit                             cells
+   ===============================  =======
+   read queue                       33,949
+   write queue                      31,001
+   bank state                       24,533
+   checker                          23,946
+   picker                           18,588
+   two timing sets                  4,697
+   all other units                  763
+   ===============================  =======
+
+Eight fewer entries per queue save 16,400 cells, about 1,000 for each pair of
+entries. Placement adds 22,516 instances (23%) to the r02 netlist, mostly
+buffers from the repair of slew and timing, and 2,674 taps and end caps. Hold
+repair has not run yet, so the hold buffers at the inputs and at the SRAM pins
+are still to be added. The sign-off size limit is set at 100,000 cells, and
+the 99,560 synthesized cells of r02 are below it.
 
 9.3 Core area and outline
 -------------------------
 
-The core area is derived below. The standard-cell area counts each flip-flop as
-an SDFHx1 scan flip-flop (0.3645 um2) and the other cells at the average size
-of about 0.092 um2, close to a NAND2x1 (0.087 um2). The macro area is the LEF
-footprint of fakeregfile_32x46, 6.08 by 16.8 um.
+The floorplan is made from the synthesized area of r02 at 54% utilization.
+It gives a core of 23,844 um2 with an aspect ratio of 2:1, about 218 by 109 um
+(run r02, placed in run r03). Margins of 2.16 um east and west and 1.08 um
+north and south keep the die at 2:1. The macro area in the core is the LEF
+footprint of fakeregfile_32x46, 6.08 by 16.8 um, which is 613 um2 for six. The
+Liberty area attribute of the macro (82.4 um2) is smaller than its footprint,
+so area reports taken from synthesis show 494 um2 for the six macros.
 
-.. table:: Core area
-
-   ==========================================  ===============
-   item                                        area
-   ==========================================  ===============
-   11,400 scan flip-flops at 0.3645 um2        4,155 um2
-   35,100 other cells at about 0.092 um2       3,245 um2
-   standard cells with scan                    7,400 um2
-   six macros at 6.08 x 16.8 = 102.1 um2       613 um2
-   total                                       8,013 um2
-   core at 54% utilization                     14,840 um2
-   ==========================================  ===============
-
-A 2:1 rectangle of 14,840 um2 is 172.3 by 86.1 um. The core is planned at 172
-by 86 um (14,792 um2, 54.2%), which holds 318 rows of 0.27 um. The Liberty
-area attribute of the macro (82.4 um2) is smaller than its footprint, so area
-reports taken from synthesis show 494 um2 for the six macros. All figures of
-this section are estimates until the first synthesis, and the outline is fixed
-from the synthesized area at RTL freeze.
+After placement (r03) the standard cells take 14,787 um2, 62% of the core.
+The global placer reports a routing overflow of 47.3 on 1.35% of its tiles.
 
 10 Timing budget
 ================
@@ -641,13 +751,33 @@ taps), so that skew stays near 30 ps. The 54 ps returned by balancing covers
 the clock-to-output at the top of the load range, which the kit's SS table
 gives as about 105 ps derated at 6 fF and a 40 ps clock transition.
 
-The tightest stages are expected to be the picker (priority select over
-QUEUE_DEPTH entries and the encode into the SRAM address), the broadcast of
-bank state to all queue entries under the 75 ps transition limit, and the
-checker's lookup and compare. Long paths are fixed in the RTL until placed
-timing at SS, with scan flip-flops, clock gates, OCV, aging and uncertainty, is
-within 5% of the period (worst slack no lower than -62 ps). These results are
-planned and not yet measured.
+Long paths are fixed in the RTL until placed timing at SS, with scan
+flip-flops, clock gates, OCV, aging and uncertainty, is within 5% of the
+period (worst slack no lower than -62 ps). The placed timing is read in the
+func mode with the grade derates, placement parasitics and ideal clocks. Its
+results are listed below.
+
+.. table:: Placed timing at SS
+
+   ====  ==============  =========  ========  ===============  ====================
+   run   RTL             WNS (ps)   TNS (ns)  hold WNS (ps)    slew violations
+   ====  ==============  =========  ========  ===============  ====================
+   r03   depth 24        -283.2     -56.6     -8.8             25
+   ====  ==============  =========  ========  ===============  ====================
+
+The hold figure is taken at the fast corner before any hold repair. In r03
+all forty worst endpoints lie in the S2 picker loop: the pick register, the
+row-hit flags of the entries, the refresh state and the payload SRAM read
+enables. The worst path starts at the pick register, runs through the masks,
+the eligibility and the age-matrix select to the winner's fields, and ends in
+the parity tree of the winner's scoreboard, 1,466 ps against 1,183 ps
+required. The checker stage and the bank state are not among the forty worst
+endpoints.
+
+The picker loop has since been restructured in the RTL. The scoreboard parity
+is checked for each entry into a registered flag, the masks are formed once
+for each bank from the pick register, and the row-hit update and the SRAM read
+enable leave the loop. The placed timing of this RTL is still open.
 
 10.2 Stages at the SRAMs
 ------------------------
@@ -678,8 +808,8 @@ at their pins. The time left inside the block (625 ps for the DFI, the data
 path and ``req_ready``, 690 ps for the tags) holds one clock insertion delay,
 one clock-to-output and a short wire. The input budgets have a minimum of 0 ns,
 so each input path to an S0 flip-flop needs hold delay close to the clock
-insertion delay. These buffers are part of the placement addition of section
-9.2.
+insertion delay. These buffers come with hold repair, which has not run yet
+(section 9.2).
 
 11 Grade
 ========
@@ -726,7 +856,7 @@ so the grade script gives its limits in picoseconds (45 and 75).
 12.1 Outline and pins
 ---------------------
 
-The core is a 2:1 rectangle with its long edge south, planned at 172 by 86 um
+The core is a 2:1 rectangle with its long edge south, about 218 by 109 um
 (section 9.3). All wide interfaces sit on the south edge, against the channel's
 front-end and data-path block, in that block's order from west to east. The
 pins are placed as listed below.
@@ -748,7 +878,7 @@ pins are placed as listed below.
 
 Each south group is centred over the logic that it serves, with a pin-free gap
 between the tag and DFI groups for the tag SRAMs. At one pin every four M5
-tracks (0.192 um), the 114 south pins take 22 um of the 172 um edge, so the
+tracks (0.192 um), the 114 south pins take 22 um of the 218 um edge, so the
 south edge is limited by the logic strip behind it, not by its pins.
 
 12.2 Macros
@@ -768,14 +898,15 @@ west side, and obstructs M1 to M4.
                                between the tag and DFI pin groups                registers (R0)
    ===================  =====  ================================================  =======================
 
-The payload column is 67.2 um tall in the 86 um core height, which leaves
-18.8 um for halos and channels.
+The payload column is 67.2 um tall in the 109 um core height, which leaves
+about 42 um for halos and channels. The placement of r03 follows this table.
 
 12.3 Unit placement
 -------------------
 
 The units are placed from the data flow as listed below. These positions are a
-first cut, to be corrected from the first placement, the congestion map and the
+first cut, followed by the placement of r03, and are to be corrected from the
+congestion map and the
 worst paths.
 
 .. table:: Unit placement
@@ -824,22 +955,22 @@ typical view only. The drop figure is planned and not yet measured.
 
 clk_core enters on M7 at the centre of the north edge, with its root buffer
 directly below the pin. A trunk on M7 runs from the root to the centre of the
-core (43 um), and an H-tree on M6 and M7 spreads from there to the last buffer
+core (54.5 um), and an H-tree on M6 and M7 spreads from there to the last buffer
 level, below which the tree builder makes the leaves. With four levels on the
-planned core the tree ends in sixteen taps, each serving a region of 43 by
-21.5 um and about 710 flip-flops.
+core of r02 the tree ends in sixteen taps, each serving a region of 54.5 by
+27.3 um and about 510 flip-flops.
 
-.. table:: H-tree on the planned core
+.. table:: H-tree on the core of r02
 
    =======  =====  ========  ====  ==========
    level    layer  branch    taps  wire
    =======  =====  ========  ====  ==========
-   trunk    M7     43 um     1     43 um
-   1        M6     43 um     2     86 um
-   2        M7     21.5 um   4     86 um
-   3        M6     21.5 um   8     172 um
-   4        M7     10.75 um  16    172 um
-   total                           559 um
+   trunk    M7     54.5 um   1     54.5 um
+   1        M6     54.5 um   2     109 um
+   2        M7     27.3 um   4     109 um
+   3        M6     27.3 um   8     218 um
+   4        M7     13.6 um   16    218 um
+   total                           709 um
    =======  =====  ========  ====  ==========
 
 The level count is confirmed at clock tree synthesis. Clock gates sit at the
@@ -851,7 +982,8 @@ middle of the east edge.
 
 Only the pin stubs and vias of trunk buffers may touch layers below M6. The
 clock trunk wire-length report gives the trunk wire of each clock by layer and
-shows this. The report is planned and not yet produced.
+shows this. No clock tree has been built yet, so the report is still to be
+produced.
 
 14 Scan
 =======
@@ -859,9 +991,9 @@ shows this. The report is planned and not yet produced.
 The block has full scan. SDFH scan flip-flops are swapped in by an odb script
 and stitched by location into eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the clk_core flip-flops and chain 7 the
-clk_safe ones, so no chain mixes clock domains. At the planned size the
-clk_core chains hold about 1,630 flip-flops each, and one load takes 16.3 us at
-the 100 MHz shift clock. Chain 7 holds the twenty or so flip-flops of the fault
+clk_safe ones, so no chain mixes clock domains. With the 8,233 flip-flops of
+r03 the clk_core chains hold about 1,170 flip-flops each, and one load takes
+about 11.7 us at the 100 MHz shift clock. Chain 7 holds the twenty or so flip-flops of the fault
 output stage.
 
 Clock gates are inserted in synthesis on the ICG cell, with the test enable on
@@ -873,31 +1005,149 @@ cells, so the block's flow settings remove those two entries.
 15 Verification
 ===============
 
+15.1 Testbench
+--------------
+
 The RTL is checked against a Python reference model and by a self-checking
 testbench written from the specification. The testbench has an LPDDR5 protocol
-monitor and a memory model that checks read data against the writes. Its runs
-are listed below.
+monitor and a memory model that checks read data against the writes. Its ten
+runs are listed below, and every run passes on the design.
 
 .. table:: Testbench runs
 
-   =====================  ===============================================================
-   run                    checks
-   =====================  ===============================================================
-   +test=workload         sustained row-hit read stream, then mixed traffic, prints
-                          read_column_interval_cycles and gives the activity for power
-   +test=idle_read        idle-bank reads, prints idle_read_activate_cycles
-   +test=random           two-rank random traffic of mixed lengths, seeds 1 and 2
-   +test=ordering         same-block order, false waits, write then read back
-   +test=refresh          refresh postponement and the longest gap between REFab
-   +test=config           timing-set writes and switches under traffic
-   +test=reset_core       core resets in mid-traffic, access in the first cycle after
-   +test=reset_safe       safe resets in mid-traffic and during a standing fault
-   +test=faults           each error injection and its fault output
-   =====================  ===============================================================
+   =========================  ===============================================================
+   run                        checks
+   =========================  ===============================================================
+   +test=workload             sustained row-hit read stream, then mixed traffic, prints
+                              read_column_interval_cycles and gives the activity for power
+   +test=idle_read            idle-bank reads, prints idle_read_activate_cycles
+   +test=random +seed=1       two-rank random traffic of mixed lengths
+   +test=random +seed=2       the same with another seed
+   +test=ordering             same-block order, false waits, write then read back
+   +test=refresh              refresh postponement and the longest gap between REFab
+   +test=config               timing-set writes and switches under traffic
+   +test=reset_core           core resets in mid-traffic, access in the first cycle after
+   +test=reset_safe           safe resets in mid-traffic and during a standing fault
+   +test=faults               each error injection and its fault output
+   =========================  ===============================================================
 
-Two Murphi models are run by ``make model`` outside CI. The request-and-bank
-model checks data, order and deadlock of the request and bank protocol. The
-pipeline model follows S2 to S4 cycle by cycle with the bypass of section 3.4
-and the ACT-2 slot. A scan shift simulation through each chain and a short
-four-state simulation, in which no control output is unknown after reset,
-complete the checks.
+The performance figures of the Mullein-DMC interface, section 4.5, are
+measured as follows. The stream mean is taken from the fifth RD16 on, in one
+rank, because the first four RD16 commands wait for the activates of the four
+bank groups and a change of rank adds tRTRS. The idle-read figure leaves out
+reads that arrive during a refresh. The reference model gives the same values.
+
+.. table:: Measured figures
+
+   ===============================  ======  ========  ===================
+   figure                           limit   measured  run
+   ===============================  ======  ========  ===================
+   read_column_interval_cycles      2.0     2.000     +test=workload
+   idle_read_activate_cycles        8       5         +test=idle_read
+   ===============================  ======  ========  ===================
+
+The sign-off mutant check runs the testbench against mutants of the RTL. In
+the draw over all modules the testbench caught 24 of 30 mutants, below the bar
+of 26, so that check is still open. The draw over control logic passes.
+
+A scan shift simulation through each chain and a short four-state simulation,
+in which no control output is unknown after reset, complete the checks.
+
+15.2 Protocol models
+--------------------
+
+Two Murphi models are run by ``make model`` outside CI. They are run at the
+smallest size at which requests meet on one block, one bank and one rank. What
+each model holds, checks and leaves out is listed below.
+
+.. list-table:: Protocol models
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - model
+     - scope
+     - checks
+     - left out
+   * - request and bank
+     - One rank of two banks with two rows, queues of two entries per
+       direction, a limit of two owed refreshes. Timing is replaced by holds
+       chosen freely in each slot. 406,568 states in 57 s.
+     - Bank state of each command, read data, write order of one block, no
+       activate at the refresh limit, REFab within 4 slots of the limit, an
+       urgent queue head served within 16 slots
+     - Second rank, multi-burst requests, tag FIFOs and credits (replaced by
+       holds), an allocation in the same cycle as the pick of the entry that
+       it waits on
+   * - pipeline
+     - S2 picker with one-cycle-old eligibility and its masks, pick
+       register, S3, command register and S4 checker, over two timing sets
+       and two ranks. 584,848 states in 16 s.
+     - No command of the scheduler is blocked, both copies time each command
+       by the same set, nothing is picked into the ACT-2 slot, both copies
+       agree on open banks once the pipeline is empty
+     - tFAW, the start-up sequence, CAS, error injection
+
+Two writes and a read of one block do not fit queues of two entries, so that
+case is checked by a longer run at a write depth of three, outside
+``make model``. It explored 10,506,494 states in 1,917 s. In the pipeline
+model both copies use the same rule code, so it checks their alignment in
+time and set, and the reference model's trace checker judges the rules
+themselves.
+
+15.3 Model findings
+-------------------
+
+The models found the cases below, and each led to the decision listed with
+it. The decisions are part of the sections named.
+
+.. list-table:: Model findings and decisions
+   :header-rows: 1
+   :widths: 48 52
+
+   * - finding
+     - decision
+   * - Three writes and a read to one block: a drain that issues the awaited
+       write first breaks the write order.
+     - The drain keeps the usual write order (sections 4.2 and 5.1).
+   * - An urgent read and an urgent write hold each other back without end.
+     - One starved entry at a time, with a mask of the other class
+       (section 5.4).
+   * - The worst wait is 2,676 cycles, so a bound of 2,048 cycles cannot hold.
+     - The wait bound is 8,192 cycles (section 5.4).
+   * - A marker between ACT-1 and ACT-2 splits an activate between two sets.
+     - The activate counts as before the marker (section 6).
+   * - A refresh at the limit can meet an outstanding ACT-2.
+     - The urgent refresh waits for the ACT-2 (section 5.3).
+   * - Counters of the scheduler and of the checker start at different
+       points of the pipeline. PREab and REFab touch every bank of their rank.
+     - The scheduler loads the distance less two and the checker the full
+       distance. PREab and REFab mask every bank of their rank (sections 3.3
+       and 3.4).
+   * - T9 must cover PREab as well as PREpb.
+     - All precharges of a rank are tPPD apart (section 5.2).
+   * - Under T4 the auto-precharge of a read to an idle bank takes effect late.
+     - The implied precharge is judged against tRAS (sections 5.2 and 7).
+   * - The performance figures need exact definitions.
+     - Stream mean from the fifth RD16 in one rank, idle-read figure without
+       reads that arrive during a refresh (section 15.1).
+   * - The refresh bound holds. The forced REFab leaves 53 cycles after the
+       eighth refresh fell due, against 128 cycles of slack.
+     - No change.
+   * - An allocation in the same cycle as the pick of the entry that it
+       depends on is not reached, because each model step is atomic.
+     - Left to a directed test, which the testbench does not have yet
+       (section 4.2).
+
+15.4 Known weaknesses
+---------------------
+
+The following limits of the design are known and accepted.
+
+- The checker does not judge the refresh interval, so a missed refresh raises
+  no fault.
+- The checker cannot create an ACT-2, so an activate whose ACT-2 never
+  arrives is blocked half done.
+- A counter reloaded after a timing-set switch with a smaller value drops the
+  longer distance of the older command (section 6).
+- The staged timing sets have no parity check of their own (section 6).
+- The watermarks are not checked for a high value above the low one.

@@ -17,12 +17,12 @@ PARAMETER_NAMES = ("RL", "WL", "tRCD", "tRAS", "tRPpb", "tRPab", "tRRD", "tFAW",
 PARAMETER_BITS  = (6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 9, 12)
 RESET_VALUES    = (17, 9, 15, 34, 15, 17, 4, 16, 28, 6, 8, 4, 2, 2, 224, 3125)
 
-QUEUE_DEPTH      = 32
+QUEUE_DEPTH      = 24
 READY_FREE       = 12
 OUTSTANDING      = 32
 REFRESH_LIMIT    = 8
-HIGH_WATERMARK   = 24
-LOW_WATERMARK    = 8
+HIGH_WATERMARK   = 12
+LOW_WATERMARK    = 3
 URGENT_CYCLES    = 256    # wait of a queue head before it takes the urgency token
 RANKS            = 2
 BANK_GROUPS      = 4
