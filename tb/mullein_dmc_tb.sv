@@ -138,6 +138,15 @@ module mullein_dmc_tb;
   int   dfi_quiet_from = 0;
   event sampled;
 
+  // DFI commands of a directed check, in order
+  typedef struct {
+    int       cycle;
+    command_t command;
+  } logged_command_t;
+
+  bit              command_logging = 1'b0;
+  logged_command_t command_log [$];
+
   // Figures and coverage counts
   // DFI printout window, from +trace_from= and +trace_to=
   int   trace_from     = 0;
@@ -188,6 +197,8 @@ module mullein_dmc_tb;
     // Commands
     command = monitor.sample(cycle, dfi_cs, dfi_address, in_reset);
     note_command(command);
+    if (command_logging && command.kind != CMD_DESELECT)
+      command_log.push_back('{cycle: cycle, command: command});
     if (command.kind != CMD_DESELECT && cycle >= trace_from && cycle <= trace_to)
       $display("DFI cycle %0d: %s", cycle, describe(command));
     if (dp_rd_valid != (command.kind == CMD_RD16))
@@ -913,6 +924,9 @@ module mullein_dmc_tb;
     row_hit_phase(KIND_WRITE, 0, 1, 'h48, 12);
     row_hit_phase(KIND_READ,  1, 3, 'h49, 12);
     row_hit_phase(KIND_WRITE, 1, 2, 'h4a, 12);
+
+    // Auto-precharge of lone bursts and of shared rows
+    auto_precharge_phase();
   endtask
 
   // The first request opens one row in each bank group, and every later
@@ -951,6 +965,276 @@ module mullein_dmc_tb;
       return;
     end
     report_error(cycle, "bench", "every row-hit phase had a refresh in it");
+  endtask
+
+  // ==========================================================================
+  // Test: ordering, auto-precharge policy
+  // ==========================================================================
+
+  // Cycles from a WR16 until its auto-precharge, tPPD and tRPpb have passed,
+  // with a margin for the command pipeline
+  function automatic int recovery_cycles();
+    return monitor.active[P_WL] + 2 + monitor.active[P_TWR] + monitor.active[P_TPPD] + monitor.active[P_TRPPB] + 16;
+  endfunction
+
+  // Every earlier auto-precharge has taken effect, with its tPPD, tRTP and
+  // tWR distances, and no refresh is in progress
+  task automatic quiet_block();
+    settle_refresh();
+    drain();
+    tick(recovery_cycles());
+  endtask
+
+  // Bank of the group from which every burst of the request finds its bank closed, or -1
+  function automatic int closed_start(int rank, int bank_group, int column, int length);
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [33:0] address;
+      bit          closed;
+      address = make_address(rank, bank_group, bank, 0, column);
+      closed  = 1'b1;
+      for (int k = 0; k <= length; k++) begin
+        logic [33:0] burst;
+        burst   = address + 34'(32 * k);
+        closed &= monitor.bank_closed(int'(burst[15]), int'(burst[6:5]) * 4 + int'(burst[14:13]));
+      end
+      if (closed)
+        return bank;
+    end
+    return -1;
+  endfunction
+
+  // Row of the next sample
+  int check_row = 'h4b0;
+
+  // Requests of the given kinds reach an idle block together, each of the
+  // given length, to one closed bank of the group from the given column on,
+  // seven columns apart. They must leave as the given number of activate
+  // pairs and one column command per burst, nothing else, and the column
+  // commands carry AP in the given order and as the auto-precharge rule gives
+  // for the cycles in which they leave. A sample with a refresh in or just
+  // after it is taken again on a new row.
+  task automatic check_auto_precharge(int kinds [$], int rank, int bank_group, int column, int length,
+                                      int activates, bit order [$], string what);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      int      bank;
+      int      refreshes;
+      packet_t packets [$];
+      string   sample;
+      quiet_block();
+      bank = closed_start(rank, bank_group, column, length);
+      if (bank < 0) begin
+        report_error(cycle, "auto-precharge", $sformatf("%s: no bank of rank %0d BG %0d is closed on an idle block",
+                                                        what, rank, bank_group));
+        return;
+      end
+      foreach (kinds[j])
+        packets.push_back(request(kinds[j], make_address(rank, bank_group, bank, check_row, column + 7 * j), length, 0));
+      sample = $sformatf("%s, rank %0d BG %0d BA %0d row %0h column %0d", what, rank, bank_group, bank, check_row, column);
+      check_row++;
+
+      refreshes = monitor.refresh_total[0] + monitor.refresh_total[1];
+      command_log.delete();
+      command_logging = 1'b1;
+      foreach (packets[j])
+        port.push(packets[j]);
+      drain();
+
+      // The log runs on through the recovery time to catch a late PREpb to a
+      // row that must stay open
+      tick(recovery_cycles());
+      command_logging = 1'b0;
+
+      // A refresh that fell due during the sample has its REFab within the
+      // recovery time, so the count is taken after it
+      tick(recovery_cycles());
+      if (monitor.refresh_total[0] + monitor.refresh_total[1] == refreshes) begin
+        judge_log(packets, activates, order, sample);
+        return;
+      end
+    end
+    report_error(cycle, "bench", $sformatf("%s: every sample had a refresh in it", what));
+  endtask
+
+  // Bursts on one row of one bank
+  function automatic bit same_row(logic [33:0] first, logic [33:0] second);
+    return first[33:13] == second[33:13] && first[6:5] == second[6:5];
+  endfunction
+
+  function automatic void judge_log(packet_t packets [$], int activates, bit order [$], string what);
+    logic [33:0] expected [$];
+    bit          expected_write [$];
+    int          activates_1;
+    int          activates_2;
+    int          columns;
+    int          activated [2][16];
+    int          precharges [2][$];
+    logic [33:0] kept_open [$];
+
+    // Bursts sent
+    foreach (packets[i])
+      for (int k = 0; k <= packets[i].length; k++) begin
+        expected.push_back((packets[i].address + 34'(32 * k)) & ~34'h1f);
+        expected_write.push_back(packets[i].kind == KIND_WRITE);
+      end
+
+    // Commands seen
+    activates_1 = 0;
+    activates_2 = 0;
+    columns     = 0;
+    foreach (activated[r, b])
+      activated[r][b] = -1000000;
+    foreach (command_log[i]) begin
+      command_t    command;
+      logic [33:0] address;
+      int          match;
+      int          bank;
+      bit          shared;
+      command = command_log[i].command;
+      bank    = command.bank_group * 4 + command.bank;
+      case (command.kind)
+        CMD_ACT1: activates_1++;
+        CMD_ACT2: begin
+          activates_2++;
+          activated[command.rank][bank] = command_log[i].cycle;
+        end
+        CMD_RD16, CMD_WR16: begin
+          address = make_address(command.rank, command.bank_group, command.bank, command.row, command.column);
+          match   = -1;
+          foreach (expected[j])
+            if (expected[j] == address && expected_write[j] == (command.kind == CMD_WR16))
+              match = j;
+          if (match < 0) begin
+            report_error(command_log[i].cycle, "auto-precharge", $sformatf("%s: %s row %0h is not a burst sent",
+                                                                           what, describe(command), command.row));
+          end else begin
+            expected.delete(match);
+            expected_write.delete(match);
+          end
+          if (columns < order.size() && command.auto_precharge != order[columns])
+            report_error(command_log[i].cycle, "auto-precharge", $sformatf("%s: column command %0d, %s, has AP %0d, expected %0d",
+                                                                           what, columns + 1, describe(command),
+                                                                           command.auto_precharge, order[columns]));
+          shared = 1'b0;
+          foreach (expected[j])
+            shared |= same_row(expected[j], address);
+          judge_auto_precharge(i, shared, activated[command.rank][bank], precharges[command.rank], what);
+
+          // A last burst without AP leaves its row open
+          if (command.auto_precharge)
+            precharges[command.rank].push_back(command_log[i].cycle + precharge_delay(command));
+          else if (!shared)
+            kept_open.push_back(address);
+          columns++;
+        end
+        CMD_PREPB: begin
+          int closed_row;
+          precharges[command.rank].push_back(command_log[i].cycle);
+          closed_row = -1;
+          foreach (kept_open[j])
+            if (int'(kept_open[j][15]) == command.rank && int'(kept_open[j][6:5]) == command.bank_group &&
+                int'(kept_open[j][14:13]) == command.bank)
+              closed_row = int'(kept_open[j][33:16]);
+          if (closed_row >= 0)
+            report_error(command_log[i].cycle, "auto-precharge", $sformatf("%s: %s closes row %0h, which must stay open",
+                                                                           what, describe(command), closed_row));
+          else
+            report_error(command_log[i].cycle, "auto-precharge", $sformatf("%s: %s on an otherwise idle block",
+                                                                           what, describe(command)));
+        end
+        default:
+          report_error(command_log[i].cycle, "auto-precharge", $sformatf("%s: %s on an otherwise idle block",
+                                                                         what, describe(command)));
+      endcase
+    end
+    if (activates_1 != activates || activates_2 != activates || columns != order.size())
+      report_error(cycle, "auto-precharge", $sformatf("%s: %0d ACT-1, %0d ACT-2 and %0d column commands, expected %0d, %0d and %0d",
+                                                      what, activates_1, activates_2, columns, activates, activates,
+                                                      order.size()));
+  endfunction
+
+  // Cycles from a column command until its auto-precharge takes effect
+  function automatic int precharge_delay(command_t command);
+    return command.kind == CMD_RD16 ? monitor.active[P_TRTP] : monitor.active[P_WL] + 2 + monitor.active[P_TWR];
+  endfunction
+
+  // A column command carries AP exactly when no burst still queued hits its
+  // row, no marker left in the two cycles before it, and the auto-precharge
+  // keeps tRAS from the activate and tPPD from every precharge of the rank
+  function automatic void judge_auto_precharge(int index, bit shared, int activated, int precharges [$], string what);
+    command_t command;
+    int       issued;
+    int       effect;
+    bit       marker;
+    bit       spaced;
+    bit       due;
+    command = command_log[index].command;
+    issued  = command_log[index].cycle;
+    effect  = issued + precharge_delay(command);
+
+    // Terms of the rule
+    marker = 1'b0;
+    foreach (command_log[j])
+      marker |= command_log[j].command.kind == CMD_NOP && command_log[j].cycle >= issued - 2 &&
+                command_log[j].cycle < issued;
+    spaced = 1'b1;
+    foreach (precharges[j])
+      spaced &= effect - precharges[j] >= monitor.active[P_TPPD] || precharges[j] - effect >= monitor.active[P_TPPD];
+    due = !shared && !marker && effect >= activated + monitor.active[P_TRAS] && spaced;
+
+    // Verdict
+    if (command.auto_precharge != due)
+      report_error(issued, "auto-precharge", $sformatf("%s: %s has AP %0d, the rule gives %0d (row shared %0d, marker %0d, effect in cycle %0d, ACT-2 in cycle %0d, tPPD kept %0d)",
+                                                       what, describe(command), command.auto_precharge, due, shared,
+                                                       marker, effect, activated, spaced));
+  endfunction
+
+  typedef struct {
+    string name;
+    int    reads;
+    int    writes;
+    bit    closes;
+  } row_group_t;
+
+  task automatic auto_precharge_phase();
+    int         kinds [2]      = '{KIND_READ, KIND_WRITE};
+    string      kind_names [2] = '{"read", "write"};
+    bit         closes [2]     = '{1'b0, 1'b1};
+    int         starts [2][2]  = '{'{1, 20}, '{3, 63}};
+    row_group_t groups [4]     = '{'{"two reads", 2, 0, 1'b0}, '{"two writes", 0, 2, 1'b1},
+                                   '{"a read and a write", 1, 1, 1'b1}, '{"five reads", 5, 0, 1'b1}};
+
+    // Start from closed banks
+    clean_resets();
+    wait_startup();
+
+    // Queued bursts to one row: only the last column command can close it,
+    // and a last read closes it only from ACT-2 + tRAS - tRTP on
+    for (int rank = 0; rank < 2; rank++)
+      foreach (groups[g]) begin
+        int requests [$];
+        bit order [$];
+        for (int j = 0; j < groups[g].reads + groups[g].writes; j++) begin
+          requests.push_back(j < groups[g].reads ? KIND_READ : KIND_WRITE);
+          order.push_back(j == groups[g].reads + groups[g].writes - 1 && groups[g].closes);
+        end
+        check_auto_precharge(requests, rank, (rank + g) % 4, 12, 0, 1, order, $sformatf("%s to one row", groups[g].name));
+      end
+
+    // One burst to a closed bank: a write carries AP, a read at tRCD leaves
+    // its row open
+    for (int rank = 0; rank < 2; rank++)
+      for (int bank_group = 0; bank_group < 4; bank_group++)
+        foreach (kinds[i])
+          check_auto_precharge({kinds[i]}, rank, bank_group, 5 + bank_group, 0, 1, {closes[i]},
+                               $sformatf("lone %s", kind_names[i]));
+
+    // Two bursts of one request, each alone on its bank: one pair crosses a
+    // bank group, the other a bank
+    for (int rank = 0; rank < 2; rank++)
+      foreach (starts[s])
+        foreach (kinds[i])
+          check_auto_precharge({kinds[i]}, rank, starts[s][0], starts[s][1], 1, 2, {closes[i], closes[i]},
+                               $sformatf("two-burst %s", kind_names[i]));
   endtask
 
   // ==========================================================================
