@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan place cts route final gds views signoff model ci-flow \
+.PHONY: all synth floorplan place cts route final gds views signoff model ci ci-function ci-layout ci-flow \
         check-flow check-flow-test check-targets check-targets-test cell-count report-timing picture
 
 all: final
@@ -95,6 +95,18 @@ model:
 ci-flow: place
 	ln -sfn results/asap7/mullein_dmc/$(VARIANT) $(BUILD)/flow/ci
 	$(MAKE) --no-print-directory check-flow
+
+# The test command: function checks beside the flow, then the floorplan and
+# scan targets and the early sign-off of the placed design (make -j2 ci)
+ci: ci-function ci-layout
+
+ci-function:
+	mkdir -p $(BUILD)/ci
+	signoff run signoff/mullein_dmc.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/ci/function
+
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory check-targets
+	signoff run signoff/mullein_dmc.toml --early $(BUILD)/flow/ci/3_place.odb --out $(BUILD)/ci/early
 
 # ============================================================================
 # Checks

@@ -21,6 +21,7 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts "Setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min]"
 
 puts "\nWorst endpoints at the slow corner"
 report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end -digits 1

@@ -1,0 +1,97 @@
+# Mullein-DMC
+
+Mullein-DMC is the command scheduler and safety checker of one x16 LPDDR5-6400
+channel of an automotive ADAS SoC, which places eight of them. Read and write
+requests are split into 32-byte bursts, held in a read queue and a write queue
+of 24 entries each, and reordered by an out-of-order picker (row hits first,
+then age, writes drained by watermark) into at most one LPDDR5 command per
+cycle on a DFI command interface at CK rate. Tags leave in issue order. An
+independent checker with its own bank state and its own copy of the timing set
+judges every command in the cycle before it leaves and replaces an illegal one
+by a deselect. Timing counters carry mod-3 residues checked every cycle, and
+payload, tag and scoreboard words carry parity. The block is one flat ASAP7
+level, `mullein_dmc`, with six 32x46 register-file macros, to be closed at
+800 MHz at SS (0.63 V, 100 C) under a 15-year automotive grade.
+
+![Placed design](runs/mullein_dmc_place_r03.png)
+
+Placed design of run r03 (commit 6ce3b00): the payload SRAMs against the west
+edge, the tag SRAMs at the south edge between the tag and DFI pins, the wide
+interfaces on the south edge, faults on the east and clocks and scan on the
+north.
+
+## Status
+
+The design is **not signed off**. This is the trial-netlist milestone: the
+full RTL passes its testbench, and the design is synthesized and placed at
+full size. No clock tree, routing, GDS or full sign-off run exists yet. The
+figures below come from the commits and runs named in each row, and the
+records are in `runs/`.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| clk_core setup at SS, placed, func | 0 ps slack (about -62 ps at this stage) | -283.2 ps, TNS -56.6 ns | r03, 6ce3b00 |
+| hold at SS and FF | 0 ps slack | not measured (no clock tree) | |
+| max transition, data / clock | 75 ps / 45 ps | 25 slew misses after placement, clocks not built | r03, 6ce3b00 |
+| read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload, 2d190c3 |
+| idle_read_activate_cycles | at most 8 | 5 | bench +test=idle_read, 2d190c3 |
+| placed instances | about 50,000 | 122,076 (99,560 synthesized) | r03, 6ce3b00 |
+| queue depth | 24 to 48, nearest 50,000 instances | 24 | r01, r02 |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 99,560 | r02, 6ce3b00 |
+| outline | 2:1, long edge south, 54% start | core 23,844 um2, about 218 x 109 um | r03, 6ce3b00 |
+| early sign-off of the placed design | SIGNOFF PARTIAL, nothing failed | PARTIAL: lock, placement, constrained, exceptions, sdc pass | r03, 6ce3b00 |
+| bench (ten runs) | BENCH PASS | all pass | 2d190c3 |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | 2d190c3 |
+| SLVT share | at most 35% | 19% of synthesized cells | r01 |
+| static IR drop | 2.5% per rail | not measured | |
+| clock trunks on M6 and M7 | trunk report | not built | |
+
+Closed in this milestone: the specification, the design review table, the two
+Murphi models and the Python reference model, the full RTL at depth 24, the
+testbench with its ten runs, the constraints by mode and the grade script, and
+the flow through placement with its own floorplan and scan checks. Open:
+placed timing (the picker loop was restructured after r03 and is being placed
+again), the mutant bar, the instance count against the estimate (explained in
+`runs/r01_first_synthesis.rst`), and everything from the clock tree on. The
+open items with their figures are listed in `signoff/pending`.
+
+## Building and testing
+
+The tools are those of the machine: the `signoff` command (the project's
+sign-off, which judges what the project builds), Yosys with its built-in
+slang front end, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), the ASAP7
+PDK, Verilator, Icarus Verilog and KLayout. `make model` also needs Debian's
+`rumur` package.
+
+The test command, which `.ci/run` calls, is
+
+    make -j2 ci
+
+It runs `signoff run signoff/mullein_dmc.toml --only lock,design,bench,mutants`
+beside the flow through placement (`make ci-flow`: synthesis, floorplan, scan
+swap and stitch, placement, and the flow check on constraints, macros and
+supplies), then `make check-targets` (utilization, keep-outs, pin sides and
+layers, macro orientation, scan chains, routing layers) and
+`signoff run --early` on the placed database. Each project check first proves
+that it fails on its deliberately bad input in `tests/cases/`.
+
+Other targets: `make synth`, `make floorplan`, `make place`,
+`make report-timing`, `make cell-count`, `make picture`, `make model`. The
+later stages (`cts`, `route`, `final`, `gds`, `views`, `signoff`) are wired
+but have not been run. Build results go to `build/`, which may be a link to a
+cache folder.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface (ports, packets, commands, rules), design review, integration notes |
+| `rtl/` | SystemVerilog of every unit, one module per file, top `mullein_dmc` |
+| `sim/` | simulation model of the register-file macro |
+| `tb/` | self-checking testbench with its LPDDR5 protocol monitor, memory model and data-path model |
+| `tests/cases/` | the LPDDR5-6400 timing set of the tests and the bad inputs of the project's checks |
+| `model/` | Murphi models of the request protocol and of the S2 to S4 pipeline, Python reference model |
+| `constraints/` | SDC of the func and scan_shift modes and the grade script |
+| `flow/` | flow settings and Tcl: floorplan, pins, macros, power grid, scan, placement, checks and reports |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `runs/` | run table, run records and the layout picture |
