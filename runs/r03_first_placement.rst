@@ -24,14 +24,14 @@ parasitics.
 
 .. table:: Instance count
 
-   =====================================  ============  ========
+   =====================================  ============  =========
    figure                                 synthesized   placed
-   =====================================  ============  ========
-   instances, macros included                  99,560   122,076
-   flip-flops                                   8,233     8,233
-   taps and end caps                                0     2,674
-   standard-cell area (um2)                  11,689.4  14,786.5
-   =====================================  ============  ========
+   =====================================  ============  =========
+   instances, macros included                  99,560    122,076
+   flip-flops                                   8,233      8,233
+   taps and end caps                                0      2,674
+   standard-cell area (um2)                  11,689.4   14,786.5
+   =====================================  ============  =========
 
 Diagnosis. All forty worst endpoints lie in the S2 picker loop: the pick
 register, the row-hit flags of the queue entries, the refresh state and the
@@ -41,10 +41,11 @@ the age-matrix select to the winner's fields and ends in the parity tree of
 the winner's scoreboard, 1,466 ps against 1,183 ps required. The checker
 stage and the bank state are not among the forty worst endpoints.
 
-Fix. The picker loop is restructured in the RTL: the scoreboard parity is
-checked per entry into a registered flag, the masks are formed once per bank
-from the pick register, and the row-hit update and the SRAM read enable leave
-the loop. The placement is repeated on the new RTL.
+Fix. The picker loop was restructured in the RTL (commit bdd317d): the
+scoreboard parity is checked per entry into a registered flag, the pick
+register's mask enters each entry last, the fixed commands are decided apart
+from the queue winner, and the SRAM read enable comes from registered inputs.
+The placement was repeated as r04.
 
 .. figure:: mullein_dmc_place_r03.png
 

@@ -23,8 +23,10 @@ has reached detailed routing, so there is no DRC count.
    r02   6ce3b00, depth 24      synthesis    n/a       n/a         n/a        n/a          n/a    12,184      r02_depth_24.rst
    r03   6ce3b00, depth 24      placement    -283.2    -56.6       -8.8       47.3 (1.35%  n/a    14,787      r03_first_placement.rst
                                                                               of tiles)
+   r04   ddd0cea, picker loop   placement    -134.9    -9.6        -8.7       31.0 (0.92%  n/a    15,253      r04_picker_loop.rst
+                                                                              of tiles)
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their
 Liberty area) for r01 and r02, and the placed standard-cell area without taps
-for r03.
+for r03 and r04.

@@ -13,45 +13,47 @@ payload, tag and scoreboard words carry parity. The block is one flat ASAP7
 level, `mullein_dmc`, with six 32x46 register-file macros, to be closed at
 800 MHz at SS (0.63 V, 100 C) under a 15-year automotive grade.
 
-![Placed design](runs/mullein_dmc_place_r03.png)
+![Placed design](runs/mullein_dmc_place_r04.png)
 
-Placed design of run r03 (commit 6ce3b00): the payload SRAMs against the west
+Placed design of run r04 (commit ddd0cea): the payload SRAMs against the west
 edge, the tag SRAMs at the south edge between the tag and DFI pins, the wide
-interfaces on the south edge, faults on the east and clocks and scan on the
+interfaces on the south edge, faults on the east, and clocks and scan on the
 north.
 
 ## Status
 
 The design is **not signed off**. This is the trial-netlist milestone: the
 full RTL passes its testbench, and the design is synthesized and placed at
-full size. No clock tree, routing, GDS or full sign-off run exists yet. The
-figures below come from the commits and runs named in each row, and the
-records are in `runs/`.
+full size. No clock tree, routing, GDS or full sign-off run exists yet. Each
+figure below names the run and commit that made it, and the records are in
+`runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, placed, func | 0 ps slack (about -62 ps at this stage) | -283.2 ps, TNS -56.6 ns | r03, 6ce3b00 |
-| hold at SS and FF | 0 ps slack | not measured (no clock tree) | |
-| max transition, data / clock | 75 ps / 45 ps | 25 slew misses after placement, clocks not built | r03, 6ce3b00 |
-| read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload, 2d190c3 |
-| idle_read_activate_cycles | at most 8 | 5 | bench +test=idle_read, 2d190c3 |
-| placed instances | about 50,000 | 122,076 (99,560 synthesized) | r03, 6ce3b00 |
+| clk_core setup at SS, placed, func | within about 62 ps of the period at this stage | -134.9 ps, TNS -9.6 ns, 111 endpoints | r04, ddd0cea |
+| hold at SS and FF | 0 ps slack | not measured (no clock tree; -8.7 ps at FF before hold repair) | r04, ddd0cea |
+| max transition, data / clock | 75 ps / 45 ps | 22 slew misses after placement; no clock tree | r04, ddd0cea |
+| read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload, ddd0cea |
+| idle_read_activate_cycles | at most 8 | 5 | bench +test=idle_read, ddd0cea |
+| placed instances | about 50,000 | 124,853 (105,903 synthesized) | r04, ddd0cea |
 | queue depth | 24 to 48, nearest 50,000 instances | 24 | r01, r02 |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 99,560 | r02, 6ce3b00 |
-| outline | 2:1, long edge south, 54% start | core 23,844 um2, about 218 x 109 um | r03, 6ce3b00 |
-| early sign-off of the placed design | SIGNOFF PARTIAL, nothing failed | PARTIAL: lock, placement, constrained, exceptions, sdc pass | r03, 6ce3b00 |
-| bench (ten runs) | BENCH PASS | all pass | 2d190c3 |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | 2d190c3 |
-| SLVT share | at most 35% | 19% of synthesized cells | r01 |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 105,903 | r04, ddd0cea |
+| outline | 2:1, long edge south, 54% start | 229.7 x 114.8 um die, 54.1% start, 62.5% placed | r04, ddd0cea |
+| floorplan and scan targets | every target of `make check-targets` | all pass | r04, ddd0cea |
+| early sign-off of the placed design | SIGNOFF PARTIAL, nothing failed | PARTIAL: lock, placement, constrained, exceptions, sdc pass | r04, ddd0cea |
+| bench (ten runs) | BENCH PASS | all pass | ddd0cea |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | ddd0cea |
+| SLVT share | at most 35% | 20.1% of synthesized cells | r04, ddd0cea |
 | static IR drop | 2.5% per rail | not measured | |
-| clock trunks on M6 and M7 | trunk report | not built | |
+| clock trunks on M6 and M7 | trunk report | no clock tree yet | |
 
 Closed in this milestone: the specification, the design review table, the two
 Murphi models and the Python reference model, the full RTL at depth 24, the
 testbench with its ten runs, the constraints by mode and the grade script, and
 the flow through placement with its own floorplan and scan checks. Open:
-placed timing (the picker loop was restructured after r03 and is being placed
-again), the mutant bar, the instance count against the estimate (explained in
+placed timing (135 ps short in the S1 row-hit lookup of new requests and the
+auto-precharge select; the fix is described in `runs/r04_picker_loop.rst`),
+the mutant bar, the instance count against the estimate (explained in
 `runs/r01_first_synthesis.rst`), and everything from the clock tree on. The
 open items with their figures are listed in `signoff/pending`.
 
@@ -67,7 +69,8 @@ The test command, which `.ci/run` calls, is
 
     make -j2 ci
 
-It runs `signoff run signoff/mullein_dmc.toml --only lock,design,bench,mutants`
+It takes about an hour on eight cores, most of it in synthesis and placement
+of the full design, against CI's aim of 20 minutes. It runs `signoff run signoff/mullein_dmc.toml --only lock,design,bench,mutants`
 beside the flow through placement (`make ci-flow`: synthesis, floorplan, scan
 swap and stitch, placement, and the flow check on constraints, macros and
 supplies), then `make check-targets` (utilization, keep-outs, pin sides and
