@@ -151,7 +151,7 @@ run named below passes on the design.
        first. Gated clock branches are balanced against free ones.
      - Placed timing at SS with scan, clock gates, OCV, aging and uncertainty
        within 5% of the period, then routed timing.
-     - open, r03 -283 ps. Picker loop restructured, placement pending.
+     - open, r03 -283 ps, r04 -135 ps after the picker loop was restructured.
    * - DR-13
      - Scan and SRAM hold buffers, slew repair and the clock tree add about
        5,000 instances, so depth 32 may place 52,000 to 54,000.
@@ -159,7 +159,7 @@ run named below passes on the design.
      - QUEUE_DEPTH is set from the first placed count, with room for hold
        buffers at the SRAM pin faces.
      - The first placement's instance count and the depth chosen from it.
-     - in place, depth 24 kept at 122,076 placed (r03)
+     - in place, depth 24 kept at 122,076 placed (r03) and 124,853 (r04)
    * - DR-14
      - Clock pins on M5 put the root net on M5, and clk_safe had no trunk to
        its sinks at the east edge.

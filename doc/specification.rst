@@ -763,6 +763,7 @@ results are listed below.
    run   RTL             WNS (ps)   TNS (ns)  hold WNS (ps)    slew violations
    ====  ==============  =========  ========  ===============  ====================
    r03   depth 24        -283.2     -56.6     -8.8             25
+   r04   picker loop     -134.9     -9.6      -8.7             22
    ====  ==============  =========  ========  ===============  ====================
 
 The hold figure is taken at the fast corner before any hold repair. In r03
@@ -774,10 +775,19 @@ the parity tree of the winner's scoreboard, 1,466 ps against 1,183 ps
 required. The checker stage and the bank state are not among the forty worst
 endpoints.
 
-The picker loop has since been restructured in the RTL. The scoreboard parity
-is checked for each entry into a registered flag, the masks are formed once
-for each bank from the pick register, and the row-hit update and the SRAM read
-enable leave the loop. The placed timing of this RTL is still open.
+The picker loop was then restructured in the RTL. The scoreboard parity is
+checked for each entry into a registered flag, the pick register's mask enters
+each entry last, the fixed commands are decided apart from the queue winner,
+and the SRAM read enable comes from registered inputs. In r04 the pick
+register, the refresh state and the SRAM read enables have left the worst
+endpoints. The remaining 111 endpoints are the row-hit flags of new entries,
+whose open-row lookup runs from the S0 request register through the burst
+address, a 32-way select of the open row and an 18-bit compare within S1, and
+the auto-precharge bit of the pick register. The next step registers the
+lookup and writes a new entry's hit and open flags in the cycle after its
+allocation, which moves ACT-1 of an idle-bank read from cycle 5 to cycle 6,
+and forms the auto-precharge bit for each entry. Placed timing stays open
+until then.
 
 10.2 Stages at the SRAMs
 ------------------------
