@@ -825,7 +825,7 @@ module mullein_dmc_tb;
     logic [33:0] a;
     logic [33:0] z;
     int          accepted_at;
-    cycle_limit = 20000;
+    cycle_limit = 60000;
     data_path.set_delay(1, 8);
     wait_startup();
 
@@ -1066,6 +1066,7 @@ module mullein_dmc_tb;
     int          activates_1;
     int          activates_2;
     int          columns;
+    int          bursts;
     int          activated [2][16];
     int          precharges [2][$];
     logic [33:0] kept_open [$];
@@ -1076,6 +1077,7 @@ module mullein_dmc_tb;
         expected.push_back((packets[i].address + 34'(32 * k)) & ~34'h1f);
         expected_write.push_back(packets[i].kind == KIND_WRITE);
       end
+    bursts = expected.size();
 
     // Commands seen
     activates_1 = 0;
@@ -1146,10 +1148,10 @@ module mullein_dmc_tb;
                                                                          what, describe(command)));
       endcase
     end
-    if (activates_1 != activates || activates_2 != activates || columns != order.size())
+    if (activates_1 != activates || activates_2 != activates || columns != bursts)
       report_error(cycle, "auto-precharge", $sformatf("%s: %0d ACT-1, %0d ACT-2 and %0d column commands, expected %0d, %0d and %0d",
                                                       what, activates_1, activates_2, columns, activates, activates,
-                                                      order.size()));
+                                                      bursts));
   endfunction
 
   // Cycles from a column command until its auto-precharge takes effect
@@ -1206,6 +1208,7 @@ module mullein_dmc_tb;
     // Start from closed banks
     clean_resets();
     wait_startup();
+    lone_write_phase();
 
     // Queued bursts to one row: only the last column command can close it,
     // and a last read closes it only from ACT-2 + tRAS - tRTP on
@@ -1235,6 +1238,116 @@ module mullein_dmc_tb;
         foreach (kinds[i])
           check_auto_precharge({kinds[i]}, rank, starts[s][0], starts[s][1], 1, 2, {closes[i], closes[i]},
                                $sformatf("two-burst %s", kind_names[i]));
+
+    read_after_precharge_phase();
+  endtask
+
+  // Judge the commands logged in one sample from an idle block, unless a
+  // refresh fell in it
+  task automatic logged_sample(packet_t packets [$], int activates, int refreshes, string what, output bit clean);
+    bit order [$];
+    drain();
+    tick(recovery_cycles());
+    command_logging = 1'b0;
+    tick(recovery_cycles());
+    clean = monitor.refresh_total[0] + monitor.refresh_total[1] == refreshes;
+    if (clean)
+      judge_log(packets, activates, order, what);
+  endtask
+
+  // Batches of lone writes, one to each closed bank, rotated over the banks
+  // so that every bank meets every write-queue entry. Each write must carry
+  // AP as the auto-precharge rule gives.
+  task automatic lone_write_phase();
+    for (int batch = 0; batch < 32; batch++) begin
+      bit clean;
+      clean = 1'b0;
+      for (int attempt = 0; attempt < 3 && !clean; attempt++) begin
+        packet_t packets [$];
+        int      refreshes;
+        quiet_block();
+        for (int j = 0; j < QUEUE_DEPTH; j++) begin
+          int bank;
+          bank = (batch + j) % 32;
+          if (monitor.bank_closed(bank / 16, bank % 16))
+            packets.push_back(request(KIND_WRITE, make_address(bank / 16, (bank % 16) / 4, bank % 4, check_row, j), 0, 0));
+        end
+        check_row++;
+        refreshes = monitor.refresh_total[0] + monitor.refresh_total[1];
+        command_log.delete();
+        command_logging = 1'b1;
+        foreach (packets[j])
+          port.push(packets[j]);
+        logged_sample(packets, packets.size(), refreshes, $sformatf("lone writes, batch %0d", batch), clean);
+      end
+      if (!clean)
+        report_error(cycle, "bench", $sformatf("lone writes, batch %0d: every sample had a refresh in it", batch));
+    end
+  endtask
+
+  // A read to a row opened long before reaches the DFI at a sweep of cycles
+  // around the auto-precharge of a write to another bank of the rank. Its own
+  // auto-precharge lands tRTP later, so it must carry AP wherever that keeps
+  // tPPD from the write's.
+  task automatic read_after_precharge_phase();
+    int read_bank;
+    int read_row;
+    read_bank = 5;
+    read_row  = 'h5c0;
+    for (int rank = 0; rank < 2; rank++)
+      for (int offset = 0; offset < 12; offset++) begin
+        bit clean;
+        clean = 1'b0;
+        for (int attempt = 0; attempt < 3 && !clean; attempt++) begin
+          packet_t packets [$];
+          int      write_bank;
+          int      written;
+          int      start;
+          int      refreshes;
+
+          // Open the read's row
+          quiet_block();
+          if (!monitor.row_open(rank, read_bank, read_row)) begin
+            port.push(request(KIND_READ, make_address(rank, read_bank / 4, read_bank % 4, read_row, 1), 0, 0));
+            quiet_block();
+          end
+          write_bank = -1;
+          for (int b = 0; b < 16; b++)
+            if (b / 4 != read_bank / 4 && monitor.bank_closed(rank, b) && write_bank < 0)
+              write_bank = b;
+          if (!monitor.row_open(rank, read_bank, read_row) || write_bank < 0)
+            continue;
+
+          // Write, then the read timed from its WR16
+          packets.push_back(request(KIND_WRITE, make_address(rank, write_bank / 4, write_bank % 4, check_row, 2), 0, 0));
+          packets.push_back(request(KIND_READ, make_address(rank, read_bank / 4, read_bank % 4, read_row, 3 + offset), 0, 0));
+          check_row++;
+          refreshes = monitor.refresh_total[0] + monitor.refresh_total[1];
+          command_log.delete();
+          command_logging = 1'b1;
+          port.push(packets[0]);
+          start   = cycle;
+          written = -1;
+          while (written < 0 && cycle < start + 1000) begin
+            foreach (command_log[i])
+              if (command_log[i].command.kind == CMD_WR16)
+                written = command_log[i].cycle;
+            tick();
+          end
+          while (cycle < written + monitor.active[P_WL] + 2 + monitor.active[P_TWR] + offset - 10)
+            tick();
+          port.push(packets[1]);
+          logged_sample(packets, 1, refreshes, $sformatf("read %0d cycles into a write's auto-precharge", offset), clean);
+          foreach (command_log[i])
+            if (command_log[i].command.kind == CMD_RD16)
+              $display("rank %0d RD16 %0d cycles after the write's auto-precharge, AP %0d", rank,
+                       command_log[i].cycle - written - precharge_delay(command_log[0].command),
+                       command_log[i].command.auto_precharge);
+        end
+        if (!clean)
+          report_error(cycle, "bench", $sformatf("read after precharge, rank %0d offset %0d: no clean sample with the row open",
+                                                 rank, offset));
+      end
   endtask
 
   // ==========================================================================
