@@ -48,27 +48,6 @@ module dmc_bank_state
     logic [1:0]  residue;
   } load_t;
 
-  function automatic logic [1:0] residue_add(logic [1:0] a, logic [1:0] b);
-    logic [2:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
-  endfunction
-
-  function automatic logic [1:0] residue_of_pair(logic [1:0] pair);
-    return (pair == 2'd3) ? 2'd0 : pair;
-  endfunction
-
-  // Balanced tree over six bit pairs, each of weight 1 modulo 3
-  function automatic logic [1:0] residue_of(logic [11:0] value);
-    logic [1:0] low;
-    logic [1:0] middle;
-    logic [1:0] high;
-    low    = residue_add(residue_of_pair(value[1:0]), residue_of_pair(value[3:2]));
-    middle = residue_add(residue_of_pair(value[5:4]), residue_of_pair(value[7:6]));
-    high   = residue_add(residue_of_pair(value[9:8]), residue_of_pair(value[11:10]));
-    return residue_add(residue_add(low, middle), high);
-  endfunction
-
   // Loads count from the pick register, two cycles before the DFI slot
   function automatic load_t minus_two(logic [11:0] value, logic [1:0] residue);
     load_t result;

@@ -90,31 +90,11 @@ module dmc_checker
     return (value == 9'd0) ? 9'd0 : value - 9'd1;
   endfunction
 
-  function automatic logic [1:0] residue_add(input logic [1:0] left, input logic [1:0] right);
-    logic [2:0] total;
-    total = 3'(left) + 3'(right);
-    return (total >= 3'd3) ? 2'(total - 3'd3) : total[1:0];
-  endfunction
-
   function automatic logic [1:0] residue_down(input logic [8:0] value, input logic [1:0] residue);
     if (value == 9'd0) begin
       return residue;
     end
     return residue_add(residue, 2'd2);
-  endfunction
-
-  // Every two-bit group has weight 4^k, which is 1 mod 3
-  function automatic logic [1:0] residue_of(input logic [8:0] value);
-    logic [9:0] padded;
-    logic [1:0] residue;
-    logic [1:0] group;
-    padded  = {1'b0, value};
-    residue = 2'd0;
-    for (int i = 0; i < 5; i++) begin
-      group   = padded[2*i +: 2];
-      residue = residue_add(residue, (group == 2'd3) ? 2'd0 : group);
-    end
-    return residue;
   endfunction
 
   // ==========================================================================

@@ -228,4 +228,29 @@ package dmc_pkg;
     return (^word[8:0]) | (^word[17:9]) | (^word[26:18]);
   endfunction
 
+  // ==========================================================================
+  // Mod-3 residues
+  // ==========================================================================
+
+  function automatic logic [1:0] residue_add(logic [1:0] left, logic [1:0] right);
+    logic [2:0] sum;
+    sum = {1'b0, left} + {1'b0, right};
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
+  function automatic logic [1:0] residue_of_pair(logic [1:0] pair);
+    return (pair == 2'd3) ? 2'd0 : pair;
+  endfunction
+
+  // Balanced tree over six bit pairs, each of weight 1 modulo 3
+  function automatic logic [1:0] residue_of(logic [11:0] value);
+    logic [1:0] low;
+    logic [1:0] middle;
+    logic [1:0] high;
+    low    = residue_add(residue_of_pair(value[1:0]), residue_of_pair(value[3:2]));
+    middle = residue_add(residue_of_pair(value[5:4]), residue_of_pair(value[7:6]));
+    high   = residue_add(residue_of_pair(value[9:8]), residue_of_pair(value[11:10]));
+    return residue_add(residue_add(low, middle), high);
+  endfunction
+
 endpackage

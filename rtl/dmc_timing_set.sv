@@ -43,26 +43,8 @@ module dmc_timing_set
     return 6;
   endfunction
 
-  function automatic logic [1:0] residue_add(logic [1:0] left, logic [1:0] right);
-    logic [2:0] sum;
-    sum = {1'b0, left} + {1'b0, right};
-    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
-  endfunction
-
   function automatic logic [1:0] residue_negate(logic [1:0] value);
     return (value == 2'd0) ? 2'd0 : 2'(3'd3 - {1'b0, value});
-  endfunction
-
-  // Sum of base-4 digits, because 4 is 1 modulo 3
-  function automatic logic [1:0] residue_of(logic [11:0] value);
-    logic [1:0] residue;
-    logic [1:0] digit;
-    residue = 2'd0;
-    for (int position = 0; position < 12; position += 2) begin
-      digit   = value[position+:2];
-      residue = residue_add(residue, (digit == 2'd3) ? 2'd0 : digit);
-    end
-    return residue;
   endfunction
 
   // Residues of the derived spacings come from the parameters' residues, in
