@@ -42,7 +42,7 @@ figure below names the run and commit that made it, and the records are in
 | floorplan and scan targets | every target of `make check-targets` | all pass | r04, ddd0cea |
 | early sign-off of the placed design | SIGNOFF PARTIAL, nothing failed | PARTIAL: lock, placement, constrained, exceptions, sdc pass | r04, ddd0cea |
 | bench (ten runs) | BENCH PASS | all pass | ddd0cea |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | ddd0cea |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | 10591db |
 | SLVT share | at most 35% | 20.1% of synthesized cells | r04, ddd0cea |
 | static IR drop | 2.5% per rail | not measured | |
 | clock trunks on M6 and M7 | trunk report | no clock tree yet | |
@@ -67,7 +67,7 @@ PDK, Verilator, Icarus Verilog and KLayout. `make model` also needs Debian's
 
 The test command, which `.ci/run` calls, is
 
-    make -j2 ci
+    make -k -j2 ci NUM_CORES=8
 
 It takes about an hour on eight cores, most of it in synthesis and placement
 of the full design, against CI's aim of 20 minutes. It runs `signoff run signoff/mullein_dmc.toml --only lock,design,bench,mutants`
