@@ -1057,11 +1057,13 @@ reads that arrive during a refresh. The reference model gives the same values.
    ===============================  ======  ========  ===================
 
 The sign-off mutant check runs the testbench against mutants of the RTL. In
-the draw over all modules the testbench caught 24 of 30 mutants, below the bar
-of 26, so that check is still open. The draw over control logic passes.
+the draw over all modules the testbench caught 25 of 30 mutants at commit
+10591db, below the bar of 26, so that check is still open. The draw over
+control logic passes with 16 of 20.
 
 A scan shift simulation through each chain and a short four-state simulation,
-in which no control output is unknown after reset, complete the checks.
+in which no control output is unknown after reset, are planned with the scan
+chains of the next milestone and have not been run.
 
 15.2 Protocol models
 --------------------
