@@ -17,7 +17,9 @@ OPENROAD   := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # The platform sets its own list, so the scan-less DFFHQx4 is barred here
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+# ORFS runs serially even under make -j: its rule for the synthesized netlist
+# and SDC names two targets, and make -j would run the synthesis twice at once
+ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
@@ -167,5 +169,5 @@ report-timing:
 	    $(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(notdir $(basename $(PLACED)))
 
 picture:
-	PICTURE_ODB=$(abspath $(PLACED)) PICTURE_PNG=$(abspath $(BUILD)/flow/mullein_dmc_$(notdir $(basename $(PLACED))).png) \
+	PICTURE_ODB=$(abspath $(PLACED)) PICTURE_PNG=$(abspath $(BUILD)/flow/mullein_dmc_$(VARIANT)_$(notdir $(basename $(PLACED))).png) \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
