@@ -69,7 +69,7 @@ The test command, which `.ci/run` calls, is
 
     make -k -j2 ci NUM_CORES=8
 
-It takes about an hour on eight cores, most of it in synthesis and placement
+It took 75 minutes from a fresh clone at commit 3817b48, most of it in synthesis and placement
 of the full design, against CI's aim of 20 minutes. It runs `signoff run signoff/mullein_dmc.toml --only lock,design,bench,mutants`
 beside the flow through placement (`make ci-flow`: synthesis, floorplan, scan
 swap and stitch, placement, and the flow check on constraints, macros and
