@@ -52,16 +52,20 @@ cts: place
 route: cts
 	$(ORFS) route
 
+# The post-route repair runs between the fill and the final report, once for
+# each routed database; with nothing to repair it leaves the fill as it is
 final: route
+	$(ORFS) 6_1_fill $(RESULTS)/6_1_fill.sdc
+	if [ ! $(RESULTS)/6_eco.done -nt $(RESULTS)/5_route.odb ]; then \
+	    $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && touch $(RESULTS)/6_eco.done; \
+	fi
 	$(ORFS) finish
 
 gds: final
 	$(ORFS) gds
 
-# One post-route repair round on the variant's 6_1_fill.odb, without
-# checking what changed upstream, e.g. make eco VARIANT=r07eco, then
-# make redo-6_report redo-gds. Not yet part of make signoff: no round has
-# been routed to its end (runs/r07_eco.rst).
+# One more post-route repair round on the variant's 6_1_fill.odb, without
+# checking what changed upstream, then make redo-6_report redo-gds
 eco:
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 
@@ -237,8 +241,10 @@ scan-sim-test: scan-netlist
 # Reports
 # ============================================================================
 
+# Adds the final database's column once it exists
 cell-count:
 	SYNTH_ODB=$(RESULTS)/1_synth.odb PLACED_ODB=$(abspath $(PLACED)) COUNT_REPORT=$(REPORTS)/cell_count.txt \
+	    FINAL_ODB=$(wildcard $(RESULTS)/6_final.odb) \
 	    $(OPENROAD) flow/count_cells.tcl
 
 report-timing:

@@ -77,7 +77,12 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_safe]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_safe] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_safe] -to [get_clocks clk_core]
 
-# Resets are asynchronous at the pins and reach the registers directly while
-# test mode bypasses the synchronizers, so the path is bounded instead of timed
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_safe_n}]
+# Test mode bypasses the reset synchronizers, so the tester drives both
+# resets like any other input of its domain, with the 4.0 ns port budget.
+# Hold is not timed from them, because the tester holds them steady through
+# a pattern load and every flip-flop that they reach takes its scan input.
+set_input_delay {*}$core_outside -max 4000 [get_ports rst_core_n]
+set_input_delay {*}$safe_outside -max 4000 [get_ports rst_safe_n]
+set_input_delay {*}$core_outside -min 0    [get_ports rst_core_n]
+set_input_delay {*}$safe_outside -min 0    [get_ports rst_safe_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_safe_n}]

@@ -3,9 +3,9 @@
 # Post-route repair of slew, setup and hold
 # ============================================================================
 
-# Run through ORFS's 'make run' on a variant's routed and filled database.
-# The result replaces 6_1_fill.odb and 6_1_fill.sdc, from which the final
-# report and the GDS are made again.
+# Run by make final between the fill and the final report. The result
+# replaces 6_1_fill.odb and 6_1_fill.sdc; with nothing to repair both stay
+# as they are.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -74,6 +74,13 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_c
 # Repair
 # ============================================================================
 
+set violations [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] \
+                      + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$violations == 0} {
+    utl::info FLW 943 "nothing to repair, the routed database stands"
+    exit
+}
+
 remove_fillers
 
 set before [dict create]
@@ -84,10 +91,15 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 log_cmd global_route -start_incremental
 
-log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+# A 10% margin here buffered 496 nets on the setup paths of r07 and cost
+# 93 ps of setup, so only real violations are repaired, with 5%
+log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
 report_eco "After repair_design"
 
-log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# Sizing and threshold swaps only, so that the repair stays local and the
+# reroute small
+log_cmd repair_timing -setup -setup_margin 5 -repair_tns 100 \
+    -sequence "sizeup,swap,vt_swap" -skip_last_gasp -verbose
 report_eco "After setup repair"
 
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -160,6 +160,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Routed setup in r10 read 31 ps worse than the global-route estimate, so
+# repair before routing aims 30 ps above zero
+set ::env(SETUP_SLACK_MARGIN) 30
 repair_timing_helper
 detailed_placement
 check_placement -verbose

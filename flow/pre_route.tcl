@@ -27,3 +27,6 @@ read_sdc $::env(FLOW_SDC)
 # 70.1% in CI's quick placement.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+
+# The setup margin of the repair after the tree holds here too
+set ::env(SETUP_SLACK_MARGIN) 30

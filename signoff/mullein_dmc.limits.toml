@@ -82,3 +82,7 @@ max = 2.0
 [[goal]]
 figure = "bench_idle_read_activate_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 27210
