@@ -109,3 +109,4 @@ export MAX_ROUTING_LAYER      = M7
 # Clock trunks, the nets above the tree's last buffer level, on M6 and M7
 export MIN_CLK_ROUTING_LAYER  = M6
 export PRE_GLOBAL_ROUTE_TCL   = flow/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = flow/post_grt.tcl

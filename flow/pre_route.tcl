@@ -30,3 +30,6 @@ set ::env(CAP_MARGIN) 20
 
 # The setup margin of the repair after the tree holds here too
 set ::env(SETUP_SLACK_MARGIN) 30
+
+# Buffer removal by the setup repair undid slew buffers of the repair before it
+set ::env(SKIP_BUFFER_REMOVAL) 1
