@@ -26,7 +26,7 @@ ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 export FLOW_HOME
 
 .PHONY: all synth floorplan place cts route final eco gds views signoff signoff-run scan-sim-final report-clock-final trunk-report trunk-report-test report-clock model ci ci-function ci-layout ci-flow \
-        check-flow check-flow-test check-targets check-targets-test cell-count report-timing picture \
+        check-flow check-flow-test check-targets check-targets-test cell-count report-timing picture picture-units \
         fourstate fourstate-test scan-netlist scan-sim scan-sim-test
 
 all: final
@@ -254,6 +254,18 @@ report-timing:
 picture:
 	PICTURE_ODB=$(abspath $(PLACED)) PICTURE_PNG=$(abspath $(BUILD)/flow/mullein_dmc_$(VARIANT)_$(notdir $(basename $(PLACED))).png) \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# Placed cells coloured by unit, with the cells and area of each unit in a
+# table beside the picture, e.g. make picture-units PLACED=<odb> PICTURE_RUN=r10
+PICTURE_RUN ?= $(VARIANT)
+PYTHON_EXE  ?= python3
+UNITS_STEM   = $(abspath $(BUILD)/flow/mullein_dmc_$(VARIANT)_$(notdir $(basename $(PLACED)))_units)
+
+picture-units:
+	mkdir -p $(BUILD)/flow
+	PICTURE_ODB=$(abspath $(PLACED)) PICTURE_RUN=$(PICTURE_RUN) PICTURE_TABLE=$(UNITS_STEM).txt \
+	    PICTURE_BOXES=$(UNITS_STEM).boxes $(OPENROAD) flow/picture_units.tcl
+	$(PYTHON_EXE) flow/picture_units.py $(UNITS_STEM).boxes $(UNITS_STEM).png
 
 # Clock latency, skew and transition, one corner a session
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
