@@ -78,11 +78,8 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_safe] -to [get_cl
 set_false_path -hold -from [get_clocks clk_safe] -to [get_clocks clk_core]
 
 # Test mode bypasses the reset synchronizers, so the tester drives both
-# resets like any other input of its domain, with the 4.0 ns port budget.
-# Hold is not timed from them, because the tester holds them steady through
-# a pattern load and every flip-flop that they reach takes its scan input.
+# resets like any other input of its domain, with the 4.0 ns port budget
 set_input_delay {*}$core_outside -max 4000 [get_ports rst_core_n]
 set_input_delay {*}$safe_outside -max 4000 [get_ports rst_safe_n]
 set_input_delay {*}$core_outside -min 0    [get_ports rst_core_n]
 set_input_delay {*}$safe_outside -min 0    [get_ports rst_safe_n]
-set_false_path -hold -from [get_ports {rst_core_n rst_safe_n}]
