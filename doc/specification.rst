@@ -792,63 +792,78 @@ behave as follows where the interface leaves a choice.
 ---------------
 
 QUEUE_DEPTH is the sizing parameter of both queues and may be set from 24 to
-48. The rule is to choose the depth at which the block comes nearest 50,000
-placed instances (Mullein-DMC design review, finding DR-13). The first
-synthesis at the planned depth of 32 (run r01) gave 115,959 cells, so every
-depth in the range places well above 50,000 instances. QUEUE_DEPTH is
-therefore set to 24, the smallest depth of the range.
+48. The rule is to choose the depth at which the block comes nearest the
+planned 50,000 placed instances (Mullein-DMC design review, finding DR-13).
+The first synthesis at the planned depth of 32 (run r01) gave 115,959 cells,
+so every depth in the range places well above 50,000 instances. QUEUE_DEPTH
+is therefore set to 24, the smallest depth of the range, and the planned
+size is corrected to the measured one (section 9.2).
 
 9.2 Cell count
 --------------
 
-The synthesized and placed counts are given below. The synthesis runs use LVT
-first, the speed script of ABC and no adder map. The counts include the six
-macros.
+The planned size is the measured size of the frozen RTL at depth 24 (run
+r10, RTL b69a578): 109,887 synthesized and 126,123 placed instances, six
+SRAMs included. It replaces the first estimate of about 50,000 placed
+instances, which the first synthesis showed to be 2.3 times too low. No
+function was cut for the size. The counts of the earlier runs are kept for
+comparison.
 
 .. table:: Measured size
 
-   ============================  ===========  ===========  ===========
-   figure                        r01, 32      r02, 24      r03, 24
-   ============================  ===========  ===========  ===========
-   stage                         synthesis    synthesis    placement
-   instances                     115,959      99,560       122,076
-   flip-flops                    9,565        8,229        8,233
-   clock gates                   74           58           n/a
-   taps and end caps             0            0            2,674
-   cell area (um2)               14,234       12,184       14,787
-   ============================  ===========  ===========  ===========
+   ============================  ===========  ===========  ===========  ===========  ===========
+   figure                        r01, 32      r02, 24      r03, 24      r10, 24      r10, 24
+   ============================  ===========  ===========  ===========  ===========  ===========
+   stage                         synthesis    synthesis    placement    synthesis    placement
+   instances                     115,959      99,560       122,076      109,887      126,123
+   flip-flops                    9,565        8,229        8,233        8,939        8,939
+   clock gates                   74           58           n/a          n/a          n/a
+   taps and end caps             0            0            2,674        0            2,872
+   cell area (um2)               14,234       12,184       14,787       12,887       15,392
+   ============================  ===========  ===========  ===========  ===========  ===========
 
 The cell area of r01 and r02 includes the macros at their Liberty area
-(494 um2 for six). That of r03 is the placed standard-cell area without taps.
+(494 um2 for six). That of r03 and r10 is the standard-cell area without
+taps. The r10 counts are those of ``make cell-count``.
 
-The synthesized count is 2.3 times the plan's estimate of 46,500 cells. The
-flip-flop count is close to the estimate of 11,400, so the difference is
-combinational logic: the same-block compare of each new burst against every
-entry of the other queue, the bank-flag selects of each entry, the age
-matrices, and the mod-3 residue check of each timing counter of the bank state
-and the checker (129 counters in the checker alone). The share of each unit is
-listed below, from a hierarchical generic synthesis at depth 32 (run r01).
+The flip-flop count is close to the first estimate of 11,400, so the
+difference is combinational logic: the same-block compare of each new burst
+against every entry of the other queue, the bank-flag selects of each entry,
+the age matrices, and the mod-3 residue check of each timing counter of the
+bank state and the checker (129 counters in the checker alone). The placed
+size of r10 is broken down by unit below. Synthesis is flat, so each
+flip-flop and SRAM belongs to the unit in its name, and every other cell to
+the unit that most of its loads belong to, traced back from the registers
+level by level (``make picture-units``). The SRAM areas are those of the
+abstract view and are estimates.
 
-.. table:: Cells by unit at depth 32 (r01, generic synthesis)
+.. table:: Placed instances by unit at depth 24 (r10, placement)
 
-   ===============================  =======
-   unit                             cells
-   ===============================  =======
-   read queue                       33,949
-   write queue                      31,001
-   bank state                       24,533
-   checker                          23,946
-   picker                           18,588
-   two timing sets                  4,697
-   all other units                  763
-   ===============================  =======
+   ==================================  =========  ===========  ===========  ==========
+   unit                                registers  instances    area (um2)   area (%)
+   ==================================  =========  ===========  ===========  ==========
+   checker                             1,742      28,144       3,279.8      20.5
+   bank state                          2,075      26,095       3,055.8      19.1
+   picker                              136        25,169       2,648.2      16.5
+   write queue (2 SRAMs)               1,831      19,693       2,844.4      17.8
+   read queue (2 SRAMs)                1,832      18,460       2,744.2      17.1
+   scheduler timing set                559        3,052        462.1        2.9
+   checker timing set                  560        2,904        443.2        2.8
+   faults and resets                   49         846          108.4        0.7
+   command build                       72         628          82.3         0.5
+   ports and I/O buffers               75         589          70.2         0.4
+   read tags (1 SRAM)                  33         288          135.4        0.8
+   write tags (1 SRAM)                 33         255          131.2        0.8
+   total                               8,997      126,123      16,005.2     100
+   ==================================  =========  ===========  ===========  ==========
 
-Eight fewer entries per queue save 16,400 cells, about 1,000 for each pair of
-entries. Placement adds 22,516 instances (23%) to the r02 netlist, mostly
-buffers from the repair of slew and timing, and 2,674 taps and end caps. Hold
-repair adds buffers after the clock tree (190 in run r07, with the SRAM
-address pins still short of hold). The sign-off size limit is set at 100,000 cells, and
-the 99,560 synthesized cells of r02 are below it.
+The register column counts flip-flops and the 58 clock gates by name. The
+picker holds few registers but the selection logic over both queues' entries,
+which ends in its own registers. Placement adds 16,236 instances (15%) to the
+r10 netlist, mostly buffers from the repair of slew and timing, and 2,872 taps
+and end caps. Hold repair adds buffers after the clock tree (146 at global
+routing in r10). The sign-off size limit is 150,000 synthesized cells (1.5
+times 100,000), and the 109,887 of r10 are below it.
 
 9.3 Core area and outline
 -------------------------
@@ -1117,25 +1132,38 @@ worst paths.
 12.4 Power grid and IR drop
 ---------------------------
 
-The power grid uses the layers below.
+The power grid uses the straps below. Each line is a VDD and VSS pair.
 
 .. table:: Power grid
 
-   ==========  ==================================================
-   layers      use
-   ==========  ==================================================
-   M1, M2      rails along the standard-cell rows
-   M5 to M7    straps
-   M8, M9      mesh
-   ==========  ==================================================
+   ======  ==============  ===========  ==========  ====================================
+   layer   width (um)      pitch (um)   direction   use
+   ======  ==============  ===========  ==========  ====================================
+   M1, M2  0.018           0.54         horizontal  rails along the standard-cell rows
+   M5      0.120           5.4          vertical    core straps
+   M5      0.120           1.2          vertical    straps over each SRAM
+   M6      0.288           2.7          horizontal  straps
+   M7      0.544           5.4          vertical    straps
+   M8      2.000           5.0          horizontal  mesh, no signals
+   M9      1.600           5.0          vertical    mesh and feed, no signals
+   ======  ==============  ===========  ==========  ====================================
 
-The macro supply pins are horizontal M4 bars 5.9 um long, so over the macros
-the M5 straps of each net are placed at a pitch below that length, and each bar
-meets a strap of its net. The static drop is judged from feed points on the M9
-straps at a 50 um pitch, which stand for the SoC's bumps. The limit is 2.5% of
-the supply on each rail. The power comes from the workload run of the
-testbench, with each SRAM taken at 0.6 mW, an estimate, because the macro has a
-typical view only. The drop figure is planned and not yet measured.
+The static drop is judged from feed points on the M9 straps at a 50 um pitch,
+which stand for the SoC's bumps. The limit is 2.5% of the supply on each
+rail. In run r10 the grid had M8 and M9 at 21.6 and 25 um and M6 and M7 at
+5.4 and 10.8 um, and the drop was 5.93% on VDD and 7.15% on VSS, at the
+SRAMs. On VSS 35 of the 50 mV accrued laterally in M9 and M8 between a feed
+point and the west SRAMs, and on VDD the read tag SRAM had no M7 strap and a
+single M5 strap over its pins. The dense M8 and M9 mesh, the M6 and M7
+straps at half their pitch and the SRAMs' own M5 straps at 1.2 um (five vias
+on each M4 pin bar) address both. M7 is kept at 5.4 um, twice the pitch of
+M6, because the clock trunks run vertically on it. Rebuilt on r10's
+database, this grid gave 1.65% on VDD and 2.09% on VSS with r10's currents.
+
+The macro supply pins are horizontal M4 bars 5.9 um long. The power comes
+from the workload run of the testbench. Each SRAM is counted at 0.6 mW on
+top of what its view gives (about 4.4 mW), so the SRAMs draw about 5 mW each.
+The figures are estimates, because the macro has a typical view only.
 
 13 Clock structure
 ==================

@@ -53,6 +53,19 @@ proc clock_driver {block name master input x y} {
     return $net
 }
 
+# Worst transition over the flip-flop clock pins of a net, at the slow corner
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # ============================================================================
@@ -85,18 +98,86 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 40
 
 # ============================================================================
+# Leaf nets
+# ============================================================================
+
+# Routing raised the transition of the queue entries' gated leaves by up to
+# 40% over the placement estimate (r10: 36 ps estimated, 48 ps extracted at
+# SS), so every leaf above 30 ps at SS is split in two here. The second half
+# is driven by a copy of the leaf's buffer on the same input net, and the
+# branch keeps its depth.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_limit 30.0
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    if {[leaf_slew $net] <= $leaf_limit} {
+        continue
+    }
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $sinks] < 4} {
+        continue
+    }
+
+    # The sinks are halved across the longer side of their box
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set first [lrange $sinks 0 [expr {$half - 1}]]
+    set second [lrange $sinks $half end]
+
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set cx [expr {round([::tcl::mathop::+ {*}[lmap sink $second {lindex $sink 1}]] / double([llength $second]))}]
+    set cy [expr {round([::tcl::mathop::+ {*}[lmap sink $second {lindex $sink 2}]] / double([llength $second]))}]
+    set half_net [clock_driver $block [$buffer getName]_split [$buffer getMaster] $input $cx $cy]
+    foreach sink $second {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $half_net
+    }
+    set bx [expr {round([::tcl::mathop::+ {*}[lmap sink $first {lindex $sink 1}]] / double([llength $first]))}]
+    set by [expr {round([::tcl::mathop::+ {*}[lmap sink $first {lindex $sink 2}]] / double([llength $first]))}]
+    $buffer setLocation $bx $by
+    incr split
+}
+utl::info FLW 928 "$split leaf nets over [format %.0f $leaf_limit] ps at SS split in two"
+
+# ============================================================================
 # SRAM clock pins
 # ============================================================================
 
 # Each SRAM clock pin takes 25 fF, so each gets a BUFx12f of its own at the
-# pin. The two are driven by a twin of the leaf buffer nearest the pins, on
-# that leaf's input net and at its place, so that the SRAM is clocked one
-# buffer after the flip-flops around it. In r07 and r09 one buffer of the
-# leaf's size drove both pins, from the pins or from the leaf's place 15 to
-# 39 um away, and clocked them up to 180 ps after the earliest flip-flop with a
-# transition of up to 133 ps at SS; one BUFx12f at the pins for both still
-# gave 63 ps. The buffers are added after the repeaters of the root trunks,
-# so that their input nets get none.
+# pin. The pair is driven by a twin of a register tree buffer, on that
+# buffer's input net and at its place: the nearest leaf buffer, or the one
+# or two levels above it, each 25 to 45 ps earlier. Each tap is built and
+# timed. Of the taps at which setup is met at the SRAM's inputs and from its
+# read data, the one with the most hold slack at the inputs is kept, else
+# the one with the best setup. Hold that is still missing is left to repair,
+# because at FF it fails even with the SRAM clocked with its address
+# registers: the typical-only view asks 50 ps at every corner. The buffers
+# are added after the repeaters of the root trunks, so that their input
+# nets get none.
 
 set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set sram_pins [dict create]
@@ -104,13 +185,13 @@ foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name net_name
     dict lappend sram_pins $inst_name [list $pin_name $net_name]
 }
-set number 0
+
+# Nearest leaf buffer and the two tree buffers above it
+set plan [dict create]
 dict for {inst_name pins} $sram_pins {
     set inst [$block findInst $inst_name]
-    set net_name [lindex $pins 0 1]
-    set root [$block findNet $net_name]
-    set iterm [$inst findITerm [lindex $pins 0 0]]
-    lassign [$iterm getAvgXY] found x y
+    set root [$block findNet [lindex $pins 0 1]]
+    lassign [[$inst findITerm [lindex $pins 0 0]] getAvgXY] found x y
     if {!$found} {
         utl::error FLW 926 "$inst_name has no clock pin shape"
     }
@@ -130,20 +211,129 @@ dict for {inst_name pins} $sram_pins {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 923 "no leaf buffer of $net_name for $inst_name"
+        utl::error FLW 923 "no leaf buffer of [$root getName] for $inst_name"
     }
-    set parent [[$best findITerm A] getNet]
-    lassign [$best getLocation] bx by
-    set twin [clock_driver $block clkbuf_sram_$number [$best getMaster] $parent $bx $by]
+    set chain [list $best]
+    while {[llength $chain] < 3} {
+        set above [[[lindex $chain end] findITerm A] getNet]
+        set driver [$above getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        lappend chain [$driver getInst]
+    }
+
+    dict set plan $inst_name [dict create chain $chain level 0]
+}
+
+# A twin of the chain's buffer at a level drives the BUFx12f at each pin
+proc sram_build {block inst_name pins buffer number master} {
+    set inst [$block findInst $inst_name]
+    set input [[$buffer findITerm A] getNet]
+    lassign [$buffer getLocation] bx by
+    set twin [clock_driver $block clkbuf_sram_$number [$buffer getMaster] $input $bx $by]
     foreach pin $pins {
         set iterm [$inst findITerm [lindex $pin 0]]
+        $iterm disconnect
         lassign [$iterm getAvgXY] found px py
-        set net [clock_driver $block clkbuf_sram_${number}_[lindex $pin 0] $sram_master $twin $px $py]
+        set net [clock_driver $block clkbuf_sram_${number}_[lindex $pin 0] $master $twin $px $py]
         $iterm connect $net
     }
-    utl::info FLW 924 [format "%s clocked through clkbuf_sram_%d, a twin of leaf buffer %s on %s, %.1f um away" \
-        $inst_name $number [$best getName] [$parent getName] [expr {$best_dist / $micron}]]
+}
+
+proc sram_remove {block number pins} {
+    foreach name [concat clkbuf_sram_$number [lmap pin $pins {string cat clkbuf_sram_${number}_ [lindex $pin 0]}]] {
+        set net [$block findNet ${name}_net]
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $net
+    }
+}
+
+# Worst slacks at an SRAM: setup and hold at its inputs, setup of its
+# read data, over the corners loaded
+proc sram_slacks {inst_name} {
+    set setup_in 1e9
+    set hold_in 1e9
+    set setup_out 1e9
+    foreach pin [get_pins $inst_name/*] {
+        set name [get_property $pin lib_pin_name]
+        if {[regexp {clk$} $name]} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {[get_property $pin direction] eq "output"} {
+            set setup_out [expr {min($setup_out, $setup)}]
+        } else {
+            set setup_in [expr {min($setup_in, $setup)}]
+            set hold_in [expr {min($hold_in, [get_property $pin slack_min])}]
+        }
+    }
+    return [list $setup_in $hold_in $setup_out]
+}
+
+set numbers [dict create]
+set number 0
+dict for {inst_name pins} $sram_pins {
+    dict set numbers $inst_name $number
     incr number
+}
+set levels [tcl::mathfunc::max {*}[lmap {inst_name entry} $plan {llength [dict get $entry chain]}]]
+for {set level 0} {$level < $levels} {incr level} {
+    dict for {inst_name entry} $plan {
+        set chain [dict get $entry chain]
+        if {$level >= [llength $chain]} {
+            continue
+        }
+        set number [dict get $numbers $inst_name]
+        if {$level > 0} {
+            sram_remove $block $number [dict get $sram_pins $inst_name]
+        }
+        sram_build $block $inst_name [dict get $sram_pins $inst_name] [lindex $chain $level] $number $sram_master
+        dict set plan $inst_name level $level
+    }
+    estimate_parasitics -placement
+    dict for {inst_name entry} $plan {
+        if {$level >= [llength [dict get $entry chain]]} {
+            continue
+        }
+        lassign [sram_slacks $inst_name] setup_in hold_in setup_out
+        set setup [expr {min($setup_in, $setup_out)}]
+        set score [expr {$setup >= 0 ? $hold_in : $setup - 1e6}]
+        dict set plan $inst_name trials $level [list $score [get_property [get_pins $inst_name/rclk] arrival_max_rise] \
+            $setup_in $hold_in $setup_out]
+    }
+}
+
+set rebuilt 0
+dict for {inst_name entry} $plan {
+    set best_level 0
+    dict for {level trial} [dict get $entry trials] {
+        if {[lindex $trial 0] > [lindex [dict get $entry trials $best_level] 0]} {
+            set best_level $level
+        }
+    }
+    if {$best_level != [dict get $entry level]} {
+        set number [dict get $numbers $inst_name]
+        sram_remove $block $number [dict get $sram_pins $inst_name]
+        sram_build $block $inst_name [dict get $sram_pins $inst_name] [lindex [dict get $entry chain] $best_level] \
+            $number $sram_master
+        dict set plan $inst_name level $best_level
+        incr rebuilt
+    }
+}
+if {$rebuilt > 0} {
+    estimate_parasitics -placement
+}
+
+dict for {inst_name entry} $plan {
+    set buffer [lindex [dict get $entry chain] [dict get $entry level]]
+    foreach {level trial} [dict get $entry trials] {
+        lassign $trial score arrival setup_in hold_in setup_out
+        utl::info FLW 930 [format "%s twin of level %d: clock %.1f ps, setup %.1f, hold %.1f at the inputs, read data setup %.1f" \
+            $inst_name $level $arrival $setup_in $hold_in $setup_out]
+    }
+    utl::info FLW 924 [format "%s clocked through clkbuf_sram_%d, a twin of %s, %d levels above the leaf" \
+        $inst_name [dict get $numbers $inst_name] [$buffer getName] [dict get $entry level]]
 }
 
 detailed_placement
