@@ -1198,7 +1198,7 @@ middle of the east edge.
 Only the pin stubs and vias of trunk buffers may touch layers below M6. The
 clock trunk wire-length report (``make trunk-report``) gives the trunk wire of
 each clock by layer on the routed database and fails where a trunk net has a
-segment longer than 1 um below M6. It has not yet run on a routed database.
+segment longer than 1 um below M6. On r10 it failed: 53 of 239 trunk nets had wire below M6 (DR-14).
 
 The flow builds this structure as follows. The tree builder makes the H-tree
 and the leaves, with clusters of at most 16 flip-flops within 30 um and a
@@ -1207,12 +1207,52 @@ or SRAM clock pin, and the global router holds every trunk net to M6 and M7
 (its clock layer range), with no double-spaced rule, which overflowed M6 and
 M7 between the power straps. After the tree, a BUFx24 is placed directly
 below each clock pin and the long root trunks get repeaters. The RTL's
-ICGx1 clock gates are sized to ICGx4 before the tree. The SRAM clock pins are
-held off the tree builder, which would give them a tree of their own, and
-each SRAM then gets a buffer of the tree's cell beside it, driven from the
-net that feeds the nearest leaf buffer. In run r07 the SRAMs were still
-clocked up to 156 ps after the earliest flip-flop, so that buffer's source is
-to be moved to the level that feeds the flip-flops around the SRAM.
+ICGx1 clock gates are sized to ICGx4 before the tree.
+
+Extraction raises the transition of the leaves behind the queue entries'
+clock gates by up to 40% over the placement estimate (r10: 36 ps estimated,
+48 ps extracted at SS). Every leaf whose worst register clock pin is over
+30 ps at SS after the tree is therefore split in two, the second half driven
+by a copy of the leaf buffer on the same input net, so that the branch keeps
+its depth and the routed transition stays under the 45 ps limit.
+
+13.1 SRAM clock arrival
+-----------------------
+
+The SRAM clock pins are held off the tree builder, which would give them a
+tree of their own. Each SRAM's rclk and wclk are then driven by a BUFx12f at
+the pin, and both by a copy of a register tree buffer near the SRAM. The tap
+is the nearest leaf buffer or one of the two buffers above it, each 25 to
+45 ps earlier, and it is set by the SRAM's own paths. The flow builds and
+times each tap, and keeps the one with the most hold slack at the SRAM
+inputs among those at which setup is met at the inputs and from the read
+data. Repair adds delay to the short paths for the hold that remains.
+
+The read data paths keep at least 148 ps of setup at SS and do not decide
+the tap. The queue SRAMs are set by setup at the read address, which comes
+through the picker, and are clocked at the leaf level, about 75 ps after the
+median of their address registers at SS. The tag SRAMs have more than 500 ps
+of setup at every input and are clocked two levels above the leaf, about
+30 ps before their pointer registers. Hold at the SRAM inputs cannot be met
+by the clock alone, because the view asks 50 ps of hold at every corner and a
+pointer register drives each address pin almost directly. The planned
+arrivals are listed below, from the tree stage on r10's placement after
+repair, with placement parasitics. They are estimates, since the SRAM views
+are typical-only.
+
+.. table:: SRAM clock arrival (tree stage on r10's placement, ps)
+
+   ==========================  ======  ===========  ==============  ========  ===========  ===========  ============
+   SRAM                        tap     clock at SS  address regs    clock FF  setup at     hold at      read data
+                                                    at SS (median)            inputs, SS   inputs, FF   setup, SS
+   ==========================  ======  ===========  ==============  ========  ===========  ===========  ============
+   u_read_queue.g_sram[0]      leaf    420.1        345.0           271.0     +26.1        +12.7        +148.0
+   u_read_queue.g_sram[1]      leaf    424.8        345.0           274.9     +33.1        +10.2        +189.9
+   u_write_queue.g_sram[0]     leaf    388.5        340.7           250.7     +27.2        +14.8        +161.5
+   u_write_queue.g_sram[1]     leaf    390.7        340.7           252.7     +31.8        +10.3        +190.5
+   u_read_tags.u_store         2 up    307.3        337.5           196.4     +553.8       +10.5        +623.0
+   u_write_tags.u_store        2 up    302.7        341.1           192.6     +531.5       +12.1        +614.3
+   ==========================  ======  ===========  ==============  ========  ===========  ===========  ============
 
 14 Scan
 =======
