@@ -90,6 +90,200 @@ views: gds
 	cp $(RESULTS)/mullein_dmc.lef $(RESULTS)/mullein_dmc_slow.lib $(RESULTS)/mullein_dmc_fast.lib $(VIEWS)/
 	cp constraints/func.sdc constraints/scan_shift.sdc constraints/grade.tcl $(VIEWS)/
 
+# Views for chip integration, each read back once by the tool that uses it.
+# make handoff-views builds them from a final database that already exists,
+# e.g. make -j3 handoff-views NUM_CORES=1 BUILD=/var/cache/NAME
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+FINAL        := $(RESULTS)/6_final
+STA          := sta -no_init -no_splash -exit -threads $(NUM_CORES)
+ORFS_VALUE    = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+.PHONY: handoff handoff-views handoff-gds handoff-lef handoff-lib handoff-lib-ss handoff-lib-tt handoff-lib-ff \
+        handoff-netlist handoff-spef handoff-sdc handoff-pins handoff-trunks handoff-read-gds handoff-read-lef \
+        handoff-read-abstract handoff-read-netlist handoff-read-powered handoff-read-func handoff-read-scan_shift \
+        handoff-read-model handoff-read-pins handoff-read-sdc handoff-read-trunks
+
+handoff: gds
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins handoff-trunks
+	rm -f $(HANDOFF)/readback.txt $(HANDOFF_WORK)/*.result
+	-$(MAKE) --no-print-directory -k $(addprefix handoff-read-,gds lef abstract netlist powered func scan_shift model pins sdc trunks)
+	python3 flow/handoff/summary.py $(HANDOFF_WORK) $(HANDOFF)/readback.txt
+
+# ORFS merges the register files from their LEF alone, because the platform
+# ships no layout for them (GDS_ALLOW_EMPTY)
+handoff-gds:
+	mkdir -p $(HANDOFF)
+	cp $(FINAL).gds $(HANDOFF)/mullein_dmc.gds
+
+handoff-lef:
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_ODB=$(abspath $(FINAL).odb) HANDOFF_LEF=$(abspath $(HANDOFF)/mullein_dmc.lef) \
+	    $(OPENROAD) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1
+
+# write_timing_model counts an input's driving cell into every arc, the
+# clock port's too, so the models are written from func.sdc without it
+handoff-lib: handoff-lib-ss handoff-lib-tt handoff-lib-ff
+
+handoff-lib-ss handoff-lib-tt handoff-lib-ff: handoff-lib-%: $(HANDOFF_WORK)/func_model.sdc
+	HANDOFF_CORNER=$* HANDOFF_ODB=$(abspath $(FINAL).odb) HANDOFF_SPEF=$(abspath $(FINAL).spef) \
+	    HANDOFF_SDC=$(abspath $<) HANDOFF_LIB=$(abspath $(HANDOFF)/mullein_dmc_$*.lib) \
+	    $(ORFS) run RUN_SCRIPT=flow/handoff/timing_model.tcl RUN_LOG_NAME_STEM=handoff_model_$* \
+	    > $(HANDOFF_WORK)/model_$*.log 2>&1
+
+$(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+handoff-netlist:
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_ODB=$(abspath $(FINAL).odb) HANDOFF_NETLIST=$(abspath $(HANDOFF)/mullein_dmc.v) \
+	    HANDOFF_POWERED=$(abspath $(HANDOFF)/mullein_dmc_pwr.v) \
+	    $(ORFS) run RUN_SCRIPT=flow/handoff/netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist \
+	    > $(HANDOFF_WORK)/netlist.log 2>&1
+
+# The platform has one set of extraction rules, so the flow's extraction of
+# the final database serves SS, TT and FF alike
+handoff-spef:
+	mkdir -p $(HANDOFF)
+	cp $(FINAL).spef $(HANDOFF)/mullein_dmc.spef
+
+# The SDCs are copied unchanged, in the folder layout from which they source
+# the grade script
+handoff-sdc:
+	mkdir -p $(HANDOFF)/constraints
+	cp constraints/func.sdc constraints/scan_shift.sdc constraints/grade.tcl $(HANDOFF)/constraints/
+
+handoff-pins:
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_ODB=$(abspath $(FINAL).odb) HANDOFF_PINS=$(abspath $(HANDOFF)/mullein_dmc_pins.txt) \
+	    $(OPENROAD) flow/handoff/pin_order.tcl > $(HANDOFF_WORK)/pins.log 2>&1
+
+# The trunk report fails while trunk wire stands below M6 (DR-14); its
+# verdict goes into the read-back summary instead of stopping the views
+handoff-trunks:
+	mkdir -p $(HANDOFF)
+	rm -f $(REPORTS)/trunk_report.txt
+	-$(MAKE) --no-print-directory trunk-report ROUTED=$(FINAL).odb
+	cp $(REPORTS)/trunk_report.txt $(HANDOFF)/mullein_dmc_trunks.txt
+
+# ============================================================================
+# Hand-off read-back
+# ============================================================================
+
+# Each read-back leaves its last line in $(HANDOFF_WORK)/NAME.result, failed
+# or not, and each check of the project's own is first seen to fail on a
+# broken copy of its view
+
+handoff-read-gds:
+	rm -f $(HANDOFF_WORK)/gds.txt
+	! $(PYTHON_EXE) flow/handoff/check_gds.py $(HANDOFF)/mullein_dmc.gds $(HANDOFF)/mullein_dmc.lef "" \
+	    > $(HANDOFF_WORK)/gds_bad.txt
+	grep -q "^FAIL  fakeregfile_32x46: 6 instances without layout" $(HANDOFF_WORK)/gds_bad.txt
+	$(PYTHON_EXE) flow/handoff/check_gds.py $(HANDOFF)/mullein_dmc.gds $(HANDOFF)/mullein_dmc.lef "fakeregfile.*" \
+	    > $(HANDOFF_WORK)/gds.txt; status=$$?; tail -1 $(HANDOFF_WORK)/gds.txt > $(HANDOFF_WORK)/gds.result; exit $$status
+
+handoff-read-lef:
+	rm -f $(HANDOFF_WORK)/lef.txt
+	awk '/^  PIN VDD/ { supply = 1 } supply && /LAYER M9/ { sub("M9", "M8") } /^  END VDD/ { supply = 0 } \
+	    /^  PIN fault_config/ { skip = 1 } !skip { print } /^  END fault_config/ { skip = 0 }' \
+	    $(HANDOFF)/mullein_dmc.lef > $(HANDOFF_WORK)/bad.lef
+	! openroad -python -exit -no_splash -threads $(NUM_CORES) flow/handoff/check_abstract.py $(abspath $(FINAL).odb) \
+	    $(HANDOFF_WORK)/bad.lef > $(HANDOFF_WORK)/lef_bad.txt 2>&1
+	grep -q "^FAIL  fault_config missing" $(HANDOFF_WORK)/lef_bad.txt
+	grep -q "^FAIL  VDD POWER on M8" $(HANDOFF_WORK)/lef_bad.txt
+	openroad -python -exit -no_splash -threads $(NUM_CORES) flow/handoff/check_abstract.py $(abspath $(FINAL).odb) \
+	    $(HANDOFF)/mullein_dmc.lef > $(HANDOFF_WORK)/lef.txt 2>&1; \
+	    status=$$?; tail -1 $(HANDOFF_WORK)/lef.txt > $(HANDOFF_WORK)/lef.result; exit $$status
+
+handoff-read-abstract: $(HANDOFF_WORK)/handoff_top.v
+	rm -f $(HANDOFF_WORK)/abstract_read.log
+	HANDOFF_TECH_LEF=$(call ORFS_VALUE,TECH_LEF) HANDOFF_LEF=$(HANDOFF)/mullein_dmc.lef HANDOFF_TOP=$< \
+	    HANDOFF_MODELS="$(foreach corner,ss tt ff,$(HANDOFF)/mullein_dmc_$(corner).lib)" \
+	    $(OPENROAD) flow/handoff/readback_abstract.tcl > $(HANDOFF_WORK)/abstract_read.log 2>&1; \
+	    status=$$?; tail -1 $(HANDOFF_WORK)/abstract_read.log > $(HANDOFF_WORK)/abstract.result; exit $$status
+
+$(HANDOFF_WORK)/handoff_top.v: $(HANDOFF)/mullein_dmc.lef
+	python3 flow/handoff/tiny_top.py $< $@
+
+handoff-read-netlist handoff-read-powered: handoff-read-%:
+	rm -f $(HANDOFF_WORK)/$*_read.log
+	HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(if $(filter powered,$*),mullein_dmc_pwr.v,mullein_dmc.v)) \
+	    $(ORFS) run RUN_SCRIPT=flow/handoff/readback_netlist.tcl RUN_LOG_NAME_STEM=handoff_read_$* \
+	    > $(HANDOFF_WORK)/$*_read.log 2>&1; \
+	    status=$$?; tail -1 $(HANDOFF_WORK)/$*_read.log > $(HANDOFF_WORK)/$*.result; exit $$status
+
+handoff-read-func handoff-read-scan_shift: handoff-read-%:
+	rm -f $(HANDOFF_WORK)/$*_read.log
+	libraries="$(call ORFS_VALUE,SLOW_LIB_FILES)" && test -n "$$libraries" && cd $(HANDOFF) && \
+	    HANDOFF_LIBRARIES="$$libraries" HANDOFF_SDC=constraints/$*.sdc \
+	    $(STA) $(abspath flow/handoff/readback_timing.tcl) > $(abspath $(HANDOFF_WORK))/$*_read.log 2>&1; \
+	    status=$$?; tail -1 $(abspath $(HANDOFF_WORK))/$*_read.log > $(abspath $(HANDOFF_WORK))/$*.result; exit $$status
+
+# Flat timing against the SS model under compare.sdc, first with one setup
+# arc of the model moved by 50 ps, which must fail. The tolerance is 1% of
+# the clk_core period; on r10 the model's clock-to-output read up to 11.5 ps
+# late, since it takes the port's load as a lumped capacitance.
+HANDOFF_MODEL_TOLERANCE := 12.5
+
+handoff-read-model: $(HANDOFF_WORK)/handoff_top.v
+	rm -f $(HANDOFF_WORK)/model.txt
+	libraries="$(call ORFS_VALUE,SLOW_LIB_FILES)" && test -n "$$libraries" && \
+	    HANDOFF_LIBRARIES="$$libraries" HANDOFF_NETLIST=$(HANDOFF)/mullein_dmc.v \
+	    HANDOFF_SPEF=$(HANDOFF)/mullein_dmc.spef HANDOFF_SDC=flow/handoff/compare.sdc \
+	    HANDOFF_SLACKS=$(HANDOFF_WORK)/slacks_flat.txt \
+	    $(STA) flow/handoff/port_slacks.tcl > $(HANDOFF_WORK)/slacks_flat.log 2>&1
+	for corner in ss tt ff; do \
+	    HANDOFF_MODEL=$(HANDOFF)/mullein_dmc_$$corner.lib HANDOFF_TOP=$< HANDOFF_SDC=flow/handoff/compare.sdc \
+	        HANDOFF_SLACKS=$(HANDOFF_WORK)/slacks_$$corner.txt \
+	        $(STA) flow/handoff/port_slacks.tcl > $(HANDOFF_WORK)/slacks_$$corner.log 2>&1 || exit 1; \
+	done
+	awk '/^ *pin\("/ { pin = $$0; gsub(/^ *pin\("|"\).*$$/, "", pin) } \
+	    /timing_type : setup_rising/ && !done { armed = 1 } \
+	    armed && /values\(/ { match($$0, /"[-0-9.]+"/); value = substr($$0, RSTART + 1, RLENGTH - 2); \
+	    sub(/"[-0-9.]+"/, "\"" value + 50 "\""); armed = 0; done = 1; print pin > "$(HANDOFF_WORK)/bad_pin.txt" } \
+	    { print }' $(HANDOFF)/mullein_dmc_ss.lib > $(HANDOFF_WORK)/bad_ss.lib
+	! cmp -s $(HANDOFF)/mullein_dmc_ss.lib $(HANDOFF_WORK)/bad_ss.lib
+	HANDOFF_MODEL=$(HANDOFF_WORK)/bad_ss.lib HANDOFF_TOP=$< HANDOFF_SDC=flow/handoff/compare.sdc \
+	    HANDOFF_SLACKS=$(HANDOFF_WORK)/slacks_bad.txt \
+	    $(STA) flow/handoff/port_slacks.tcl > $(HANDOFF_WORK)/slacks_bad.log 2>&1
+	! python3 flow/handoff/compare_model.py $(HANDOFF_WORK)/slacks_flat.txt $(HANDOFF_WORK)/slacks_bad.txt \
+	    $(HANDOFF_MODEL_TOLERANCE) > $(HANDOFF_WORK)/model_bad.txt
+	grep -q "^$$(cat $(HANDOFF_WORK)/bad_pin.txt | sed 's/\[/\\[/g') *setup *rise .* FAIL$$" $(HANDOFF_WORK)/model_bad.txt
+	python3 flow/handoff/compare_model.py $(HANDOFF_WORK)/slacks_flat.txt $(HANDOFF_WORK)/slacks_ss.txt \
+	    $(HANDOFF_MODEL_TOLERANCE) > $(HANDOFF_WORK)/model.txt; \
+	    status=$$?; tail -1 $(HANDOFF_WORK)/model.txt > $(HANDOFF_WORK)/model.result; exit $$status
+
+handoff-read-pins:
+	rm -f $(HANDOFF_WORK)/pins.txt
+	sed -e 's/ tag_wr_err / swapped /' -e 's/ dfi_cs\[0\] / tag_wr_err /' -e 's/ swapped / dfi_cs[0] /' \
+	    $(HANDOFF)/mullein_dmc_pins.txt > $(HANDOFF_WORK)/bad_pins.txt
+	! python3 flow/handoff/check_pin_order.py $(HANDOFF_WORK)/bad_pins.txt $(HANDOFF)/mullein_dmc.lef \
+	    > $(HANDOFF_WORK)/pins_bad.txt
+	grep -q "^FAIL  south groups west to east: req_ tag_ dfi_ tag_ dfi_ dp_" $(HANDOFF_WORK)/pins_bad.txt
+	python3 flow/handoff/check_pin_order.py $(HANDOFF)/mullein_dmc_pins.txt $(HANDOFF)/mullein_dmc.lef \
+	    > $(HANDOFF_WORK)/pins.txt; status=$$?; tail -1 $(HANDOFF_WORK)/pins.txt > $(HANDOFF_WORK)/pins.result; exit $$status
+
+# An SDC stands alone only if every file that it sources is in the hand-off
+handoff-read-sdc:
+	cd $(HANDOFF) && grep -H "^ *source " constraints/*.sdc > work/sdc.txt
+	cd $(HANDOFF) && for sourced in $$(sed -n 's|^[^:]*: *source  *\([^/][^ ]*\).*|\1|p' work/sdc.txt); do \
+	    test -f $$sourced || { echo "$$sourced is not in the hand-off"; exit 1; }; \
+	done
+	if grep -q ": *source  */" $(HANDOFF_WORK)/sdc.txt; then \
+	    awk -F ': *source  *' '$$2 ~ /^\// { printf "%s ", $$1; file = $$2 } \
+	        END { printf "source %s from outside the hand-off and do not stand alone\n", file }' \
+	        $(HANDOFF_WORK)/sdc.txt | sed 's/^/note  /'; \
+	else \
+	    echo "pass  every sourced file is in the hand-off"; \
+	fi > $(HANDOFF_WORK)/sdc.result
+
+handoff-read-trunks:
+	tail -1 $(HANDOFF)/mullein_dmc_trunks.txt > $(HANDOFF_WORK)/trunks.result
+
 # ============================================================================
 # Sign-off and models
 # ============================================================================
@@ -97,7 +291,7 @@ views: gds
 # Every check of the sign-off command in both modes, then the project's own
 # scripts on the same build; a failing step does not stop the others under
 # make -k. The command records its main figures in runs/signoff.csv.
-signoff: views signoff-run check-targets cell-count fourstate scan-sim-final trunk-report report-clock-final
+signoff: views signoff-run check-targets cell-count fourstate scan-sim-final trunk-report report-clock-final handoff
 
 signoff-run: views
 	signoff run signoff/mullein_dmc.toml --record
