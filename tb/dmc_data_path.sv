@@ -22,7 +22,8 @@ package dmc_data_path_pkg;
 
     int shortest_delay;
     int longest_delay;
-    int stalled_until;
+    int read_stalled_until;
+    int write_stalled_until;
 
     // Done pulses with nothing outstanding, asked for by a test
     bit extra_read_done;
@@ -35,10 +36,11 @@ package dmc_data_path_pkg;
     int peak_write_outstanding;
 
     function new();
-      shortest_delay   = 1;
-      longest_delay    = 8;
-      stalled_until    = 0;
-      tags_blocked     = 1'b0;
+      shortest_delay      = 1;
+      longest_delay       = 8;
+      read_stalled_until  = 0;
+      write_stalled_until = 0;
+      tags_blocked        = 1'b0;
       peak_read_outstanding  = 0;
       peak_write_outstanding = 0;
       flush();
@@ -67,7 +69,16 @@ package dmc_data_path_pkg;
     endfunction
 
     function void stall(int now, int cycles);
-      stalled_until = now + cycles;
+      read_stalled_until  = now + cycles;
+      write_stalled_until = now + cycles;
+    endfunction
+
+    function void stall_reads(int now, int cycles);
+      read_stalled_until = now + cycles;
+    endfunction
+
+    function void stall_writes(int now, int cycles);
+      write_stalled_until = now + cycles;
     endfunction
 
     // ========================================================================
@@ -140,7 +151,7 @@ package dmc_data_path_pkg;
       if (extra_read_done) begin
         read_done       = 1'b1;
         extra_read_done = 1'b0;
-      end else if (now >= stalled_until && read_due.size() > 0 && read_due[0] <= now) begin
+      end else if (now >= read_stalled_until && read_due.size() > 0 && read_due[0] <= now) begin
         void'(read_due.pop_front());
         read_done = 1'b1;
         read_outstanding--;
@@ -150,7 +161,7 @@ package dmc_data_path_pkg;
       if (extra_write_done) begin
         write_done       = 1'b1;
         extra_write_done = 1'b0;
-      end else if (now >= stalled_until && write_due.size() > 0 && write_due[0] <= now) begin
+      end else if (now >= write_stalled_until && write_due.size() > 0 && write_due[0] <= now) begin
         void'(write_due.pop_front());
         write_done = 1'b1;
         write_outstanding--;

@@ -1053,6 +1053,10 @@ module mullein_dmc_tb;
 
     // Auto-precharge of lone bursts and of shared rows
     auto_precharge_phase();
+
+    // Hits of write-queue entries 16 and up, and of a burst in stage L
+    upper_entry_pair_phase();
+    stage_l_miss_phase();
   endtask
 
   // The first request opens one row in each bank group, and every later
@@ -1746,6 +1750,175 @@ module mullein_dmc_tb;
       if (!adjacent)
         report_error(cycle, "bench", $sformatf("row-hit %s after a PREpb, rank %0d: never one cycle after it", name, rank));
     end
+  endtask
+
+  // ==========================================================================
+  // Test: ordering, row hits counted behind held credits
+  // ==========================================================================
+
+  // Lone bursts of one direction to rank 1, with the data path holding its
+  // done pulses, until every credit is in use. The queue is then empty.
+  task automatic use_credits(int kind, int row);
+    int start;
+    if (kind == KIND_READ)
+      data_path.stall_reads(cycle, 100000);
+    else
+      data_path.stall_writes(cycle, 100000);
+    for (int i = 0; i < OUTSTANDING; i++)
+      port.push(request(kind, make_address(1, i % 4, (i / 4) % 4, row, i), 0, 0));
+    start = cycle;
+    while ((kind == KIND_READ ? data_path.read_outstanding : data_path.write_outstanding) < OUTSTANDING &&
+           cycle < start + 2000)
+      tick();
+    if ((kind == KIND_READ ? data_path.read_outstanding : data_path.write_outstanding) < OUTSTANDING)
+      report_error(cycle, "bench", $sformatf("%s credits never used up", kind == KIND_READ ? "read" : "write"));
+  endtask
+
+  // Index in the command log of the column command to the burst, or -1
+  function automatic int logged_column(logic [33:0] burst);
+    foreach (command_log[i]) begin
+      command_t command;
+      command = command_log[i].command;
+      if ((command.kind == CMD_RD16 || command.kind == CMD_WR16) &&
+          make_address(command.rank, command.bank_group, command.bank, command.row, command.column) == burst)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Two writes to one row in write-queue entries 16 and 17 are two hits of
+  // their bank, although entries 0 to 15 hold none of it. Write credits keep
+  // every burst queued. Four writes of rank 1 fill entries 0 to 15 and the
+  // older write of the pair takes entry 16, and then sixteen done pulses,
+  // one at a time, let the four leave. Writes of rank 1 fill entries 0 to 14
+  // again, and the younger write, four bursts from BG 3, puts its first
+  // burst in entry 15 and its second, to the pair's bank, in entry 17. The
+  // older write leaves first and must not carry AP.
+  task automatic upper_entry_pair_phase();
+    int          lengths [4] = '{3, 3, 2, 3};
+    logic [33:0] older;
+    logic [33:0] younger;
+    int          younger_at;
+    int          older_index;
+    int          younger_index;
+    int          start;
+
+    quiet_block();
+    older   = make_address(0, 0, 0, check_row, 1);
+    younger = make_address(0, 3, 0, check_row, 2);
+    command_log.delete();
+    command_logging = 1'b1;
+    use_credits(KIND_WRITE, 'h5f0);
+
+    // Entries 0 to 16
+    for (int j = 0; j < 4; j++)
+      port.push(request(KIND_WRITE, make_address(1, 0, j, check_row, 10), 3, 0));
+    port.push(request(KIND_WRITE, older, 0, 0));
+    tick(200);
+
+    // Entries 0 to 15 leave
+    for (int j = 0; j < 16; j++) begin
+      int issued;
+      issued = memory.write_issued;
+      data_path.stall_writes(cycle, 0);
+      tick();
+      data_path.stall_writes(cycle, 100000);
+      start = cycle;
+      while (memory.write_issued == issued && cycle < start + 200)
+        tick();
+      tick(20);
+    end
+
+    // Entries 0 to 15 and 17 to 19 around the older write
+    for (int j = 0; j < 4; j++)
+      port.push(request(KIND_WRITE, make_address(1, 0, j, check_row + 1, 20), lengths[j], 0));
+    port.push(request(KIND_WRITE, younger, 3, 0));
+    start = cycle;
+    while (!port.idle() && cycle < start + 200)
+      tick();
+    younger_at = port.last_accept;
+    tick(200);
+    data_path.stall(cycle, 0);
+    drain();
+    command_logging = 1'b0;
+
+    // The pair's column commands, older first
+    older_index   = logged_column(older);
+    younger_index = logged_column(make_address(0, 0, 0, check_row, 3));
+    check_row += 2;
+    if (older_index < 0 || younger_index < 0)
+      report_error(cycle, "auto-precharge", "write pair in entries 16 and 17: column command missing");
+    else if (command_log[older_index].cycle <= younger_at || younger_index < older_index)
+      report_error(cycle, "bench", $sformatf("write pair in entries 16 and 17: older WR16 in cycle %0d, younger accepted in cycle %0d and written in cycle %0d",
+                                             command_log[older_index].cycle, younger_at,
+                                             command_log[younger_index].cycle));
+    else if (command_log[older_index].command.auto_precharge)
+      report_error(command_log[older_index].cycle, "auto-precharge",
+                   $sformatf("write pair in entries 16 and 17: %s carries AP while the younger write hits its row",
+                             describe(command_log[older_index].command)));
+  endtask
+
+  // A write whose second burst takes write-queue entry 13 misses the row of
+  // a bank in which one read waits as the only hit. The read is picked in
+  // the burst's stage L cycle and must carry AP. Credits hold both queues.
+  // The read waits for a done pulse timed from the write's acceptance, and
+  // 12 writes of rank 1 fill write entries 0 to 11. The write's first burst
+  // hits a row opened beforehand, so it waits too. A sample whose rows a
+  // refresh closed is taken again.
+  task automatic stage_l_miss_phase();
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      logic [33:0] read_burst;
+      int          read_row;
+      int          write_row;
+      int          accepted_at;
+      int          read_index;
+
+      // Rows of the read and of the write's first burst
+      read_row  = check_row;
+      write_row = check_row + 1;
+      check_row += 2;
+      open_row(0, 2, write_row);
+      open_row(0, 6, read_row);
+      if (!monitor.row_open(0, 2, write_row) || !monitor.row_open(0, 6, read_row))
+        continue;
+
+      // Both queues held
+      use_credits(KIND_READ, 'h5f2);
+      use_credits(KIND_WRITE, 'h5f3);
+      read_burst = make_address(0, 1, 2, read_row, 4);
+      port.push(request(KIND_READ, read_burst, 0, 0));
+      for (int j = 0; j < 12; j++)
+        port.push(request(KIND_WRITE, make_address(1, j % 4, j / 4, 'h5f4, 20 + j), 0, 0));
+      tick(200);
+      if (!monitor.row_open(0, 2, write_row) || !monitor.row_open(0, 6, read_row)) begin
+        data_path.stall(cycle, 0);
+        drain();
+        continue;
+      end
+
+      // The write, and the read's done pulse in the cycle after it
+      command_log.delete();
+      command_logging = 1'b1;
+      send(request(KIND_WRITE, make_address(0, 0, 2, write_row, 5), 1, 0), accepted_at);
+      data_path.stall_reads(cycle, accepted_at + 1 - cycle);
+      tick(50);
+      data_path.stall(cycle, 0);
+      drain();
+      command_logging = 1'b0;
+
+      read_index = logged_column(read_burst);
+      if (read_index < 0)
+        report_error(cycle, "auto-precharge", "read beside a stage L miss: RD16 missing");
+      else if (command_log[read_index].cycle != accepted_at + 6)
+        report_error(cycle, "bench", $sformatf("read beside a stage L miss: RD16 in cycle %0d after the write's acceptance, not 6",
+                                               command_log[read_index].cycle - accepted_at));
+      else if (!command_log[read_index].command.auto_precharge)
+        report_error(command_log[read_index].cycle, "auto-precharge",
+                     $sformatf("read beside a stage L miss: %s has no AP, though no other burst hits its row",
+                               describe(command_log[read_index].command)));
+      return;
+    end
+    report_error(cycle, "bench", "read beside a stage L miss: every sample had a row closed by a refresh");
   endtask
 
   // ==========================================================================
