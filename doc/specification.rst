@@ -1384,26 +1384,13 @@ refresh sent ahead of the queues, that REFab took one RD16 slot and the mean
 was 2.001.
 
 The sign-off mutant check runs the testbench against mutants of the RTL and
-needs every run to pass on the unmutated RTL. At commit 1124d9c the testbench
-caught 27 of 30 mutants in the draw over all modules (bar 26) and 20 of 20 in
+needs every run to pass on the unmutated RTL. At commit cba10cb the testbench
+caught 30 of 30 mutants in the draw over all modules (bar 26) and 20 of 20 in
 the draw over control logic (bar 14), where one more control mutant was
-proved equivalent. Coverage over the twelve runs was 100% of lines and 99.7%
-of branches at commit b30436a. The branch left is the checker's own ACT-2 after a block in the
-ACT-2 slot itself, which the duplicate activate injection cannot produce. The
-survivors are listed below.
-
-.. table:: Surviving mutants
-
-   ====  ====================================================  ==============================================
-   no.   change                                                status
-   ====  ====================================================  ==============================================
-   5     one class term of the picker's winner select stuck    not reachable from the ports
-         at 1
-   19    one node of the write queue's multiple-hit tree       reachable, not caught by write pairs in
-         loses its lower-level flags                           entries 0 to 11
-   20    one constant of the write queue's row-hit write at    reachable in one cycle, no test
-         allocation inverted
-   ====  ====================================================  ==============================================
+proved equivalent (``signoff run --only mutants``, 1,462 s at one job).
+Coverage over the twelve runs was 100% of lines and 99.7% of branches at
+commit b30436a. The branch left is the checker's own ACT-2 after a block in
+the ACT-2 slot itself, which the duplicate activate injection cannot produce.
 
 Mutant 0, which sets bit 2 of the dependency index of write-queue entry 8,
 is caught by ``+test=ordering``. That case holds 32 read bursts outstanding,
@@ -1413,23 +1400,19 @@ entry 12 instead of 8, which is never picked, so it is never issued and the
 run fails on its drain time-out. The case also fails if any write leaves
 before the data path answers, which no mutant of the draw has produced.
 
-Mutant 19 drops the multiple-hit flag of one subtree of entries in one bank,
-so a write whose only other row hit lies in the same subtree carries AP. The
-testbench checks that no column command with AP has a queued row hit, and it
-places two writes to one row in every adjacent pair of write-queue entries
-from 0 and 1 to 10 and 11, in every bank. The mutant survives both, so its
-subtree lies in entries 12 to 19, which single-burst writes do not reach
-because ``req_ready`` falls at 13 queued entries. Mutant 20 sets the row-hit
-flag of a new write entry wrongly in its stage L cycle only. That adds a hit
-to its bank for the pick of the next cycle, which can withhold the AP of a
-column command picked in exactly that cycle. A test needs the new burst in
-the mutated entry and burst position, with its stage L one cycle before such
-a pick.
-
-Mutant 5 changes only the order of read-queue entry 21 against entry 6. A
-queue never holds more than 20 bursts (12 entries are kept free when
-``req_ready`` is sampled, less two packets of four bursts, section 4.6), and
-allocation takes the lowest free entries, so entries 20 to 23 stay unused.
+Mutants 19 and 20 of the write queue's hit logic are caught by two phases at
+the end of ``+test=ordering``. Mutant 19 drops the multiple-hit flag of write
+entries 16 to 23 in bank 0 of rank 0, so a write whose only other row hit
+lies in that subtree carries AP. The phase holds the write credits, fills
+entries 0 to 15 with writes of rank 1, and places two writes to one row of
+bank 0 in entries 16 and 17. The older one must leave without AP. Mutant 20
+sets the row-hit flag of write entry 13 in the stage L cycle of a second
+burst. The phase holds a read of rank 0, BG 1, BA 2 as the only hit on its
+open row, places the second burst of a write in entry 13, and times the
+read's pick into exactly that cycle. The RD16 must carry AP. Both cases are
+directed at one entry position and one bank. The other nodes of the
+multiple-hit tree and the stage L flags of the other entries have no
+directed case.
 
 A scan shift simulation through every chain and a four-state simulation of
 a cold start are run by ``make scan-sim`` and ``make fourstate`` (section 14).
@@ -1598,5 +1581,7 @@ The following limits of the design are known and accepted.
   scan_shift at SS (run record r10 sign-off).
 - The static drop of r10 is 5.93% on VDD and 7.15% on VSS against 2.5%, with
   feed points on the M9 straps at a 50 um pitch (section 12.4).
-- Mutant survivors 19 and 20 of the write queue's hit logic have no test
-  that reaches them (section 15.1).
+- The tests that catch mutants 19 and 20 are directed at one entry position
+  and one bank each; the other nodes of the write queue's multiple-hit tree
+  and the stage L flags of the other entries have no directed case (section
+  15.1).
