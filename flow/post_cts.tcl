@@ -355,6 +355,217 @@ estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) 30
 repair_timing_helper
 detailed_placement
+
+# ============================================================================
+# Clock cells clear of the M6 and M7 straps
+# ============================================================================
+
+# Keep-outs of the VDD and VSS straps on one layer, as {low high start end}
+# across and along the straps. A pair and the gap between its straps make one
+# keep-out, widened by the spacing a minimum wire needs to a wide strap, so
+# that no track inside it can take a wire.
+proc strap_keepouts {block layer_name} {
+    set layer    [[ord::get_db_tech] findLayer $layer_name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set spans {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} {
+                    continue
+                }
+                if {$vertical} {
+                    lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+                } else {
+                    lappend spans [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+
+    set keepouts {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high start end
+        set margin [expr {[$layer getSpacing [expr {$high - $low}]] + [$layer getWidth] / 2}]
+        set low    [expr {$low - $margin}]
+        set high   [expr {$high + $margin}]
+        if {[llength $keepouts] > 0} {
+            lassign [lindex $keepouts end] last_low last_high last_start last_end
+            if {$low <= $last_high} {
+                set keepouts [lreplace $keepouts end end [list $last_low [expr {max($high, $last_high)}] \
+                    [expr {min($start, $last_start)}] [expr {max($end, $last_end)}]]]
+                continue
+            }
+        }
+        lappend keepouts [list $low $high $start $end]
+    }
+    return $keepouts
+}
+
+# Gcell columns or rows at least half covered by keep-outs
+proc blocked_gcells {keepouts gcell} {
+    set cover [dict create]
+    foreach keepout $keepouts {
+        lassign $keepout low high
+        for {set index [expr {$low / $gcell}]} {$index * $gcell < $high} {incr index} {
+            dict incr cover $index [expr {min($high, ($index + 1) * $gcell) - max($low, $index * $gcell)}]
+        }
+    }
+    return [dict keys [dict filter $cover script {index overlap} {expr {2 * $overlap >= $gcell}}]]
+}
+
+# Smallest shift, in steps of step, that takes the span low..high out of the
+# blocked gcells
+proc clear_shift {low high blocked gcell step} {
+    for {set count 0} {$count <= 40} {incr count} {
+        foreach shift [list [expr {-$count * $step}] [expr {$count * $step}]] {
+            set clear 1
+            for {set index [expr {($low + $shift) / $gcell}]} {$index <= ($high + $shift) / $gcell} {incr index} {
+                if {$index in $blocked} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                return $shift
+            }
+        }
+    }
+    return 0
+}
+
+# A trunk pin in a gcell column under an M7 pair, or a row under an M6 pair,
+# has no trunk track to leave by. The global router then assigns the edge
+# below M6 and lowers the whole net's layer range, so the trunk drifts onto
+# M4 and M5. The buffers and clock gates of trunk nets are moved until their
+# clock pins lie in gcells that keep at least half their tracks. The gcell
+# is 15 M2 track pitches from the die origin, as in the global router.
+set m2_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M2]] getGridY]
+set gcell     [expr {15 * (([lindex $m2_tracks end] - [lindex $m2_tracks 0]) / ([llength $m2_tracks] - 1))}]
+set site      [[lindex [$block getRows] 0] getSite]
+set blocked_columns [blocked_gcells [strap_keepouts $block M7] $gcell]
+set blocked_rows    [blocked_gcells [strap_keepouts $block M6] $gcell]
+
+# Cells of the trunk nets
+set trunk_cells [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set cells {}
+    set is_trunk 1
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getType] eq "BLOCK" || ([regexp {^(DFF|SDF|DHL|DLL)} [$master getName]] \
+                && [[$iterm getMTerm] getName] eq "CLK")} {
+            set is_trunk 0
+            break
+        }
+        lappend cells [$iterm getInst]
+    }
+    if {$is_trunk} {
+        foreach inst $cells {
+            dict set trunk_cells [$inst getName] $inst
+        }
+    }
+}
+
+# Rows by their lower edge, for the orientation of a cell moved across rows
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+        set box [$inst getBBox]
+        lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Detailed placement puts a cell moved into occupied sites back on the
+# nearest free one, often the one it left, so a cell still in a blocked gcell
+# after the first pass is held FIRM at its clear place for the next pass,
+# unless it would overlap a fixed cell or another held one
+set start [dict create]
+set held  {}
+for {set pass 0} {$pass <= 3} {incr pass} {
+    set count 0
+    dict for {name inst} $trunk_cells {
+        if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                lappend pins [$iterm getBBox]
+            }
+        }
+        set x_low  [tcl::mathfunc::min {*}[lmap box $pins {$box xMin}]]
+        set x_high [tcl::mathfunc::max {*}[lmap box $pins {$box xMax}]]
+        set y_low  [tcl::mathfunc::min {*}[lmap box $pins {$box yMin}]]
+        set y_high [tcl::mathfunc::max {*}[lmap box $pins {$box yMax}]]
+        set dx [clear_shift $x_low $x_high $blocked_columns $gcell [$site getWidth]]
+        set dy [clear_shift $y_low $y_high $blocked_rows $gcell [$site getHeight]]
+        if {$dx == 0 && $dy == 0} {
+            continue
+        }
+        incr count
+        if {$pass == 3} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {![dict exists $start $name]} {
+            dict set start $name [list $x $y]
+        }
+        $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+        if {$pass == 0} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        set overlap 0
+        foreach other $fixed_boxes {
+            lassign $other ox0 oy0 ox1 oy1
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                set overlap 1
+                break
+            }
+        }
+        if {$overlap || ![dict exists $row_orient $y0]} {
+            continue
+        }
+        $inst setOrient [dict get $row_orient $y0]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        lappend fixed_boxes [list $x0 $y0 $x1 $y1]
+    }
+    if {$count == 0 || $pass == 3} {
+        break
+    }
+    detailed_placement
+}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+set distance 0.0
+set longest  0.0
+dict for {name location} $start {
+    lassign $location x y
+    lassign [[$block findInst $name] getLocation] new_x new_y
+    set step     [expr {(abs($new_x - $x) + abs($new_y - $y)) / $micron}]
+    set distance [expr {$distance + $step}]
+    set longest  [expr {max($longest, $step)}]
+}
+utl::info FLW 934 [format "%d of %d trunk clock cells moved clear of the straps, %.1f um in all, %.2f um at most, %d held, %d left in blocked gcells" \
+    [dict size $start] [dict size $trunk_cells] $distance $longest [llength $held] $count]
+
 check_placement -verbose
 
 global_connect

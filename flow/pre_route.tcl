@@ -15,6 +15,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # database, so global routing would otherwise run at none
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
+# The global router drops a whole trunk net below M6 once one of its edges
+# finds no free M6 or M7 track, and the 25% adjustment leaves one track or
+# none in the gcells beside each strap pair. M6 and M7 carry few signals (15%
+# and 2% of their capacity in the global routing of r10), so they keep all
+# their tracks.
+set_global_routing_layer_adjustment M6-M7 0
+
 # The database's SDC was written before the flow's own was changed, so the
 # flow's constraints are read again; read_sdc adds to what is loaded
 set ::clock_tree_built 1
