@@ -25,7 +25,7 @@ ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan place cts route final eco gds views signoff signoff-run scan-sim-final report-clock-final trunk-report trunk-report-test report-clock model ci ci-function ci-layout ci-flow \
+.PHONY: all synth floorplan place cts route final eco gds views signoff signoff-run scan-sim-final report-clock-final trunk-report trunk-report-test report-clock model ci ci-function ci-layout ci-flow ci-check-flow ci-check-targets ci-early \
         check-flow check-flow-test check-targets check-targets-test cell-count report-timing picture picture-units \
         fourstate fourstate-test scan-netlist scan-sim scan-sim-test
 
@@ -318,7 +318,6 @@ CI_ARGS := VARIANT=ci FLOW_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
 ci-flow:
 	$(MAKE) --no-print-directory place $(CI_ARGS)
 	ln -sfn results/asap7/mullein_dmc/ci $(BUILD)/flow/ci
-	$(MAKE) --no-print-directory check-flow $(CI_ARGS)
 
 # The test command: function checks beside the flow, then the floorplan and
 # scan targets and the early sign-off of the placed design (make -j2 ci)
@@ -328,8 +327,14 @@ ci-function:
 	mkdir -p $(BUILD)/ci
 	signoff run signoff/mullein_dmc.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/ci/function
 
+# The three checks of the placed design read it side by side
 ci-layout: ci-flow
-	$(MAKE) --no-print-directory check-targets $(CI_ARGS)
+	$(MAKE) --no-print-directory -j3 ci-check-flow ci-check-targets ci-early
+
+ci-check-flow ci-check-targets: ci-%:
+	$(MAKE) --no-print-directory $* $(CI_ARGS)
+
+ci-early:
 	signoff run signoff/mullein_dmc.toml --early $(BUILD)/flow/ci/3_place.odb --out $(BUILD)/ci/early
 
 # ============================================================================
