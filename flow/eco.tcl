@@ -174,6 +174,19 @@ dict for {net_name unused} $touched {
 utl::info FLW 941 "[dict size $touched] nets touched, wires of $destroyed destroyed"
 
 log_cmd global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+# Detailed routing of the touched nets alone, under the kept wires of the
+# others, reached 3.3 million violations at 60% of its first pass and 25 GB
+# on r10 (three threads), so every signal net is routed again from its guide
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+utl::info FLW 944 "wires of $rerouted more nets destroyed for a whole detailed route"
 orfs_write_db $results/6_eco_grt.odb
 
 log_cmd detailed_route -output_drc $reports/6_eco_drc.rpt -output_maze $results/6_eco_maze.log \
