@@ -554,6 +554,10 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
+# A cell held at its clear place can overlap a tap cell (r11: an ICGx4 of a
+# read-queue entry), so the cells are legalized once more
+detailed_placement
+
 set distance 0.0
 set longest  0.0
 dict for {name location} $start {
