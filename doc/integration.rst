@@ -39,48 +39,106 @@ port budgets, sizes and floorplan are in the Mullein-DMC specification.
 2 Pins
 ======
 
+2.1 Edges and layers
+--------------------
+
 The wide interfaces sit on the south edge on M5, against the channel's
-front-end and data-path block, in that block's order from west to east.
+front-end and data-path block, in that block's order from west to east. The
+pins of one group are eight M5 tracks (0.384 um) apart, and neighbouring
+groups are at least 1.92 um apart. Each group is centred over the logic that
+it serves, and a pin-free gap for the tag SRAMs separates the tag and DFI
+groups. The edges and layers are listed below.
 
-.. table:: South edge, west to east
+.. table:: Pin edges
 
-   =====  ==========================  ===========  ====
-   order  group                       prefix       pins
-   =====  ==========================  ===========  ====
-   1      request and configuration   ``req_``     60
-   2      tags                        ``tag_``     28
-   3      DFI command                 ``dfi_``     16
-   4      data-path handshake         ``dp_``      10
-   =====  ==========================  ===========  ====
+   =====  ==============================================  =====  ====
+   edge   pins                                            layer  pins
+   =====  ==============================================  =====  ====
+   south  ``req_``, ``tag_``, ``dfi_``, ``dp_``           M5     114
+   north  ``clk_core``, ``clk_safe``                      M7     2
+   north  ``rst_core_n``, ``rst_safe_n``, ``scan_en``,    M5     20
+          ``test_mode``, ``scan_in``, ``scan_out``
+   east   ``fault_``                                      M4     5
+   =====  ==============================================  =====  ====
 
-Each group is centred over the logic that it serves, and a pin-free gap
-separates the tag and DFI groups. The fault outputs leave on M4 at the middle
-of the east edge. The clocks enter on M7 on the north edge, ``clk_core`` at its
-centre and ``clk_safe`` near its east end. Resets, scan and ``test_mode`` enter
-on M5 on the north edge. The exact position of each pin is written by the flow
-and handed off as the pin order (section 9).
+The west edge has no pin. ``clk_core`` enters at the centre of the north edge
+and ``clk_safe`` 12 um from its east end. The scan ports stand on the north
+edge above the first and last flip-flop of their chain, so their positions
+follow the chains of each run.
+
+2.2 Pin order
+-------------
+
+The pin order (``mullein_dmc_pins.txt``) is written from the final database
+and gives each pin's name, direction, edge, layer and centre in um from the
+block's lower left corner. It lists the south edge from west to east, which is
+the front-end block's order (request and configuration, tags, DFI command,
+data-path handshake), then the north edge from west to east (clocks, resets,
+test and scan), then the faults from north to south. The pin order of run
+FIGURE_TBD was checked against the LEF abstract, pin by pin.
+
+
+The south groups of the final run span the positions below.
+
+.. table:: South groups
+
+   =====  ==========================  ====  ==============  ==============
+   order  group                       pins  first pin (um)  last pin (um)
+   =====  ==========================  ====  ==============  ==============
+   1      request and configuration   60    FIGURE_TBD      FIGURE_TBD
+   2      tags                        28    FIGURE_TBD      FIGURE_TBD
+   3      DFI command                 16    FIGURE_TBD      FIGURE_TBD
+   4      data-path handshake         10    FIGURE_TBD      FIGURE_TBD
+   =====  ==========================  ====  ==============  ==============
 
 3 Clocks
 ========
 
-The block takes the clocks below. They have no relation of frequency or phase
-to each other.
+3.1 Sources
+-----------
+
+The block takes the two clocks below. They have no relation of frequency or
+phase to each other, so the SoC need not balance one against the other.
 
 .. table:: Clocks
 
-   ============  =========  ====================================================
-   port          frequency  source
-   ============  =========  ====================================================
-   ``clk_core``  800 MHz    channel clock, one cycle per DRAM CK
-   ``clk_safe``  200 MHz    clock of the SoC safety manager
-   ============  =========  ====================================================
+   ============  ==========  ==========  ==============================================  =================
+   port          func        scan shift  source                                          uncertainty
+   ============  ==========  ==========  ==============================================  =================
+   ``clk_core``  800 MHz     100 MHz     channel clock, one cycle per DRAM CK            35 ps setup,
+                                                                                         8 ps hold
+   ``clk_safe``  200 MHz     100 MHz     clock of the SoC safety manager                 150 ps setup,
+                                                                                         8 ps hold
+   ============  ==========  ==========  ==============================================  =================
 
-In scan shift both ports are driven by the tester at 100 MHz. All south ports
-are synchronous to ``clk_core``. The DFI command interface runs at CK rate, so
-a PHY whose DFI side runs at a lower frequency ratio needs a converter outside
-the block. The front-end and data-path block drives and samples the south ports
-on ``clk_core``, with its clock balanced to this block's, inside the budgets of
-the Mullein-DMC specification, section 1.3.
+In scan shift both ports are driven by the tester. The block was signed off
+with the uncertainty above, so the SoC's jitter at the pins must stay within
+it. The DFI command interface runs at CK rate, so a PHY whose DFI side runs at
+a lower frequency ratio needs a converter outside the block.
+
+3.2 Insertion delay
+-------------------
+
+Each clock has its root buffer directly below its M7 pin and its own tree
+inside the block. The insertion delay from the port to the flip-flops of the
+final run is given below at each corner, as the Liberty models give it
+(``min_clock_tree_path`` and ``max_clock_tree_path``). These figures are
+estimates, because the SRAMs' views are typical-only.
+
+.. table:: Insertion delay of the final run
+
+   ============  ===========  ===========  ===========
+   clock         SS           TT           FF
+   ============  ===========  ===========  ===========
+   ``clk_core``  FIGURE_TBD   FIGURE_TBD   FIGURE_TBD
+   ``clk_safe``  FIGURE_TBD   FIGURE_TBD   FIGURE_TBD
+   ============  ===========  ===========  ===========
+
+
+The front-end and data-path block drives and samples the south ports on
+``clk_core``, and its flip-flops must be clocked at the block's insertion delay
+for the port budgets of section 5 to hold (Mullein-DMC specification,
+section 1.3).
 
 4 Resets
 ========
@@ -134,7 +192,125 @@ Mullein-DMC interface, section 7, and is summarized below.
      - All traffic. Faults still set in the clk_core domain reappear on the
        outputs within 6 clk_safe cycles after the release.
 
-5 Front-end and data-path block
+4.3 Reset paths at the pins
+---------------------------
+
+Each reset pin sets the first two stages of its synchronizer asynchronously,
+and the release reaches the domain through all four stages. In func mode the
+path from each reset pin is bounded to 1.25 ns with no hold check, so the SoC
+drives the pin from a glitch-free source with no timing relation to either
+clock. In test mode the synchronizers are bypassed and the reset pins reach
+the synchronously reset flip-flops directly. The tester then drives each reset
+like any other input of its domain, with the 4.0 ns budget of scan shift, and
+holds it steady through a pattern load.
+
+The order of the resets is summarized below.
+
+.. table:: Reset order
+
+   ====================  ==========================================================
+   sequence              order
+   ====================  ==========================================================
+   power-up              both asserted while the clocks start, each held at least
+                         four cycles of its running clock, released in either order
+                         once the DRAM is initialised
+   fault clear           ``rst_core_n`` asserted and released, then ``rst_safe_n``
+   entry into test mode  ``test_mode`` and ``scan_en`` to 1 before the first shift
+                         clock, resets then driven by the tester
+   ====================  ==========================================================
+
+5 Port budgets and the SDC at the top
+=====================================
+
+5.1 Budgets
+-----------
+
+Each port group has the budget below, an external input or output delay with a
+minimum of 0 ps. Each input is driven by a BUFx4_ASAP7_75t_L in the block's
+SDC and each output carries 4 fF.
+
+.. table:: Port budgets
+
+   ===========================  ========  ========================  ========================
+   group                        clock     inputs                    outputs
+   ===========================  ========  ========================  ========================
+   request and configuration    clk_core  500 ps                    625 ps (``req_ready``)
+   tags                         clk_core  -                         560 ps
+   DFI command                  clk_core  -                         625 ps
+   data-path handshake          clk_core  500 ps                    625 ps
+   faults                       clk_safe  -                         2.0 ns
+   scan chains 0 to 6           clk_core  500 ps (4.0 ns in shift)  625 ps (4.0 ns in shift)
+   scan chain 7                 clk_safe  500 ps (4.0 ns in shift)  625 ps (4.0 ns in shift)
+   resets, in shift only        own       4.0 ns                    -
+   ===========================  ========  ========================  ========================
+
+In scan shift every other input and output has a budget of 4.0 ns. A budget
+counts from the mean clock arrival at the block's flip-flops, not from the
+clock port. The SDC takes that arrival from a reference flip-flop, the one
+nearest the mean at every corner (``at_mean_arrival``). A front-end flip-flop
+clocked at the block's insertion delay therefore has the whole budget for its
+clock-to-output and wire. The output budgets hold for a load of 4 fF, so a
+heavier load at the top is timed again there.
+
+5.2 Timing the block at the top
+-------------------------------
+
+The block can be timed at the top in two ways.
+
+- With the Liberty models. The arcs of each model include the insertion delay
+  of section 3.2, so the top propagates its clocks to the block's clock ports
+  and reads none of the block's SDCs. The models carry no derate, so the
+  grade script is applied at the top (section 10).
+- Flat, with the netlist and its SPEF (``read_spef -path`` for the instance).
+  The top's SDC then constrains the ports, and the block's SDCs are not read.
+
+Sign-off of the block alone reads the netlist, the SPEF and each mode's SDC
+from the hand-off folder, which holds the SDCs under ``constraints/`` beside
+the grade script. Both SDCs source the port-budget procedures of the sign-off
+tool (``/opt/signoff/sdc.tcl``), which are not part of the hand-off, so they do
+not stand alone. Where that file is missing, each ``at_mean_arrival`` call is
+replaced by ``-clock CLOCK -reference_pin PIN`` with the reference flip-flops
+of the final run listed below, as OpenSTA chose them at SS.
+
+.. table:: Budget reference flip-flops at SS
+
+   ============  ==============  ==============
+   clock         func            scan_shift
+   ============  ==============  ==============
+   ``clk_core``  FIGURE_TBD      FIGURE_TBD
+   ``clk_safe``  FIGURE_TBD      FIGURE_TBD
+   ============  ==============  ==============
+
+
+5.3 Limits of the Liberty models
+--------------------------------
+
+Each model was written at one corner in a session of its own, from the func
+SDC without its driving cell, because the model counts an input's driving cell
+into every arc. The SS model was compared with flat timing of the netlist and
+SPEF under the same zero budgets. The results are listed below, and the model
+must be used with the margins that they give.
+
+.. table:: SS model against flat timing, final run
+
+   ==========================  ===========  ==============================================
+   arc                         difference   use at the top
+   ==========================  ===========  ==============================================
+   input setup and hold        FIGURE_TBD   as written
+   clock to output, late       FIGURE_TBD   as written (the model is late, so pessimistic)
+   clock to output, early      FIGURE_TBD   output hold judged flat, or with this margin
+   reset pins                  FIGURE_TBD   reset timing judged flat
+   ==========================  ===========  ==============================================
+
+
+The model's clock-to-output arcs carry the late arrival only, so the model
+makes output hold look better than it is. The reset bound of the SDC ignores
+clock latency, which a setup arc of the model cannot carry, so the model's
+reset arcs are not the block's reset budget. Relative to the clock at the port,
+the inputs need hold time of up to FIGURE_TBD at SS.
+
+
+6 Front-end and data-path block
 ===============================
 
 Each queue of the block holds 24 bursts. ``req_ready`` is registered and is
@@ -163,7 +339,7 @@ data-path block must meet the following obligations.
   after it are never answered, and ``req_ready`` falls once the queues have
   no room.
 
-6 Safety manager
+7 Safety manager
 ================
 
 The SoC safety manager must meet the following obligations.
@@ -184,10 +360,10 @@ The SoC safety manager must meet the following obligations.
   parity, residue and illegal faults on request, so the manager can test each
   path from the pins. The injection packets enter through the request port.
 
-7 Configuration
+8 Configuration
 ===============
 
-7.1 Timing-set change
+8.1 Timing-set change
 ---------------------
 
 The scheduler and the checker each hold a timing set, written by
@@ -215,7 +391,7 @@ The block's part of a set-point change is the switch of its two timing sets.
 The change in the DRAM (mode-register writes, clock change) is made outside the
 block, and the SoC orders the apply with it.
 
-7.2 Watermarks and core reset
+8.2 Watermarks and core reset
 -----------------------------
 
 The write-queue watermarks are set by one packet (kind 2, operation 4) and take
@@ -224,57 +400,214 @@ low one. A core reset returns both timing sets to the LPDDR5-6400 values
 at FSP 0 and the watermarks to 12 and 3. A channel run with other values needs
 them written and applied again after each core reset.
 
-8 Power and IR drop
-===================
+9 Supplies, power and IR drop
+=============================
 
-The block's power grid uses M1 and M2 rails, straps on M5 to M7 and a mesh on
-M8 and M9. Signals use M1 to M7, so the block takes every metal layer up to M9
-and no SoC wire crosses it.
+9.1 Supplies
+------------
 
-The static IR drop limit of the block is 2.5% of the supply on each rail,
-judged from feed points on its M9 straps at a 50 um pitch, which stand for the
-SoC's bumps. This limit is the block's share only. The drop of the SoC
-grid from the bumps to those points adds to it, so the SoC budgets its part
-and feeds the M9 straps at that pitch or finer. Each SRAM is taken at 0.6 mW,
-an estimate.
+The block has one supply pair, VDD and VSS, at the kit's voltages (0.63 V at
+SS, 0.70 V at TT and 0.77 V at FF). The power grid uses M1 and M2 rails, straps
+on M5 to M7 and a mesh on M8 and M9 (Mullein-DMC specification, section
+12.4). The supply pins are the M9 straps, 1.6 um wide, one pair every 5 um
+across the block, with VDD 2 um east of VSS. The LEF gives each strap as a pin
+shape.
 
-9 Hand-off views
-================
+.. table:: Supply pins of the final run
 
-The project's Makefile builds the views below from a clean checkout.
+   ======  =====  ==========  ==============================
+   net     layer  straps      first strap, lower left x (um)
+   ======  =====  ==========  ==============================
+   VDD     M9     FIGURE_TBD  FIGURE_TBD
+   VSS     M9     FIGURE_TBD  FIGURE_TBD
+   ======  =====  ==========  ==============================
 
-.. table:: Hand-off views
 
-   ==========================  ==================================================================
-   view                        content
-   ==========================  ==================================================================
-   routed GDS                  layout of the block
-   LEF                         abstract with outline, pins and obstructions
-   Liberty                     timing model of the block
-   scan-inserted netlist       final netlist with the eight scan chains
-   SPEF                        parasitics extracted from the routed layout
-   SDC                         constraints of the func and scan_shift modes
-   grade constraint script     aging derate and transition limits, sourced by each SDC
-   pin order                   position and layer of each pin, written by the flow
-   clock trunk report          wire length of the clk_core and clk_safe trunks by layer
-   ==========================  ==================================================================
+9.2 Feed model and IR drop
+--------------------------
 
-10 Known limits
+The static drop limit of the block is 2.5% of the supply on each rail, judged
+from feed points on its M9 straps at a 50 um pitch, which stand for the SoC's
+bumps. This limit is the block's share only. The drop of the SoC grid from the
+bumps to those points adds to it, so the SoC feeds the M9 straps from above at
+that pitch or finer and budgets its own part. The drop of the final run is
+given below, with the power of the testbench's workload at TT. The figures
+are estimates, because the SRAMs' power comes from their typical-only view
+and 0.6 mW each on top.
+
+.. table:: Power and drop of the final run
+
+   ===============================  ==========
+   figure                           value
+   ===============================  ==========
+   workload power at TT             FIGURE_TBD
+   static drop, VDD                 FIGURE_TBD
+   static drop, VSS                 FIGURE_TBD
+   ===============================  ==========
+
+
+10 Grade script
 ===============
 
-- The CA bit assignment of the DFI commands (Mullein-DMC interface, section
-  4.1) is the block's own and has not been compared with the JEDEC LPDDR5
-  command truth table. It must be checked against the PHY before connection.
+The block was signed off with the grade script (``constraints/grade.tcl``),
+which each mode's SDC sources after its clocks. It sets an aging derate of 5%
+on top of the 5% OCV (cell delays 1.10 late and 0.95 early, net delays 1.05
+and 0.95), 1.15 and 0.90 on the SRAMs' arcs, which have a typical view only,
+and transition limits of 75 ps on data and 45 ps on clock paths.
+
+At the top the script is sourced in each mode's SDC after the clocks are
+created, from the hand-off folder or a copy of it. Its values are in
+picoseconds, so the first library that the top reads must be one of the
+kit's cell libraries. The derates then also apply to the block's Liberty
+models, whose arcs carry none. A model's arc holds net delay as well as cell
+delay, so the 10% late cell derate is slightly pessimistic there. The
+transition limits hold on the nets that the SoC drives into the block,
+clocks included.
+
+
+11 Scan
+=======
+
+The block has full scan in eight chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 hold the clk_core flip-flops and chain 7 the
+clk_safe ones, so no chain mixes clock domains and no lockup latch is needed.
+The chains of the final run are listed below.
+
+.. table:: Scan chains of the final run
+
+   =====  ========  ==========  ===============  ==========
+   chain  clock     length      load at 100 MHz  output
+   =====  ========  ==========  ===============  ==========
+   0      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
+   1      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
+   2      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
+   3      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
+   4      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
+   5      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
+   6      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
+   7      clk_safe  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
+   =====  ========  ==========  ===============  ==========
+
+
+During shift, ``scan_en`` and ``test_mode`` are 1 and both clocks are driven at
+100 MHz. ``scan_en`` is the test enable of every clock gate, so the gates pass
+the clock during shift. ``test_mode`` bypasses both reset synchronizers, so the
+reset pins reach the flip-flops directly (section 4.3). In operation both are
+tied to 0. The first two stages of each reset synchronizer, four flip-flops
+with an asynchronous set, are on no chain.
+
+ASAP7's scan flip-flop has an inverted output only, so each flip-flop of a
+chain inverts the data once, and a chain of odd length returns the pattern
+inverted. The output column above gives the polarity of each chain. Only scan
+shift is a signed-off mode, and capture has no SDC of its own.
+
+
+12 Orientation, keep-outs and routing over the block
+====================================================
+
+The block is placed in R0, so that its south edge faces the front-end and
+data-path block with the pin order of section 2.2. A mirrored copy (MY)
+reverses that order and can be used only against a mirrored front-end. The
+block's origin is placed on a multiple of 0.192 um in x and 0.048 um in y, so
+that its M4, M5 and M7 pins meet the SoC's tracks (M4 and M5 at 0.048 um, M7 at
+0.064 um) when those have the platform's offsets.
+
+The LEF obstructs M1 to M9 over the block from 2.16 um east of its west edge
+to its east edge, over its full height, so no SoC wire crosses the block on
+any layer. The 2.16 um strip along the west edge holds no shape of the block
+and is left open. SoC cells can be placed against the outline, because the block
+keeps its own cells 2.16 um from its east and west edges and 1.08 um from its
+north and south edges. The SoC's power mesh stops at the outline and feeds the
+block's M9 straps from above (section 9.2).
+
+
+13 Hand-off views
+=================
+
+``make handoff`` builds the views below from the final database into
+``build/handoff``, and ``make handoff-views`` builds them from a final
+database that already exists. Each view is read once by the tool that uses it,
+and ``readback.txt`` records the result.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - file
+     - content
+     - read back by
+   * - ``mullein_dmc.gds``
+     - routed and filled layout with the cells merged
+     - KLayout, against the LEF outline
+   * - ``mullein_dmc.lef``
+     - abstract with outline, pins, supplies and obstructions
+     - OpenROAD, against the database and in a wrapper with the models
+   * - ``mullein_dmc_ss.lib``, ``mullein_dmc_tt.lib``, ``mullein_dmc_ff.lib``
+     - timing models of func mode at SS, TT and FF
+     - OpenROAD in the wrapper, OpenSTA, SS against flat timing
+   * - ``mullein_dmc.v``
+     - final netlist with the scan chains
+     - OpenROAD and OpenSTA
+   * - ``mullein_dmc_pwr.v``
+     - the same with supply pins and physical-only cells
+     - OpenROAD
+   * - ``mullein_dmc.spef``
+     - parasitics of the routed layout
+     - OpenSTA at SS
+   * - ``constraints/func.sdc``, ``constraints/scan_shift.sdc``, ``constraints/grade.tcl``
+     - constraints of each mode and the grade script
+     - OpenSTA at SS
+   * - ``mullein_dmc_pins.txt``
+     - pin order
+     - script, against the LEF
+   * - ``mullein_dmc_trunks.txt``
+     - clock trunk wire by layer
+     - read by no tool
+
+The GDS holds no layout for the six SRAMs. The kit's register file has a LEF
+and a Liberty view only, so the flow merges its instances as empty cells, and
+the GDS is complete only once the SoC merges a layout for
+``fakeregfile_32x46``. The platform has one set
+of extraction rules, so the one SPEF serves SS, TT and FF. The timing models
+and every figure that rests on the SRAMs are estimates, because the SRAMs'
+Liberty view is typical-only.
+
+
+14 Misses that stand
+====================
+
+The final run leaves the misses below, which the SoC must allow for or have
+closed.
+
+.. table:: Misses of the final run
+
+   =================================  ==========  =============================================
+   item                               figure      limit
+   =================================  ==========  =============================================
+   setup at SS, func                  FIGURE_TBD  0 ps
+   setup at SS, scan_shift            FIGURE_TBD  0 ps
+   data transition at SS              FIGURE_TBD  75 ps
+   clock transition at TT             FIGURE_TBD  45 ps
+   static drop, VDD and VSS           FIGURE_TBD  2.5% (estimate)
+   clock trunk wire below M6          FIGURE_TBD  none beyond pin stubs
+   =================================  ==========  =============================================
+
+
+The limits of the views themselves are the following.
+
 - The SRAMs have typical timing views only. Their timing at SS is an estimate
   with a 10% derate, and their power of 0.6 mW each is an estimate, so the IR
   drop figures rest on it.
+- The GDS holds the SRAMs as empty cells (section 13).
+- The Liberty models have no early clock-to-output, and their reset arcs are
+  not the reset budget (section 5.3).
+- The SDCs depend on the sign-off tool's budget procedures (section 5.2).
+- The CA bit assignment of the DFI commands (Mullein-DMC interface, section
+  4.1) is the block's own and has not been compared with the JEDEC LPDDR5
+  command truth table. It must be checked against the PHY before connection.
 - The block sends ACT, RD16, WR16 with or without auto-precharge, PREpb,
   PREab, REFab, CAS and NOP only. It sends no mode-register, calibration,
   power-down, self-refresh or per-bank refresh command.
 - The checker judges the legality of each command, not the refresh interval.
-- The core outline is about 218 by 109 um (23,844 um2), from the synthesis at
-  the queue depth of 24, and the block places 122,076 instances. The outline
-  is fixed at RTL freeze. Placed timing at SS is not yet met, and the views of
-  section 9 are not yet built.
 - A timing-set switch can shorten a distance that an older command started
   under the old set, where a counter is reloaded with a smaller value.
