@@ -125,6 +125,16 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 940 "[llength $changed] new or changed instances, [llength $locked] held in place"
 
+# A violation that no repair could touch, such as a port's slew, leaves the
+# routed database as it is
+if {[llength $changed] == 0} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 945 "the repair changed nothing, the routed database stands"
+    exit
+}
+
 log_cmd detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -14,10 +14,12 @@ log_cmd detailed_placement
 log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
 
-# Hold is repaired again for the paths that the new buffers shortened or
-# moved; setup is left as it stands and reported
+# Setup and hold are repaired again around the new buffers. On r10's tree
+# the second design-rule repair took setup from +30.1 to +7.7 ps, inside the
+# 31 ps that extraction took off r10.
 log_cmd estimate_parasitics -global_routing
 log_cmd global_route -start_incremental
+repair_timing_helper -setup
 repair_timing_helper -hold
 log_cmd detailed_placement
 log_cmd global_route -end_incremental \
