@@ -105,6 +105,10 @@ report_eco "After setup repair"
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_eco "After hold repair"
 
+# Hold buffers on long nets left two pins over the limit in r11
+log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
+report_eco "After the last design-rule repair"
+
 # ============================================================================
 # Legalization
 # ============================================================================
