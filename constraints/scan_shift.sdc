@@ -83,3 +83,12 @@ set_input_delay {*}$core_outside -max 4000 [get_ports rst_core_n]
 set_input_delay {*}$safe_outside -max 4000 [get_ports rst_safe_n]
 set_input_delay {*}$core_outside -min 0    [get_ports rst_core_n]
 set_input_delay {*}$safe_outside -min 0    [get_ports rst_safe_n]
+
+# The first two stages of each synchronizer are on no chain, test mode
+# bypasses them, and in shift the stage after them takes its scan input, so
+# the release of their asynchronous set is never sampled in this mode and
+# has no removal requirement. The resets keep their hold check everywhere
+# else. r11 read -37.3 ps of removal at u_reset_core's stages at SS.
+set_false_path -hold -from [get_ports {rst_core_n rst_safe_n}] \
+    -to [get_pins {u_reset_core.first_stage*/SETN u_reset_core.second_stage*/SETN
+                   u_reset_safe.first_stage*/SETN u_reset_safe.second_stage*/SETN}]
