@@ -142,9 +142,13 @@ to DR-19 came from a later review of the design itself.
        sign-off's electrical check holds at every corner.
      - The grade script's clock-path limit. Clock transition at SS and FF
        after clock tree synthesis.
-     - open. On the routed r10 at sign-off 8 of 8,939 register clock pins
-       reach 46.3 ps at TT, while SS and FF stay within 45 ps. On the routed
-       r07 no clock-path pin was over 45 ps at any corner.
+     - closed in r11 (sign-off at fa219ca): the clocks check passes, 16 of
+       16 items, with every leaf that read over 30 ps at SS after the tree
+       split in two (29 leaves), and the electrical check, which holds the
+       grade script's 45 ps on clock paths at SS, TT and FF, passes. In r10,
+       8 of 8,939 register clock pins read 46.3 ps at TT, and timed with its
+       SPEF at each corner 48.1 ps at SS and 47.1 ps at FF (run record r11,
+       section 4).
    * - DR-12
      - With SS clock-to-output (85 ps derated), 84 ps of skew on unbalanced
        gated branches and clock-path derate, a stage has about 910 ps of
@@ -175,13 +179,15 @@ to DR-19 came from a later review of the design itself.
        M7 trunk for clk_safe.
      - The clock trunk wire-length report by layer (``make trunk-report``,
        with its bad input), on the routed database.
-     - open. A BUFx24 stands under each M7 clock pin and the global router
-       is given M6 and M7 for the trunk nets, but on the routed r10 53 of
-       239 trunk nets have wire below M6 beyond pin stubs (81.3% of trunk
-       wire on M6 and M7; r07 50 of 250). The router widens a trunk's layers where signals
-       fill M6. Signals held to M2-M5 kept 249 of 250 trunks on M6 and M7
-       in global routing (r09, r10), but left the clock port nets without
-       route guides, so detailed routing refused the database.
+     - open. The trunk report on the final database of r11 fails on 14 of
+       242 trunk nets (93.1% of 8,692 um of trunk wire on M6 and M7), against
+       53 of 239 (81.3%) in r10. The global router lowers a whole trunk net
+       below M6 once one edge finds no M6 or M7 track, and pins under the
+       power straps gave such edges. The tree hook now moves trunk buffers and
+       clock gates clear of the straps, and global routing keeps every M6 and
+       M7 track (9fe109e); the nets left are mostly the roots of the queue
+       entries' gated clocks (run record r11, section 6). Holding signals to
+       M2-M5 (r09) left the clock port nets without route guides.
    * - DR-15
      - ``rst_core_n`` fell shortly before a clock edge. The asynchronous set
        of the synchronizer drove the internal reset net at once, so the reset

@@ -1230,8 +1230,11 @@ data. Repair adds delay to the short paths for the hold that remains.
 
 The read data paths keep at least 148 ps of setup at SS and do not decide
 the tap. The queue SRAMs are set by setup at the read address, which comes
-through the picker, and are clocked at the leaf level, about 75 ps after the
-median of their address registers at SS. The tag SRAMs have more than 500 ps
+through the picker. In the trial on r10's placement they stayed at the leaf
+level, about 75 ps after the median of their address registers at SS. In run
+r11 the read-queue SRAMs met setup one level above the leaf (400 and 407 ps
+at SS, setup +4.2 and +13.5 ps, hold -23.8 and -31.8 ps before repair) and
+took that tap, and the write-queue SRAMs stayed at the leaf. The tag SRAMs have more than 500 ps
 of setup at every input and are clocked two levels above the leaf, about
 30 ps before their pointer registers. Hold at the SRAM inputs cannot be met
 by the clock alone, because the view asks 50 ps of hold at every corner and a
@@ -1560,27 +1563,25 @@ The following limits of the design are known and accepted.
 - The picker's copy of each entry's bank is not covered by the scoreboard
   parity (section 4.1). A flip in it is caught only as an illegal command by
   the checker.
-- Placed timing is within the 62 ps target in one placement of the current
-  RTL (r10, -35.0 ps). Earlier RTL moved between -46 and -219 ps from one
-  placement to the next, more than the margin that r10 leaves (section 10.1).
-- Each SRAM clock pin takes 25 fF. With a buffer at each pin behind a twin
-  of the nearest leaf buffer, the read-queue SRAMs are clocked 70 to 90 ps
-  after the registers that drive their read address in r10 (417 to 422 ps
-  against medians of 333 and 349 ps at SS, placement parasitics), and hold
-  at those pins is met only by the repair at global routing.
-- In run r07, 50 of 250 clock trunk nets have wire below M6 beyond pin
-  stubs, and 1,109 pins exceed the 75 ps transition at SS after routing
-  (Mullein-DMC run record r07). Holding signals below M6 keeps the trunks
-  there but leaves the clock port nets unrouted (run record r09).
-- The post-route repair stage (``make eco``) has not yet been routed to its
-  end (run record r07eco), so routed slew and timing misses have no scripted
-  fix yet.
-- The flow's SDC holds ``test_mode`` at 0, so the test-mode reset bypass and
-  gating are never repaired. In r10 a NAND2x1 of that gating drives 110 loads
-  with a 2.5 ns transition, and ``rst_core_n`` misses setup by 954 ps in
-  scan_shift at SS (run record r10 sign-off).
-- The static drop of r10 is 5.93% on VDD and 7.15% on VSS against 2.5%, with
-  feed points on the M9 straps at a 50 um pitch (section 12.4).
+- Routed setup at SS misses by 3.96 ps on two pick-register endpoints of the
+  picker loop in r11 (sign-off at fa219ca), from an entry's bank copy to the
+  pick register. Repair before routing aims 30 ps above zero, and extraction
+  took 23 ps of it in r11 (31 ps in r10).
+- Each SRAM clock pin takes 25 fF and the SRAM's inputs need 50 ps of hold at
+  every corner, which the clock tap alone cannot give (section 13.1). The
+  queue SRAMs are clocked at or one level above the leaf, so their address
+  paths rely on hold buffers from repair.
+- In r11, 14 of 242 clock trunk nets have wire below M6 beyond pin stubs,
+  mostly the roots of the queue entries' gated clocks (section 13, Mullein-DMC
+  design review, DR-14).
+- The post-route repair reroutes the whole block from its guides when it
+  changes any cell, about 46 minutes on twelve threads in r11, because
+  rerouting only the changed nets under the kept wires diverged.
+- In scan_shift the release of the reset synchronizers' asynchronous set has
+  no removal check, on the written reason of the scan_shift SDC. r11 read
+  -35.9 ps there at SS before that exception.
+- The static drop is 1.65% on VDD and 2.09% on VSS in r11 against 2.5%, an
+  estimate that rests on the SRAMs' typical-only power (section 12.4).
 - The tests that catch mutants 19 and 20 are directed at one entry position
   and one bank each; the other nodes of the write queue's multiple-hit tree
   and the stage L flags of the other entries have no directed case (section
