@@ -75,20 +75,21 @@ block's lower left corner. It lists the south edge from west to east, which is
 the front-end block's order (request and configuration, tags, DFI command,
 data-path handshake), then the north edge from west to east (clocks, resets,
 test and scan), then the faults from north to south. The pin order of run
-FIGURE_TBD was checked against the LEF abstract, pin by pin.
+r11 was checked against its LEF abstract, pin by pin, by ``make handoff``.
 
 
-The south groups of the final run span the positions below.
+The south groups of run r11 span the positions below (pin centres, um from the
+west edge).
 
 .. table:: South groups
 
    =====  ==========================  ====  ==============  ==============
    order  group                       pins  first pin (um)  last pin (um)
    =====  ==========================  ====  ==============  ==============
-   1      request and configuration   60    FIGURE_TBD      FIGURE_TBD
-   2      tags                        28    FIGURE_TBD      FIGURE_TBD
-   3      DFI command                 16    FIGURE_TBD      FIGURE_TBD
-   4      data-path handshake         10    FIGURE_TBD      FIGURE_TBD
+   1      request and configuration   60    33.852          56.508
+   2      tags                        28    81.084          91.452
+   3      DFI command                 16    171.756         177.516
+   4      data-path handshake         10    179.820         183.276
    =====  ==========================  ====  ==============  ==============
 
 3 Clocks
@@ -120,18 +121,18 @@ a lower frequency ratio needs a converter outside the block.
 -------------------
 
 Each clock has its root buffer directly below its M7 pin and its own tree
-inside the block. The insertion delay from the port to the flip-flops of the
-final run is given below at each corner, as the Liberty models give it
-(``min_clock_tree_path`` and ``max_clock_tree_path``). These figures are
+inside the block. The insertion delay from the port to the flip-flops of run
+r11 is given below at each corner, as its Liberty models give it
+(``min_clock_tree_path`` to ``max_clock_tree_path``, ps). These figures are
 estimates, because the SRAMs' views are typical-only.
 
-.. table:: Insertion delay of the final run
+.. table:: Insertion delay of run r11 (ps)
 
    ============  ===========  ===========  ===========
    clock         SS           TT           FF
    ============  ===========  ===========  ===========
-   ``clk_core``  FIGURE_TBD   FIGURE_TBD   FIGURE_TBD
-   ``clk_safe``  FIGURE_TBD   FIGURE_TBD   FIGURE_TBD
+   ``clk_core``  275 to 386   210 to 295   173 to 244
+   ``clk_safe``  181 to 186   137 to 140   111 to 115
    ============  ===========  ===========  ===========
 
 
@@ -270,16 +271,21 @@ the grade script. Both SDCs source the port-budget procedures of the sign-off
 tool (``/opt/signoff/sdc.tcl``), which are not part of the hand-off, so they do
 not stand alone. Where that file is missing, each ``at_mean_arrival`` call is
 replaced by ``-clock CLOCK -reference_pin PIN`` with the reference flip-flops
-of the final run listed below, as OpenSTA chose them at SS.
+of run r11 listed below, as OpenSTA chose them at SS.
 
-.. table:: Budget reference flip-flops at SS
+.. list-table:: Budget reference flip-flops of run r11 at SS
+   :header-rows: 1
+   :widths: 16 42 42
 
-   ============  ==============  ==============
-   clock         func            scan_shift
-   ============  ==============  ==============
-   ``clk_core``  FIGURE_TBD      FIGURE_TBD
-   ``clk_safe``  FIGURE_TBD      FIGURE_TBD
-   ============  ==============  ==============
+   * - clock
+     - func
+     - scan_shift
+   * - ``clk_core``
+     - ``u_checker.bank[4].pending$_DFF_P_/CLK``
+     - ``u_checker.bank[6].to_precharge[0]$_DFF_P_/CLK``
+   * - ``clk_safe``
+     - ``u_fault.safe_acknowledge[0]$_SDFF_PP1_/CLK``
+     - ``u_fault.safe_acknowledge[0]$_SDFF_PP1_/CLK``
 
 
 5.3 Limits of the Liberty models
@@ -291,15 +297,15 @@ into every arc. The SS model was compared with flat timing of the netlist and
 SPEF under the same zero budgets. The results are listed below, and the model
 must be used with the margins that they give.
 
-.. table:: SS model against flat timing, final run
+.. table:: SS model against flat timing, run r11
 
    ==========================  ===========  ==============================================
    arc                         difference   use at the top
    ==========================  ===========  ==============================================
-   input setup and hold        FIGURE_TBD   as written
-   clock to output, late       FIGURE_TBD   as written (the model is late, so pessimistic)
-   clock to output, early      FIGURE_TBD   output hold judged flat, or with this margin
-   reset pins                  FIGURE_TBD   reset timing judged flat
+   input setup and hold        0.01 ps      as written
+   clock to output, late       11.5 ps      as written (the model is late, so pessimistic)
+   clock to output, early      35.3 ps      output hold judged flat, or with this margin
+   reset pins                  315.6 ps     reset timing judged flat
    ==========================  ===========  ==============================================
 
 
@@ -307,7 +313,8 @@ The model's clock-to-output arcs carry the late arrival only, so the model
 makes output hold look better than it is. The reset bound of the SDC ignores
 clock latency, which a setup arc of the model cannot carry, so the model's
 reset arcs are not the block's reset budget. Relative to the clock at the port,
-the inputs need hold time of up to FIGURE_TBD at SS.
+the inputs need hold time of up to 208 ps at SS (``scan_in[2]``; 165 ps at TT
+and 143 ps at FF).
 
 
 6 Front-end and data-path block
@@ -413,13 +420,13 @@ on M5 to M7 and a mesh on M8 and M9 (Mullein-DMC specification, section
 across the block, with VDD 2 um east of VSS. The LEF gives each strap as a pin
 shape.
 
-.. table:: Supply pins of the final run
+.. table:: Supply pins of run r11
 
    ======  =====  ==========  ==============================
    net     layer  straps      first strap, lower left x (um)
    ======  =====  ==========  ==============================
-   VDD     M9     FIGURE_TBD  FIGURE_TBD
-   VSS     M9     FIGURE_TBD  FIGURE_TBD
+   VDD     M9     45          5.36
+   VSS     M9     46          3.36
    ======  =====  ==========  ==============================
 
 
@@ -435,14 +442,14 @@ given below, with the power of the testbench's workload at TT. The figures
 are estimates, because the SRAMs' power comes from their typical-only view
 and 0.6 mW each on top.
 
-.. table:: Power and drop of the final run
+.. table:: Power and drop of run r11
 
    ===============================  ==========
    figure                           value
    ===============================  ==========
-   workload power at TT             FIGURE_TBD
-   static drop, VDD                 FIGURE_TBD
-   static drop, VSS                 FIGURE_TBD
+   workload power at TT             47.07 mW
+   static drop, VDD                 1.65%
+   static drop, VSS                 2.09% (14.6 mV)
    ===============================  ==========
 
 
@@ -471,23 +478,23 @@ clocks included.
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the clk_core flip-flops and chain 7 the
 clk_safe ones, so no chain mixes clock domains and no lockup latch is needed.
-The chains of the final run are listed below.
+The chains of run r11, traced in its final netlist and shifted through by
+``make scan-sim``, are listed below.
 
-.. table:: Scan chains of the final run
+.. table:: Scan chains of run r11
 
-   =====  ========  ==========  ===============  ==========
-   chain  clock     length      load at 100 MHz  output
-   =====  ========  ==========  ===============  ==========
-   0      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
-   1      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
-   2      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
-   3      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
-   4      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
-   5      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
-   6      clk_core  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
-   7      clk_safe  FIGURE_TBD  FIGURE_TBD       FIGURE_TBD
-   =====  ========  ==========  ===============  ==========
-
+   =====  ========  ======  ===============  ==========
+   chain  clock     length  load at 100 MHz  output
+   =====  ========  ======  ===============  ==========
+   0      clk_core  1,273   12.73 us         inverted
+   1      clk_core  1,274   12.74 us         true
+   2      clk_core  1,273   12.73 us         inverted
+   3      clk_core  1,273   12.73 us         inverted
+   4      clk_core  1,273   12.73 us         inverted
+   5      clk_core  1,274   12.74 us         true
+   6      clk_core  1,273   12.73 us         inverted
+   7      clk_safe  22      0.22 us          true
+   =====  ========  ======  ===============  ==========
 
 During shift, ``scan_en`` and ``test_mode`` are 1 and both clocks are driven at
 100 MHz. ``scan_en`` is the test enable of every clock gate, so the gates pass
@@ -576,20 +583,17 @@ Liberty view is typical-only.
 14 Misses that stand
 ====================
 
-The final run leaves the misses below, which the SoC must allow for or have
-closed.
+Run r11, the latest whole sign-off, leaves the misses below, which the SoC
+must allow for or have closed. The block is not signed off.
 
-.. table:: Misses of the final run
+.. table:: Misses of run r11
 
    =================================  ==========  =============================================
    item                               figure      limit
    =================================  ==========  =============================================
-   setup at SS, func                  FIGURE_TBD  0 ps
-   setup at SS, scan_shift            FIGURE_TBD  0 ps
-   data transition at SS              FIGURE_TBD  75 ps
-   clock transition at TT             FIGURE_TBD  45 ps
-   static drop, VDD and VSS           FIGURE_TBD  2.5% (estimate)
-   clock trunk wire below M6          FIGURE_TBD  none beyond pin stubs
+   setup at SS, func                  -3.96 ps    0 ps
+   removal at SS, scan_shift          -35.9 ps    0 ps
+   clock trunk wire below M6          14 nets     none beyond pin stubs
    =================================  ==========  =============================================
 
 

@@ -63,6 +63,14 @@ router's own count of violations at its end.
          to M7                  route
    r10   765bffb, signals M2    sign-off,    -31.2     -0.85       +2.2       n/a          0      16,212      r10_signoff.rst
          to M7                  extracted
+   r11   eb03980, closure       tree         +30.6     -0.0        +10.0      n/a          n/a    n/a         r11_closure.rst
+         flow
+   r11   fa219ca, closure       global       +30.0     -0.0        +10.0      0            n/a    n/a         r11_closure.rst
+         flow                   route
+   r11   fa219ca, closure       detailed     +6.9      -0.0        +6.1       n/a          0      n/a         r11_closure.rst
+         flow                   route
+   r11   fa219ca, post-route    sign-off,    -3.96     -0.008      +8.3       n/a          0      16,254      r11_closure.rst
+         repair                 extracted
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their

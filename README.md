@@ -13,74 +13,70 @@ payload, tag and scoreboard words carry parity. The block is one flat ASAP7
 level, `mullein_dmc`, with six 32x46 register-file macros, to be closed at
 800 MHz at SS (0.63 V, 100 C) under a 15-year automotive grade.
 
-![Routed design](runs/mullein_dmc_route_r10.png)
+![Routed design](runs/mullein_dmc_route_r11_small.png)
 
-Routed design of run r10 (frozen RTL of commit b69a578): the payload SRAMs against
-the west edge, the tag SRAMs at the south edge between the tag and DFI pins,
-the wide interfaces on the south edge, faults on the east, and clocks and
-scan on the north. The placement of the frozen RTL (run r10) is in
-`runs/mullein_dmc_place_r10.png`.
+Routed design of run r11 (frozen RTL of commit b69a578): the payload SRAMs
+against the west edge, the tag SRAMs at the south edge between the tag and
+DFI pins, the wide interfaces on the south edge, faults on the east, and
+clocks and scan on the north. The placement with the units in colour is
+`runs/mullein_dmc_units_r11.png`, and a larger routed picture
+`runs/mullein_dmc_route_r11.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit b69a578: from
-there on an RTL change needs a reason from a report, a review or a failing
-test. Run r10 took the frozen RTL through `make -k signoff` to a GDS, and
-`signoff run` reached every check in both modes: SIGNOFF FAIL, with 23
-checks passing and slack, electrical, clocks, IR drop and gate-level
-simulation failing (run record `runs/r10_signoff.rst`, figures in
-`runs/signoff.csv`). The gate-level failure was the testbench's: with the
-bench of a082baa the gate-level check passes on r10's netlists. Each figure below names the run and commit that made it.
-Run r10 started from a checkout of b69a578 with an empty build folder and
-took the flow's tree and global-route hooks of 0cf125a and 765bffb before
-those stages; it ended at 765bffb.
+The design is **not signed off**. The RTL is frozen at commit b69a578. Run
+r11 took it through `make -k signoff` with the closure fixes of the flow:
+SIGNOFF FAIL, with 27 checks passing and only slack failing (run record `runs/r11_closure.rst`, figures in
+`runs/signoff.csv`). It is not yet the closure run of one commit: it started
+from a fresh clone of 9fe109e with an empty build folder, stopped in the tree
+stage, and was resumed from its own placement with the flow of eb03980 for
+the tree and fa219ca from global routing on. Each figure below names the run
+and commit that made it; r11 figures are those of its sign-off unless the
+row says otherwise.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, placed, func | within about 62 ps of the period at placement | -35.0 ps, TNS -0.24 ns, 24 endpoints (one placement; earlier RTL spread from -46 to -219 ps) | r10, b69a578 |
-| setup and hold after the tree | 0 ps slack at sign-off | setup +2.06 ps; hold -9.5 ps on a read-queue SRAM address pin (placement parasitics, estimate) | r10, 0cf125a |
-| setup and hold after global-route repair | 0 ps slack at sign-off | setup +0.23 ps, hold +10.0 ps (global-route parasitics) | r10, 765bffb |
-| global route overflow | none before detailed routing | 0 | r10, 765bffb |
-| detailed routing | no violation | 0 violations after 9 passes, 50 minutes on 12 threads | r10, 765bffb |
-| sign-off setup, func | 0 ps at SS, TT, FF | SS -31.2 ps (88 endpoints, 0.85 ns in all); TT +318 ps; FF +444 ps | r10 sign-off, 765bffb |
-| sign-off setup, scan_shift | 0 ps | SS -953.6 ps from rst_core_n through the test-mode reset bypass (4,530 endpoints) | r10 sign-off, 765bffb |
-| sign-off hold, both modes | 0 ps | met at every corner, +2.2 ps at FF | r10 sign-off, 765bffb |
-| sign-off, data transition and load | 75 ps | 820 pins over at SS, worst 2.534 ns on an unbuffered NAND2x1 net of 110 loads; 1 pin over its capacitance in scan_shift | r10 sign-off, 765bffb |
-| clock transition, SS / TT / FF | 45 ps | 8 register clock pins at 46.3 ps at TT; SS and FF within | r10 sign-off, 765bffb |
-| clock port skew at SS | 62.5 ps | 36.8 ps | r10 sign-off, 765bffb |
-| static IR drop | 2.5% per rail | 5.93% VDD, 7.15% VSS (estimate: SRAM power) | r10 sign-off, 765bffb |
-| power | | 46.97 mW on the workload at TT (estimate: SRAM power at 0.6 mW each) | r10 sign-off, 765bffb |
-| DRC, LVS, equivalence, RTL match | pass | all pass (DRC on 58 of 288 windows) | r10 sign-off, 765bffb |
-| gate-level simulation | bench passes on both netlists | failed in the whole run from random starts (fault outputs judged before the safe reset acts); with the bench of a082baa, 24 of 24 pass on r10's netlists | r10 sign-off, 765bffb; gatesim alone, a082baa |
+| setup and hold after the tree | 0 ps slack at sign-off | setup +30.6 ps (aim of the 30 ps margin), hold +10.0 ps after 2,877 hold buffers (placement parasitics) | r11, eb03980 |
+| setup and hold after global-route repair | 0 ps slack at sign-off | setup +30.0 ps, hold +10.0 ps, no slew or capacitance violation (global-route parasitics) | r11, fa219ca |
+| global route overflow | none before detailed routing | 0 | r11, fa219ca |
+| detailed routing | no violation | 0 after 13 passes (50.8 min, 12 threads, 20.1 GB); 0 again after the post-route repair's whole reroute (45.8 min) | r11, fa219ca |
+| post-route repair | scripted stage of `make signoff` | extracted before: setup +6.9 ps, hold +6.1 ps, 25 pins over 75 ps; 285 cells changed, then rerouted | r11, fa219ca |
+| sign-off setup, func | 0 ps at SS, TT, FF | SS -3.96 ps on 2 of 18,116 endpoints (picker loop, 7.9 ps in all); TT and FF met (r10: -31.2 ps on 88) | r11 sign-off, fa219ca |
+| sign-off, scan_shift | 0 ps | setup met with the resets on the 4.0 ns budget; removal -35.9 ps at SS at the reset synchronizers' set pins (r10: setup -953.6 ps) | r11 sign-off, fa219ca |
+| sign-off hold, both modes | 0 ps | func met at every corner (+8.3 ps at FF); scan_shift as in the row above | r11 sign-off, fa219ca |
+| sign-off, data transition and load | 75 ps | electrical passes, 13 of 13 items (r10: 820 pins over) | r11 sign-off, fa219ca |
+| clock transition and port skew | 45 ps; 62.5 ps | clocks passes, 16 of 16 items: 38.6 ps of clock transition at TT, port skew 34.0 ps at SS (r10: 46.3 ps) | r11 sign-off, fa219ca |
+| static IR drop | 2.5% per rail | 1.65% VDD, 2.09% VSS (estimate: SRAM power) (r10: 5.93%, 7.15%) | r11 sign-off, fa219ca |
+| power | | 47.07 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r11 sign-off, fa219ca |
+| DRC, LVS, equivalence, RTL match | pass | all pass | r11 sign-off, fa219ca |
+| gate-level simulation | bench passes on both netlists | 24 of 24 | r11 sign-off, fa219ca |
 | read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload, b69a578 |
 | idle_read_activate_cycles | at most 8 | 6 | bench +test=idle_read, b69a578 |
-| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16) | a082baa |
+| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16) | r11 sign-off, cba10cb |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | b69a578 |
-| mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 | b69a578 |
-| placed instances | about 50,000 | 126,123 (109,887 synthesized) | r10, b69a578 |
-| queue depth | 24 to 48, nearest 50,000 instances | 24 | r01, r02 |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 109,881 (sign-off's count) | r10, b69a578 |
-| area at freeze | | 12,886.6 um2 of standard cells and six SRAMs of 102.1 um2 (LEF) | r10, b69a578 |
-| outline | 2:1, long edge south, 54% start | die 233.25 x 116.63 um, core 228.91 x 114.21 um; 54.2% start, 61.2% placed | r10, b69a578 |
-| floorplan and scan targets | every target of `make check-targets` | all pass | r10, b69a578 |
+| mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | cba10cb |
+| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed (109,887 synthesized); r11 126,234 placed, 132,519 final; first estimate about 50,000 | r10, b69a578; r11 |
+| queue depth | 24 to 48, nearest the plan | 24 | r01, r02 |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 109,881 (sign-off's count) | r11 sign-off, b69a578 |
+| area | | 12,886.6 um2 synthesized, 15,402.8 placed, 16,254.1 final, and six SRAMs of 102.1 um2 (LEF) | r11 |
+| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | die 233.25 x 116.63 um (27,204 um2), core 228.91 x 114.21 um | r11 |
+| floorplan and scan targets | every target of `make check-targets` | all pass: 54.2% starting and 61.3% placed utilization, SRAM keep-outs 2% filled | r11 |
 | early sign-off of the placed design | SIGNOFF PARTIAL, nothing failed | PARTIAL: lock, placement, constrained, exceptions, sdc pass | CI placement from a fresh clone, 611582e |
-| scan shift simulation | every chain shifts | 8 of 8 chains pass on the routed netlist (1,273 and 1,274 flip-flops, 22 in chain 7), and it fails on its bad input | r10 final, 765bffb |
-| four-state cold start | no control output unknown | pass (and fails on its bad input) | r10, b69a578 |
-| SLVT share | at most 35% | 21.0% of synthesized cells | r05, 5804185 |
-| clock trunks on M6 and M7 | trunk report | 81.3% of 7,784 um of trunk wire on M6 and M7; 53 of 239 trunk nets have wire below M6 beyond pin stubs | r10, 765bffb |
+| scan shift simulation | every chain shifts | 8 of 8 chains pass on the final netlist (1,273 and 1,274 flip-flops, 22 in chain 7), and it fails on its bad input | r11 final |
+| four-state cold start | no control output unknown | pass (and fails on its bad input) | r11 |
+| SLVT share | at most 35% | 12.0% of final cells (10.9% of area); 22.1% of synthesized cells | r11 final |
+| clock trunks on M6 and M7 | trunk report | 93.1% of 8,692 um of trunk wire on M6 and M7; 14 of 242 trunk nets have wire below M6 beyond pin stubs (r10: 53 of 239, 81.3%) | r11 final |
+| hand-off views | each read back once | 9 of 9 judged read-backs pass (`make handoff-views` on the final database, run beside the sign-off): GDS, LEF, the SS, TT and FF models, both netlists, SPEF with each SDC, pin order; the SS model within 12.5 ps of flat timing; the SDCs source the sign-off command's arrival helper and do not stand alone; the GDS has no SRAM layout | r11 final |
 
-Closed: issue 5 (cases from the second review of the plan), issue 2 (trial
-netlist, placed timing met in r10) and issue 3 (first full pass to a GDS and
-a whole sign-off run in both modes, and RTL freeze). Open, as sign-off
-misses: routed setup
-at SS (-31.2 ps) and the test-mode paths (scan_shift setup from
-`rst_core_n`, the unbuffered 110-load net), both from the flow's SDC holding
-`test_mode` at 0; IR drop (5.93% and 7.15% against 2.5%), which calls for a
-stronger grid or more feed points; clock transition at TT on 8 pins;
-clock trunk wire below M6 (DR-14);
-the post-route repair stage (`make eco`), which has not been routed to its
-end; and the instance count against the plan's estimate. The open items
-with their figures are listed in `signoff/pending`.
+Closed: issues 2, 3 and 5. Open: issue 8 (closure to SIGNOFF PASS) and issue 9
+(hand-off and release 1.0). Of r10's sign-off misses, r11 closes data
+transition, clock transition and IR drop, and brings routed setup from
+-31.2 ps on 88 endpoints to -3.96 ps on 2. Still open: func setup at SS on two
+picker endpoints; the removal check at the reset synchronizers in scan_shift,
+for which the scan_shift SDC now has a reasoned exception (commit after
+fa219ca, not yet in a whole run); clock trunk wire below M6 on 14 nets
+(DR-14); a single-commit closure run; and CI's time against its aim of 20
+minutes. The open items with their figures are listed in `signoff/pending`.
 
 ## Building and testing
 
@@ -96,16 +92,20 @@ The test command, which `.ci/run` calls, is
 
 It runs `signoff run signoff/mullein_dmc.toml --only lock,design,bench,coverage,mutants`
 beside the flow through placement (`make ci-flow`: synthesis, floorplan, scan
-swap and stitch, placement, and the flow check on constraints, macros and
-supplies), then `make check-targets` (utilization, keep-outs, pin sides and
-layers, macro orientation, scan chains, routing layers) and
-`signoff run --early` on the placed database. CI places in a variant of its
-own without the timing- and routability-driven passes of the global placer,
-which change none of these checks. The layout half took 34 minutes with three
-threads beside other runs (commit 611582e), and the function half 19 minutes
-with two jobs from a fresh clone with an empty HOME (commit e2663f8). CI's aim of 20
-minutes is not met. Each project check first proves that it fails on its deliberately
-bad input in `tests/cases/`.
+swap and stitch, placement). Three checks of the placed design then run side
+by side: the flow check on constraints, macros and supplies, `make
+check-targets` (utilization, keep-outs, pin sides and layers, macro
+orientation, scan chains, routing layers) and `signoff run --early`. CI places
+in a variant of its own without the timing- and routability-driven passes of
+the global placer, which change none of these checks. At commit 611582e, with
+three threads beside other runs, the layout half took 35 minutes: synthesis
+14 (ABC's mapping alone about 9), floorplan 2, placement 10 and the three
+checks 8 one after another. The function half took 19 minutes with two jobs
+from a fresh clone with an empty HOME (commit e2663f8). CI's aim of 20
+minutes is not met, and a whole `.ci/run` has not been timed on an idle
+machine: synthesis, which no check can skip, takes 14 of the 20 minutes. Each
+project check first proves that it fails on its deliberately bad input in
+`tests/cases/`.
 
 Two simulations under Icarus Verilog stand beside the test command.
 `make fourstate` starts the RTL, as Yosys elaborates it into plain Verilog,
@@ -120,12 +120,16 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make report-timing` (`TIMING_PROPAGATED=1` after the tree),
 `make report-clock` (latency, skew and clock transition, one corner a
 session), `make trunk-report` (clock trunk wire by layer on a routed
-database, with its bad input), `make cell-count`, `make picture`,
-`make model`, and `make eco` (one post-route repair round on a variant's
-filled database, not yet in the sign-off chain). `make signoff` builds to
-GDS and views and runs every check of the command in both modes with
-`--record`, which writes `runs/signoff.csv`, and the project's own scripts
-on the final database; it has not been run to its end yet. Build
+database, with its bad input), `make cell-count` (instances, area and
+threshold-voltage shares by stage), `make picture`, `make picture-units`
+(placed cells coloured by unit), `make model`, and `make eco` (one more
+post-route repair round on a variant's filled database). `make final` runs
+the post-route repair between the fill and the final report, once for each
+routed database. `make handoff` builds the hand-off views of the final
+database into `build/handoff` and reads each one back (integration notes,
+section 13). `make signoff` builds to GDS and views and runs every check of
+the command in both modes with `--record`, which writes `runs/signoff.csv`,
+then the project's own scripts on the final database and the hand-off. Build
 results go to `build/`, which may be a link to a cache folder.
 
 ## Contents
