@@ -203,7 +203,9 @@ drives the pin from a glitch-free source with no timing relation to either
 clock. In test mode the synchronizers are bypassed and the reset pins reach
 the synchronously reset flip-flops directly. The tester then drives each reset
 like any other input of its domain, with the 4.0 ns budget of scan shift, and
-holds it steady through a pattern load.
+holds it steady through a pattern load. The release of the synchronizers' own
+set is not timed in scan shift, because those stages are on no chain and
+their outputs are not sampled while shifting.
 
 The order of the resets is summarized below.
 
@@ -592,7 +594,7 @@ must allow for or have closed. The block is not signed off.
    item                               figure      limit
    =================================  ==========  =============================================
    setup at SS, func                  -3.96 ps    0 ps
-   removal at SS, scan_shift          -35.9 ps    0 ps
+   removal at SS, scan_shift          -35.9 ps    0 ps, now excepted (section 4.3)
    clock trunk wire below M6          14 nets     none beyond pin stubs
    =================================  ==========  =============================================
 

@@ -224,7 +224,7 @@ The stages read as follows (flow's own figures, SS, func, flow SDC):
 The extracted routed setup of +6.9 ps after a global-route figure of
 +30.0 ps is a gap of 23 ps, against 31 ps in r10. The two pins that the hold
 buffers of the post-route repair left over the limit are the reason for the
-last design-rule repair of that stage (later commit, not in r11).
+last design-rule repair of that stage (bb57367, not in r11).
 
 8 Sign-off
 ==========
@@ -249,10 +249,21 @@ The removal miss is new: the scan_shift SDC now times the resets as inputs
 with their hold check, which reaches the asynchronous set of the
 synchronizers' first two stages. Those stages are on no chain and bypassed
 in test mode, and in shift the stage after them takes its scan input, so the
-scan_shift SDC now carries a hold exception there with that reason (commit
-after fa219ca). It has not been through a whole run; a sign-off of r11's
-database with only ``constrained``, ``exceptions``, ``slack`` and ``sdc`` was
-started with it and had not ended when this record was written.
+scan_shift SDC now carries a hold exception there with that reason (c508c7b).
+It has not been through a whole run. A partial sign-off of r11's database
+with the SDCs of c508c7b (``signoff run --only
+constrained,exceptions,slack,sdc`` on a copy of the configuration that names
+r11's files) read:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/SS: -0.003962 ns (at least 0), ... 2 of 18116 endpoints miss
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+
+so with that exception the only miss of r11 is func setup at SS.
 
 The classes of r10's misses compare as follows.
 

@@ -73,8 +73,9 @@ Closed: issues 2, 3 and 5. Open: issue 8 (closure to SIGNOFF PASS) and issue 9
 transition, clock transition and IR drop, and brings routed setup from
 -31.2 ps on 88 endpoints to -3.96 ps on 2. Still open: func setup at SS on two
 picker endpoints; the removal check at the reset synchronizers in scan_shift,
-for which the scan_shift SDC now has a reasoned exception (commit after
-fa219ca, not yet in a whole run); clock trunk wire below M6 on 14 nets
+for which the scan_shift SDC now has a reasoned exception (c508c7b; a
+partial sign-off of r11's database with it left func setup as the only
+miss, but it has not been through a whole run); clock trunk wire below M6 on 14 nets
 (DR-14); a single-commit closure run; and CI's time against its aim of 20
 minutes. The open items with their figures are listed in `signoff/pending`.
 
