@@ -47,6 +47,24 @@ proc vt_swap_worst {min_max} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
 }
 
+# Swaps a batch (instance -> {master twin}) to the twins and returns the worst
+# hold slack (ps). Where that is below hold_floor (ps), the batch is swapped
+# back and its cells are barred (a dict in the caller, named by barred_name).
+proc vt_swap_batch {batch hold_floor barred_name} {
+    upvar 1 $barred_name barred
+    dict for {inst pair} $batch {
+        replace_cell $inst [lindex [get_lib_cells */[lindex $pair 1]] 0]
+    }
+    set hold [vt_swap_worst min]
+    if {$hold < $hold_floor} {
+        dict for {inst pair} $batch {
+            replace_cell $inst [lindex [get_lib_cells */[lindex $pair 0]] 0]
+            dict set barred $inst 1
+        }
+    }
+    return $hold
+}
+
 # Swaps the non-SLVT cells of the paths under the setup margin (ps), a batch
 # of up to path_count paths a round, until the worst setup slack reaches the
 # margin, no candidate is left, or max_rounds have run. A batch that takes the
@@ -74,15 +92,8 @@ proc vt_swap_setup {margin hold_floor max_rounds path_count} {
             utl::info FLW 950 "threshold swap round $round: no candidate left, worst setup slack [format %.2f $worst] ps"
             break
         }
-        dict for {inst pair} $batch {
-            replace_cell $inst [lindex [get_lib_cells */[lindex $pair 1]] 0]
-        }
-        set hold [vt_swap_worst min]
+        set hold [vt_swap_batch $batch $hold_floor barred]
         if {$hold < $hold_floor} {
-            dict for {inst pair} $batch {
-                replace_cell $inst [lindex [get_lib_cells */[lindex $pair 0]] 0]
-                dict set barred $inst 1
-            }
             utl::info FLW 951 "threshold swap round $round: [dict size $batch] cells swapped back, worst hold slack would be [format %.2f $hold] ps"
             continue
         }
@@ -183,15 +194,8 @@ proc vt_swap_slew {hold_floor max_rounds} {
             utl::info FLW 953 "slew swap round $round: [llength $violators] pins over, no driver left to swap"
             break
         }
-        dict for {inst pair} $batch {
-            replace_cell $inst [lindex [get_lib_cells */[lindex $pair 1]] 0]
-        }
-        set hold [vt_swap_worst min]
+        set hold [vt_swap_batch $batch $hold_floor barred]
         if {$hold < $hold_floor} {
-            dict for {inst pair} $batch {
-                replace_cell $inst [lindex [get_lib_cells */[lindex $pair 0]] 0]
-                dict set barred $inst 1
-            }
             utl::info FLW 954 "slew swap round $round: [dict size $batch] drivers swapped back, worst hold slack would be [format %.2f $hold] ps"
             continue
         }
