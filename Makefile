@@ -157,11 +157,20 @@ handoff-spef:
 	mkdir -p $(HANDOFF)
 	cp $(FINAL).spef $(HANDOFF)/mullein_dmc.spef
 
-# The SDCs are copied unchanged, in the folder layout from which they source
-# the grade script
-handoff-sdc:
-	mkdir -p $(HANDOFF)/constraints
-	cp constraints/func.sdc constraints/scan_shift.sdc constraints/grade.tcl $(HANDOFF)/constraints/
+# The SDCs keep the folder layout from which they source the grade script.
+# Each names the budget reference flip-flops that the sign-off tool's
+# procedure chooses on the final netlist and SPEF at SS, in place of the call
+# to that procedure, so that it stands alone
+handoff-sdc: handoff-netlist handoff-spef
+	mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK)
+	cp constraints/grade.tcl $(HANDOFF)/constraints/
+	libraries="$(call ORFS_VALUE,SLOW_LIB_FILES)" && test -n "$$libraries" && cd $(HANDOFF) && \
+	for mode in func scan_shift; do \
+	    rm -f constraints/$$mode.sdc; \
+	    HANDOFF_LIBRARIES="$$libraries" HANDOFF_SOURCE_SDC=$(abspath constraints)/$$mode.sdc \
+	        HANDOFF_OUT=constraints/$$mode.sdc $(STA) $(abspath flow/handoff/standalone_sdc.tcl) \
+	        > $(abspath $(HANDOFF_WORK))/sdc_$$mode.log 2>&1 || exit 1; \
+	done
 
 handoff-pins:
 	mkdir -p $(HANDOFF_WORK)
@@ -274,18 +283,25 @@ handoff-read-pins:
 	    > $(HANDOFF_WORK)/pins.txt; status=$$?; tail -1 $(HANDOFF_WORK)/pins.txt > $(HANDOFF_WORK)/pins.result; exit $$status
 
 # An SDC stands alone only if every file that it sources is in the hand-off
+# and it calls none of the sign-off tool's procedures: first seen to fail on
+# the project's own SDCs, and the reference guard on a misspelt flip-flop
 handoff-read-sdc:
-	cd $(HANDOFF) && grep -H "^ *source " constraints/*.sdc > work/sdc.txt
-	cd $(HANDOFF) && for sourced in $$(sed -n 's|^[^:]*: *source  *\([^/][^ ]*\).*|\1|p' work/sdc.txt); do \
-	    test -f $$sourced || { echo "$$sourced is not in the hand-off"; exit 1; }; \
-	done
-	if grep -q ": *source  */" $(HANDOFF_WORK)/sdc.txt; then \
-	    awk -F ': *source  *' '$$2 ~ /^\// { printf "%s ", $$1; file = $$2 } \
-	        END { printf "source %s from outside the hand-off and do not stand alone\n", file }' \
-	        $(HANDOFF_WORK)/sdc.txt | sed 's/^/note  /'; \
-	else \
-	    echo "pass  every sourced file is in the hand-off"; \
-	fi > $(HANDOFF_WORK)/sdc.result
+	rm -rf $(HANDOFF_WORK)/sdc.txt $(HANDOFF_WORK)/bad_sdc
+	mkdir -p $(HANDOFF_WORK)/bad_sdc/constraints
+	cp constraints/func.sdc constraints/scan_shift.sdc constraints/grade.tcl $(HANDOFF_WORK)/bad_sdc/constraints/
+	! python3 flow/handoff/check_sdc.py $(HANDOFF_WORK)/bad_sdc > $(HANDOFF_WORK)/sdc_bad.txt
+	grep -q "^FAIL  constraints/func.sdc:[0-9]* sources /opt/signoff/sdc.tcl, which is not in the hand-off" \
+	    $(HANDOFF_WORK)/sdc_bad.txt
+	grep -q "^FAIL  constraints/scan_shift.sdc:[0-9]* calls a sign-off procedure" $(HANDOFF_WORK)/sdc_bad.txt
+	sed 's/-reference_pin \[get_pins -quiet {\([^}]*\)}/-reference_pin [get_pins -quiet {\1_misspelt}/' \
+	    $(HANDOFF)/constraints/func.sdc > $(HANDOFF_WORK)/bad_reference.sdc
+	grep -q "_misspelt}" $(HANDOFF_WORK)/bad_reference.sdc
+	libraries="$(call ORFS_VALUE,SLOW_LIB_FILES)" && test -n "$$libraries" && cd $(HANDOFF) && \
+	    ! HANDOFF_LIBRARIES="$$libraries" HANDOFF_SDC=work/bad_reference.sdc \
+	    $(STA) $(abspath flow/handoff/readback_timing.tcl) > $(abspath $(HANDOFF_WORK))/sdc_bad_reference.log 2>&1
+	grep -q "budget reference of clk_core not found" $(HANDOFF_WORK)/sdc_bad_reference.log
+	python3 flow/handoff/check_sdc.py $(HANDOFF) > $(HANDOFF_WORK)/sdc.txt; \
+	    status=$$?; tail -1 $(HANDOFF_WORK)/sdc.txt > $(HANDOFF_WORK)/sdc.result; exit $$status
 
 handoff-read-trunks:
 	tail -1 $(HANDOFF)/mullein_dmc_trunks.txt > $(HANDOFF_WORK)/trunks.result

@@ -5,7 +5,7 @@
 
 # Run as: python3 flow/handoff/summary.py WORK_FOLDER READBACK.txt
 # A view whose read-back left no result, or a failing one, fails the summary.
-# The SDC's independence and the trunk report's verdict are recorded only.
+# The trunk report's verdict is recorded only.
 
 import os
 import sys
@@ -19,7 +19,7 @@ VIEWS = [
     ("netlist with supplies", "mullein_dmc_pwr.v", "OpenROAD, linked to the platform's cells", "powered", True),
     ("SPEF, SDC func", "mullein_dmc.spef, constraints/func.sdc", "OpenSTA at SS", "func", True),
     ("SPEF, SDC scan_shift", "mullein_dmc.spef, constraints/scan_shift.sdc", "OpenSTA at SS", "scan_shift", True),
-    ("SDC sources", "constraints/*.sdc, constraints/grade.tcl", "file check", "sdc", False),
+    ("SDC sources", "constraints/*.sdc, constraints/grade.tcl", "script, sources and procedures", "sdc", True),
     ("pin order", "mullein_dmc_pins.txt", "script, against the LEF", "pins", True),
     ("clock trunk report", "mullein_dmc_trunks.txt", "read by no tool, verdict recorded", "trunks", False),
 ]
