@@ -181,7 +181,8 @@ to DR-19 came from a later review of the design itself.
        with its bad input), on the routed database.
      - open. The trunk report on the final database of r11 fails on 14 of
        242 trunk nets (93.1% of 8,692 um of trunk wire on M6 and M7), against
-       53 of 239 (81.3%) in r10, and on r13's final database on 15 (93.1%).
+       53 of 239 (81.3%) in r10, and on the final databases of r13 and of
+       release run r14 on 15 (93.1%).
        The global router lowers a whole trunk net below M6 once one edge finds
        no M6 or M7 track, and pins under the power straps gave such edges. The
        tree hook moves trunk buffers and clock gates clear of the straps, and

@@ -16,10 +16,11 @@ for each x16 channel. The copies are identical and have no parameter or
 strap that tells them apart. The block connects to the units below.
 
 The figures of these notes that name run r11 were measured there. Runs r12
-and r13 follow r11 closely up to routing, with the same floorplan and pins,
-126,234 placed instances and 2,877 hold buffers after the tree, and r13's
-final database, which gives SIGNOFF PASS, differs from r11's mainly in the
-cells of the post-route repair and the routing after it (section 14).
+to r14 follow r11 closely up to routing, with the same floorplan and pins,
+126,234 placed instances and 2,877 hold buffers after the tree. The final
+database of release run r14, which gives SIGNOFF PASS, differs from r11's
+mainly in the cells of the post-route repair and the routing after it
+(section 14), and equals r13's in every figure of these notes.
 
 .. table:: Connections
 
@@ -275,13 +276,20 @@ The block can be timed at the top in two ways.
 
 Sign-off of the block alone reads the netlist, the SPEF and each mode's SDC
 from the hand-off folder, which holds the SDCs under ``constraints/`` beside
-the grade script. Both SDCs source the port-budget procedures of the sign-off
-tool (``/opt/signoff/sdc.tcl``), which are not part of the hand-off, so they do
-not stand alone. Where that file is missing, each ``at_mean_arrival`` call is
-replaced by ``-clock CLOCK -reference_pin PIN`` with the reference flip-flops
-of run r11 listed below, as OpenSTA chose them at SS.
+the grade script. The project's own SDCs set the port budgets through the
+sign-off tool's procedure ``at_mean_arrival``, which takes the clock arrival
+at a reference flip-flop of the final netlist as the budget's zero. The
+hand-off SDCs stand alone: ``make handoff`` reads the final netlist with its
+SPEF at SS under the project's SDC, takes the flip-flop that the procedure
+chose for each clock, and writes each mode's SDC with
+``-clock CLOCK -reference_pin PIN`` in place of the call
+(``flow/handoff/standalone_sdc.tcl``). Each SDC stops with the error
+"budget reference of CLOCK not found" where its reference pin is not in
+the netlist that it constrains. The hand-off SDCs therefore belong to the
+netlist of the same hand-off, and a new netlist needs SDCs written from it.
+The reference flip-flops of release run r14 are listed below.
 
-.. list-table:: Budget reference flip-flops of run r11 at SS
+.. list-table:: Budget reference flip-flops of run r14 at SS
    :header-rows: 1
    :widths: 16 42 42
 
@@ -289,11 +297,11 @@ of run r11 listed below, as OpenSTA chose them at SS.
      - func
      - scan_shift
    * - ``clk_core``
-     - ``u_checker.bank[4].pending$_DFF_P_/CLK``
-     - ``u_checker.bank[6].to_precharge[0]$_DFF_P_/CLK``
+     - ``@@FUNC_CORE@@``
+     - ``@@SCAN_CORE@@``
    * - ``clk_safe``
-     - ``u_fault.safe_acknowledge[0]$_SDFF_PP1_/CLK``
-     - ``u_fault.safe_acknowledge[0]$_SDFF_PP1_/CLK``
+     - ``@@FUNC_SAFE@@``
+     - ``@@SCAN_SAFE@@``
 
 
 5.3 Limits of the Liberty models
@@ -570,8 +578,10 @@ and ``readback.txt`` records the result.
      - parasitics of the routed layout
      - OpenSTA at SS
    * - ``constraints/func.sdc``, ``constraints/scan_shift.sdc``, ``constraints/grade.tcl``
-     - constraints of each mode and the grade script
-     - OpenSTA at SS
+     - constraints of each mode, with the budget reference flip-flops of the
+       final netlist (section 5.2), and the grade script
+     - OpenSTA at SS; a script checks that they source no file from outside
+       the hand-off and call no sign-off procedure
    * - ``mullein_dmc_pins.txt``
      - pin order
      - script, against the LEF
@@ -591,19 +601,20 @@ Liberty view is typical-only.
 14 Open items
 =============
 
-Run r13, the latest whole sign-off, gives SIGNOFF PASS on the final
-database: setup +5.30 ps at SS, hold +8.14 ps at FF, 38.2 ps of clock
-transition at TT, 1.65% and 2.09% of static drop (estimates) and 47.08 mW on
-the workload at TT (estimate). The items below stand, which the SoC must
-allow for or have closed. The block is not released: r13 is not a run of one
-commit (run record r12 and r13), and release 1.0 waits for one.
+Release 1.0 is cut from commit f1429bc, whose run r14 (one ``make -k
+signoff`` from a fresh clone with an empty build folder) gives SIGNOFF PASS on
+the final database: setup +5.30 ps at SS, hold +8.14 ps at FF, 38.2 ps of
+clock transition at TT, 1.65% and 2.09% of static drop (estimates) and 47.08
+mW on the workload at TT (estimate), and SIGNOFF PASS at the release bars
+(``signoff run --release``, run record r14). The items below
+stand, which the SoC must allow for or have closed.
 
-.. table:: Open items after run r13
+.. table:: Open items after run r14
 
    =================================  ==========================  =============================================
    item                               figure                      limit
    =================================  ==========================  =============================================
-   clock trunk wire below M6          15 nets in r13              none beyond pin stubs (DR-14)
+   clock trunk wire below M6          15 nets in r14              none beyond pin stubs (DR-14)
    removal at SS, scan_shift          excepted (section 4.3)      the exception's reason must hold at the top
    =================================  ==========================  =============================================
 
@@ -615,7 +626,8 @@ The limits of the views themselves are the following.
 - The GDS holds the SRAMs as empty cells (section 13).
 - The Liberty models have no early clock-to-output, and their reset arcs are
   not the reset budget (section 5.3).
-- The SDCs depend on the sign-off tool's budget procedures (section 5.2).
+- The hand-off SDCs name reference flip-flops of the hand-off netlist and
+  hold for that netlist only (section 5.2).
 - The CA bit assignment of the DFI commands (Mullein-DMC interface, section
   4.1) is the block's own and has not been compared with the JEDEC LPDDR5
   command truth table. It must be checked against the PHY before connection.

@@ -1589,19 +1589,20 @@ The following limits of the design are known and accepted.
   the checker.
 - Routed setup rests on threshold swaps made after the post-route repair's
   whole reroute, which moved the worst setup slack by 10.9 to 39.2 ps in r11
-  to r13 (section 10.4). In r13 the reroute left -30.6 ps on 19 endpoints,
-  and 106 swaps to SLVT met it with +5.3 ps. A reroute that drifts further
+  to r13 (section 10.4). In r13 and in release run r14 the reroute left
+  -30.6 ps on 19 endpoints, and 106 swaps to SLVT met it with +5.3 ps. A reroute that drifts further
   than the swaps can recover would leave a miss.
 - Each SRAM clock pin takes 25 fF and the SRAM's inputs need 50 ps of hold at
   every corner, which the clock tap alone cannot give (section 13.1). The
   queue SRAMs are clocked at or one level above the leaf, so their address
   paths rely on hold buffers from repair.
-- In r13, 15 of 242 clock trunk nets have wire below M6 beyond pin stubs
-  (r11: 14; section 13, Mullein-DMC design review, DR-14). A correction of the
+- In r13 and in release run r14, 15 of 242 clock trunk nets have wire below
+  M6 beyond pin stubs (r11: 14; section 13, Mullein-DMC design review, DR-14). A correction of the
   trunk guides took a trial window from 15 failing nets to 3 but is not in
   the flow (run record r12 trunks).
 - The post-route repair reroutes the whole block from its guides when it
-  changes any cell, 45 to 48 minutes on twelve threads in r11 to r13,
+  changes any cell, 45 to 48 minutes on twelve threads in r11 to r13
+  (83.6 minutes in r14 on a slower machine),
   because rerouting only the changed nets under the kept wires diverged.
 - In scan_shift the release of the reset synchronizers' asynchronous set has
   no removal check, on the written reason of the scan_shift SDC. r11 read

@@ -82,6 +82,14 @@ router's own count of violations at its end.
          the routed database    repair
    r13   3610bd2, swaps on      sign-off,    +5.30     0.0         +8.1       n/a          0      16,256      r12_closure.rst
          the routed database    extracted
+   r14   f1429bc, one commit,   global       +30.0     -0.0        +10.0      0            n/a    n/a         r14_release.rst
+         release 1.0            route
+   r14   f1429bc, one commit,   detailed     +6.9      -0.0        +6.1       n/a          0      n/a         r14_release.rst
+         release 1.0            route
+   r14   f1429bc, one commit,   post-route   +8.6      -0.0        +10.0      n/a          0      n/a         r14_release.rst
+         release 1.0            repair
+   r14   f1429bc, one commit,   sign-off,    +5.30     0.0         +8.1       n/a          0      16,256      r14_release.rst
+         release 1.0            extracted
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their
@@ -91,4 +99,6 @@ r03 and r04 and for r06 to r08 (``make cell-count``), and the design area of
 func SDC, not the flow's figure. r12's sign-off failed routing, drc and lvs on a
 final database that had lost the router's patches; r13 is r12's routed
 database taken through the post-route stages of 3610bd2 and gave SIGNOFF
-PASS (run record r12 and r13).
+PASS (run record r12 and r13). r14 is one ``make -k signoff`` from a fresh clone
+of f1429bc with an empty build folder, the release run of 1.0, and repeats
+r13's figures (run record r14).

@@ -13,71 +13,81 @@ payload, tag and scoreboard words carry parity. The block is one flat ASAP7
 level, `mullein_dmc`, with six 32x46 register-file macros, to be closed at
 800 MHz at SS (0.63 V, 100 C) under a 15-year automotive grade.
 
-![Routed design](runs/mullein_dmc_route_r13_small.png)
+![Routed design](runs/mullein_dmc_route_r14_small.png)
 
-Routed design of run r13 (frozen RTL of commit b69a578): the payload SRAMs
-against the west edge, the tag SRAMs at the south edge between the tag and
-DFI pins, the wide interfaces on the south edge, faults on the east, and
+Routed design of release run r14 (frozen RTL of commit b69a578): the payload
+SRAMs against the west edge, the tag SRAMs at the south edge between the tag
+and DFI pins, the wide interfaces on the south edge, faults on the east, and
 clocks and scan on the north. The placement with the units in colour is
-`runs/mullein_dmc_units_r12.png` (r13 keeps r12's placement), and a larger
-routed picture `runs/mullein_dmc_route_r13.png`.
+`runs/mullein_dmc_units_r14.png`, and a larger routed picture
+`runs/mullein_dmc_route_r14.png` (both written by `make picture` and
+`make picture-units` on r14's databases; the two routed pictures are that
+picture reduced with ImageMagick).
 
 ## Status
 
-The final database of run r13 gives **SIGNOFF PASS** (28 checks passing, six
-not applicable; run record `runs/r12_closure.rst`, figures in
-`runs/signoff.csv`). The closure milestone's run of one commit is not yet
-made, so release 1.0 is not cut. The closure run r12, one `make -k signoff`
-from a fresh clone of 6cdff07 with an empty build folder, failed routing,
-drc, lvs and electrical: its post-route swaps wrote the database after
-extraction, which drops the router's patches, and one net drifted 2.2 ps
-over the slew limit. r13 took r12's routed database through the post-route
-stages of 3610bd2, which fixes both, and its top-level make was restarted
-once by a script with the same steps. The RTL is frozen at b69a578. Each
-figure below names the run and commit that made it.
+**Release 1.0** is cut from commit f1429bc, and its run is r14: one
+`make -k signoff NUM_CORES=12` from a fresh clone of f1429bc with an empty
+build folder and no change to the clone while it ran (run record
+`runs/r14_release.rst`). The sign-off command gives **SIGNOFF PASS** on
+r14's final database (28 checks passing, six not applicable; figures in
+`runs/signoff.csv`), so the block is signed off. `signoff run --release` on the same database
+gives SIGNOFF PASS at the release bars (29 checks passing, the record check
+among them). The
+commits after f1429bc change only the documents, the run records and pictures, and the
+pending list. One item of the project's own stands open: the clock trunk
+report fails on 15 of 242 trunk nets (DR-14), after three attempts with their records
+(`runs/r12_trunks.rst`); it is listed in `signoff/pending`, and the
+closure milestone's bar that the project's scripts pass is not met by it.
+The RTL is frozen at b69a578. Each figure below names the run and commit
+that made it; the figures of r14 equal those of r13, which took r12's routed
+database through the same post-route stages (run record `runs/r12_closure.rst`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup and hold after the tree | 0 ps slack at sign-off | setup +30.6 ps (aim of the 30 ps margin), hold +10.0 ps after 2,877 hold buffers (placement parasitics) | r12, 6cdff07 |
-| setup and hold after global-route repair | 0 ps slack at sign-off | setup +30.0 ps, hold +10.0 ps, no slew or capacitance violation (global-route parasitics) | r12, 6cdff07 |
-| global route overflow | none before detailed routing | 0 | r12, 6cdff07 |
-| detailed routing | no violation | 0 (51.7 min, 12 threads, 20.8 GB); 0 again after the post-route repair's whole reroute (47.5 min) | r12, 6cdff07; r13, 3610bd2 |
-| post-route repair | scripted stage of `make signoff` | extracted before: setup +6.9 ps, 25 pins over 75 ps; 14 driver swaps, 392 cells changed and rerouted; on the new wires setup -30.6 ps, met by 106 threshold swaps | r13, 3610bd2 |
-| sign-off setup, func | 0 ps at SS, TT, FF | +5.30 ps (r10: -31.2 ps on 88 endpoints; r11: -3.96 ps on 2) | r13 sign-off, 3610bd2 |
-| sign-off, scan_shift | 0 ps | slack passes in both modes at every corner, with the reasoned removal exception at the reset synchronizers (c508c7b) | r13 sign-off, 3610bd2 |
-| sign-off hold, both modes | 0 ps | +8.14 ps at FF | r13 sign-off, 3610bd2 |
-| sign-off, data transition and load | 75 ps | electrical passes, 13 of 13 items (r10: 820 pins over; r12: 7 pins at FF) | r13 sign-off, 3610bd2 |
-| clock transition and port skew | 45 ps; 62.5 ps | clocks passes, 16 of 16 items: 38.2 ps of clock transition at TT, port skew 33.4 ps at SS | r13 sign-off, 3610bd2 |
-| static IR drop | 2.5% per rail | 1.65% VDD, 2.09% VSS, 14.6 mV (estimate: SRAM power) (r10: 5.93%, 7.15%) | r13 sign-off, 3610bd2 |
-| power | | 47.08 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r13 sign-off, 3610bd2 |
-| DRC, LVS, routing, equivalence, RTL match | pass | all pass | r13 sign-off, 3610bd2 |
-| gate-level simulation | bench passes on both netlists | 24 of 24 | r13 sign-off, 3610bd2 |
+| setup and hold after the tree | 0 ps slack at sign-off | setup +30.6 ps (aim of the 30 ps margin), hold +10.0 ps after 2,877 hold buffers (placement parasitics); r14 inserted the same 2,877 | r12, 6cdff07; r14, f1429bc |
+| setup and hold after global-route repair | 0 ps slack at sign-off | setup +30.0 ps, hold +10.0 ps, no slew or capacitance violation (global-route parasitics) | r14, f1429bc (r12 the same) |
+| global route overflow | none before detailed routing | 0 | r14, f1429bc |
+| detailed routing | no violation | 0 (80.5 min, 12 threads, 20.8 GB); 0 again after the post-route repair's whole reroute (83.6 min); r12 took 51.7 min on the previous, faster machine | r14, f1429bc |
+| post-route repair | scripted stage of `make signoff` | extracted before: setup +6.9 ps, 25 pins over 75 ps; 14 driver swaps, 392 cells changed and rerouted; on the new wires setup -30.6 ps, met by 106 threshold swaps | r14, f1429bc (r13 the same) |
+| sign-off setup, func | 0 ps at SS, TT, FF | +5.30 ps (r10: -31.2 ps on 88 endpoints; r11: -3.96 ps on 2) | r14 sign-off, f1429bc |
+| sign-off, scan_shift | 0 ps | slack passes in both modes at every corner, with the reasoned removal exception at the reset synchronizers (c508c7b) | r14 sign-off, f1429bc |
+| sign-off hold, both modes | 0 ps | +8.14 ps at FF | r14 sign-off, f1429bc |
+| sign-off, data transition and load | 75 ps | electrical passes, 13 of 13 items (r10: 820 pins over; r12: 7 pins at FF) | r14 sign-off, f1429bc |
+| clock transition and port skew | 45 ps; 62.5 ps | clocks passes, 16 of 16 items: 38.2 ps of clock transition at TT, port skew 33.4 ps at SS | r14 sign-off, f1429bc |
+| static IR drop | 2.5% per rail | 1.65% VDD, 2.09% VSS, 14.6 mV (estimate: SRAM power) (r10: 5.93%, 7.15%) | r14 sign-off, f1429bc |
+| power | | 47.08 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r14 sign-off, f1429bc |
+| DRC, LVS, routing, equivalence, RTL match | pass | all pass | r14 sign-off, f1429bc |
+| gate-level simulation | bench passes on both netlists | 24 of 24 | r14 sign-off, f1429bc |
 | read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload, b69a578 |
 | idle_read_activate_cycles | at most 8 | 6 | bench +test=idle_read, b69a578 |
-| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16) | r13 sign-off |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | r13 sign-off |
-| mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | r13 sign-off |
-| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed (109,887 synthesized); r12 126,234 placed, r13 132,534 final (`make cell-count`); first estimate about 50,000 | r10, b69a578; r12; r13 |
+| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16) | r14 sign-off |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | r14 sign-off |
+| mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | r14 sign-off |
+| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed (109,887 synthesized); r14 126,234 placed and 132,534 final (`make cell-count`, as r12 and r13); first estimate about 50,000 | r10, b69a578; r14, f1429bc |
 | queue depth | 24 to 48, nearest the plan | 24 | r01, r02 |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 109,881 (sign-off's count) | r13 sign-off, b69a578 |
-| area | | 12,886.6 um2 synthesized, 15,402.8 placed, 16,255.7 final, and six SRAMs of 102.1 um2 (LEF) | r12; r13 |
-| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | die 233.25 x 116.63 um (27,204 um2), core 228.91 x 114.21 um; goals pass | r13 sign-off |
-| floorplan and scan targets | every target of `make check-targets` | all met: 54.2% starting and 61.3% placed utilization, SRAM keep-outs 2% filled, 8 chains of 1,273 to 1,274 and 22 flip-flops | r13 |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 109,881 (sign-off's count) | r14 sign-off, f1429bc |
+| area | | 12,886.6 um2 synthesized, 15,402.8 placed, 16,255.7 final, and six SRAMs of 102.1 um2 (LEF) | r14, f1429bc |
+| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | die 233.25 x 116.63 um (27,204 um2), core 228.91 x 114.21 um; goals pass | r14 sign-off |
+| floorplan and scan targets | every target of `make check-targets` | all met: 54.2% starting and 61.3% placed utilization, SRAM keep-outs 2% filled, 8 chains of 1,273 to 1,274 and 22 flip-flops | r14, f1429bc |
 | early sign-off of the placed design | SIGNOFF PARTIAL, nothing failed | PARTIAL: lock, placement, constrained, exceptions, sdc pass | CI placement from a fresh clone, 611582e |
-| scan shift simulation | every chain shifts | 8 of 8 chains pass on the final netlist (1,273 and 1,274 flip-flops, 22 in chain 7), and it fails on its bad input | r13 final |
-| four-state cold start | no control output unknown | pass (and fails on its bad input) | r13 |
-| SLVT share | at most 35% | 12.1% of final cells (11.0% of area), 120 cells swapped to SLVT after routing (14 before the reroute, 106 after); 22.1% of synthesized cells | r13 final |
-| clock trunks on M6 and M7 | trunk report | 93.1% of 8,699 um of trunk wire on M6 and M7; 15 of 242 trunk nets have wire below M6 beyond pin stubs (r10: 53 of 239, 81.3%; r11: 14) | r13 final |
+| scan shift simulation | every chain shifts | 8 of 8 chains pass on the final netlist (1,273 and 1,274 flip-flops, 22 in chain 7), and it fails on its bad input | r14 final, f1429bc |
+| four-state cold start | no control output unknown | pass (and fails on its bad input) | r14, f1429bc |
+| SLVT share | at most 35% | 12.1% of final cells (11.0% of area), 120 cells swapped to SLVT after routing (14 before the reroute, 106 after); 22.1% of synthesized cells | r14 final, f1429bc |
+| clock trunks on M6 and M7 | trunk report | 93.1% of 8,699 um of trunk wire on M6 and M7; 15 of 242 trunk nets have wire below M6 beyond pin stubs (r10: 53 of 239, 81.3%; r11: 14; r13: 15) | r14 final, f1429bc |
 | hand-off views | each read back once | 9 of 9 judged read-backs pass (`make handoff` in `make signoff`): GDS, LEF, the SS, TT and FF models, both netlists, SPEF with each SDC, pin order; the SS model within 11.5 ps of flat timing; the SDCs source the sign-off command's arrival helper and do not stand alone; the GDS has no SRAM layout | r13 final |
 
-Closed: issues 2, 3 and 5. Open: issue 8 (closure) and issue 9 (hand-off and
-release 1.0). r13 closes every sign-off miss of r10: routed setup, test mode,
-data and clock transition, IR drop. Still open: a single-commit closure run
-with SIGNOFF PASS, from which release 1.0 is to be cut; clock trunk wire
-below M6 (DR-14, three attempts in run record `runs/r12_trunks.rst`). A
-whole `.ci/run` on an idle machine took 1,190 s against CI's aim of 1,200 s
+Closed: issues 2, 3 and 5. Issue 8 (closure) and issue 9 (hand-off and
+release 1.0) are submitted with release run r14. r14 closes every sign-off
+miss of r10 in one run of one commit: routed setup, test mode, data and
+clock transition, IR drop. Open: clock trunk wire below M6 (DR-14, the
+project's trunk report; three attempts in run record `runs/r12_trunks.rst`,
+the last two not in the flow); the GDS without SRAM layout and the figures
+that rest on the SRAMs' typical-only views (estimates); the post-route
+reroute's setup drift of 39.2 ps, met only by threshold swaps. A whole
+`.ci/run` on an idle machine took 1,190 s against CI's aim of 1,200 s
 (section below). The open items with their figures are listed in
-`signoff/pending`.
+`signoff/pending` and in the integration notes, section 14.
 
 ## Building and testing
 
