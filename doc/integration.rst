@@ -297,11 +297,11 @@ The reference flip-flops of release run r14 are listed below.
      - func
      - scan_shift
    * - ``clk_core``
-     - ``@@FUNC_CORE@@``
-     - ``@@SCAN_CORE@@``
+     - ``u_checker.bank[4].auto_tppd[5]$_DFFE_PP_/CLK``
+     - ``u_checker.bank[23].precharge_to_act[4]$_DFF_P_/CLK``
    * - ``clk_safe``
-     - ``@@FUNC_SAFE@@``
-     - ``@@SCAN_SAFE@@``
+     - ``u_fault.sync_to_safe.first_stage[2]$_DFF_P_/CLK``
+     - ``u_fault.sync_to_safe.first_stage[2]$_DFF_P_/CLK``
 
 
 5.3 Limits of the Liberty models
@@ -313,16 +313,16 @@ into every arc. The SS model was compared with flat timing of the netlist and
 SPEF under the same zero budgets. The results are listed below, and the model
 must be used with the margins that they give.
 
-.. table:: SS model against flat timing, runs r11 and r13
+.. table:: SS model against flat timing, runs r11, r13 and r14
 
-   ==========================  ===========  ===========  ==============================================
-   arc                         r11          r13          use at the top
-   ==========================  ===========  ===========  ==============================================
-   input setup and hold        0.01 ps      0.01 ps      as written
-   clock to output, late       11.5 ps      11.5 ps      as written (the model is late, so pessimistic)
-   clock to output, early      35.3 ps      35.4 ps      output hold judged flat, or with this margin
-   reset pins                  315.6 ps     315.9 ps     reset timing judged flat
-   ==========================  ===========  ===========  ==============================================
+   ==========================  ===========  ===========  ===========  ==============================================
+   arc                         r11          r13          r14          use at the top
+   ==========================  ===========  ===========  ===========  ==============================================
+   input setup and hold        0.01 ps      0.01 ps      0.01 ps      as written
+   clock to output, late       11.5 ps      11.5 ps      11.5 ps      as written (the model is late, so pessimistic)
+   clock to output, early      35.3 ps      35.4 ps      35.4 ps      output hold judged flat, or with this margin
+   reset pins                  315.6 ps     315.9 ps     315.9 ps     reset timing judged flat
+   ==========================  ===========  ===========  ===========  ==============================================
 
 
 The model's clock-to-output arcs carry the late arrival only, so the model

@@ -139,10 +139,39 @@ database, after the sign-off run:
                                one flip-flop short
    trunk report                FAIL: 15 of 242 trunk nets with wire below M6 beyond pin
                                stubs; 93.1% of 8,698.7 um of trunk wire on M6 and M7
-   ``make handoff``            {{HANDOFF}}
+   ``make handoff``            10 of 10 judged read-backs pass (below)
    ==========================  =============================================================
 
-{{SCRIPTS_AFTER}}
+The trunk report's failure is the make's only error (``rc 2``, at 20:10
+UTC); under ``-k`` every other target ran. The hand-off read-backs
+(``build/handoff/readback.txt``):
+
+.. code-block:: text
+
+   GDS                    pass  0 of 3 checks of mullein_dmc.gds failed
+   LEF abstract           pass  0 of 15 checks of mullein_dmc.lef failed
+   LEF with Liberty       pass  mullein_dmc 233.253 x 116.627 um with 141 of 141 signal pins connected
+   Liberty, SS vs flat    pass  0 port checks differ by more than 12.5 ps or are missing
+   netlist                pass  132534 instances, 132591 nets, 141 ports linked; supply ports: none
+   netlist with supplies  pass  253465 instances, 132593 nets, 143 ports linked; supply ports: VDD VSS
+   SPEF, SDC func         pass  read at SS, 428 unannotated drivers all without load, setup 5.30 ps, hold 30.59 ps
+   SPEF, SDC scan_shift   pass  read at SS, 428 unannotated drivers all without load, setup 1025.88 ps, hold 31.44 ps
+   SDC sources            pass  0 of 4 checks failed: the SDCs source only files of the hand-off
+   pin order              pass  0 of 5 checks of mullein_dmc_pins.txt failed
+   clock trunk report     FAIL  15 trunk nets with wire below M6 beyond pin stubs
+   pass  0 of 10 read-backs failed
+
+The SDCs of the hand-off stand alone for the first time in a whole run: each
+names the budget reference flip-flops that the sign-off tool's procedure
+chose on the final netlist and SPEF at SS (integration notes, section 5.2),
+and they give the same slacks as the sign-off run (+5.30 ps func and
++1,025.88 ps scan_shift setup at SS). The SDC check first failed on the
+project's own SDCs and the read-back on a misspelt reference, as the make
+requires. The SS model lies within 11.53 ps of flat timing on the output
+setup arcs (0.01 ps on input setup and hold); its early clock-to-output
+(35.36 ps) and reset arcs (315.90 ps) are not judged (integration notes,
+section 5.3). The trunk report is a view that no tool reads; its FAIL is
+recorded, not judged.
 
 4 Release 1.0
 =============
@@ -190,3 +219,9 @@ count it as open.
   made: a whole run takes about six and a half hours on this machine.
 - The GDS holds no layout for the six SRAMs (the kit's register file has
   none), and the figures that rest on the SRAM views are estimates.
+- The ``duplicates`` tool lists, among the flow's files, one shape-only pair
+  in ``flow/vt_swap.tcl`` (the round loops of the setup and the slew swaps)
+  and seven lines that ``flow/handoff/standalone_sdc.tcl`` and
+  ``flow/handoff/readback_timing.tcl`` share (reading the libraries, the
+  netlist and the SPEF). They are left as they are, so that the release
+  commit stays the one that ran.

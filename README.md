@@ -75,7 +75,7 @@ database through the same post-route stages (run record `runs/r12_closure.rst`).
 | four-state cold start | no control output unknown | pass (and fails on its bad input) | r14, f1429bc |
 | SLVT share | at most 35% | 12.1% of final cells (11.0% of area), 120 cells swapped to SLVT after routing (14 before the reroute, 106 after); 22.1% of synthesized cells | r14 final, f1429bc |
 | clock trunks on M6 and M7 | trunk report | 93.1% of 8,699 um of trunk wire on M6 and M7; 15 of 242 trunk nets have wire below M6 beyond pin stubs (r10: 53 of 239, 81.3%; r11: 14; r13: 15) | r14 final, f1429bc |
-| hand-off views | each read back once | 9 of 9 judged read-backs pass (`make handoff` in `make signoff`): GDS, LEF, the SS, TT and FF models, both netlists, SPEF with each SDC, pin order; the SS model within 11.5 ps of flat timing; the SDCs source the sign-off command's arrival helper and do not stand alone; the GDS has no SRAM layout | r13 final |
+| hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff` in `make signoff`): GDS, LEF, the SS, TT and FF models, both netlists, SPEF with each SDC, the SDCs' sources, pin order; the SS model within 11.5 ps of flat timing; the SDCs stand alone, with the budget reference flip-flops of the final netlist; the trunk report is read by no tool; the GDS has no SRAM layout | r14 final, f1429bc |
 
 Closed: issues 2, 3 and 5. Issue 8 (closure) and issue 9 (hand-off and
 release 1.0) are submitted with release run r14. r14 closes every sign-off
