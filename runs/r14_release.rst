@@ -16,10 +16,10 @@ r13), the refactored threshold swaps of 74a8d83 (the same 106 swaps on r13's
 database) and the stand-alone hand-off SDCs. Figures that rest on the SRAM
 views are estimates, since those views are typical-only.
 
-An earlier start of the same run at 74a8d83, on the previous machine, was
-ended in detailed routing when that machine was shut down; none of its
-figures are used. This machine is slower: detailed routing took 80.5 minutes
-on twelve threads, against 51.7 in r12.
+An earlier run of this kind, from a clone of 74a8d83, was ended in detailed
+routing when its machine was shut down; none of its figures are used. The
+machine of r14 is slower: detailed routing took 80.5 minutes on twelve
+threads, against 51.7 in r12.
 
 1 Stages
 ========
