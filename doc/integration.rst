@@ -119,8 +119,8 @@ phase to each other, so the SoC need not balance one against the other.
                                                                                          8 ps hold
    ============  ==========  ==========  ==============================================  =================
 
-In scan shift both ports are driven by the tester. The block was signed off
-with the uncertainty above, so the SoC's jitter at the pins must stay within
+In scan shift both ports are driven by the tester. The block's sign-off runs
+use the uncertainty above, so the SoC's jitter at the pins must stay within
 it. The DFI command interface runs at CK rate, so a PHY whose DFI side runs at
 a lower frequency ratio needs a converter outside the block.
 
@@ -472,7 +472,7 @@ and 0.6 mW each on top.
 10 Grade script
 ===============
 
-The block was signed off with the grade script (``constraints/grade.tcl``),
+The block's sign-off runs use the grade script (``constraints/grade.tcl``),
 which each mode's SDC sources after its clocks. It sets an aging derate of 5%
 on top of the 5% OCV (cell delays 1.10 late and 0.95 early, net delays 1.05
 and 0.95), 1.15 and 0.90 on the SRAMs' arcs, which have a typical view only,
@@ -606,7 +606,11 @@ signoff`` from a fresh clone with an empty build folder) gives SIGNOFF PASS on
 the final database: setup +5.30 ps at SS, hold +8.14 ps at FF, 38.2 ps of
 clock transition at TT, 1.65% and 2.09% of static drop (estimates) and 47.08
 mW on the workload at TT (estimate), and SIGNOFF PASS at the release bars
-(``signoff run --release``, run record r14). The items below
+(``signoff run --release``, run record r14). One of the project's own
+scripts fails in that run: the clock trunk report, on 15 of 242 trunk nets
+(DR-14). The design counts as signed off only when one ``make signoff``
+gives SIGNOFF PASS and every project script passes, so release 1.0 is not
+signed off, and stays so until the trunk report passes. The items below
 stand, which the SoC must allow for or have closed.
 
 .. table:: Open items after run r14

@@ -12,8 +12,8 @@ Run r11 takes the frozen RTL (b69a578) with the fixes of this record through
 commit 9fe109e with an empty build folder and stopped at the tree stage
 (section 7). The tree stage was fixed in eb03980, and the run was resumed in
 the same build folder from its own placement, with the clone at eb03980 from
-the tree onward. It is therefore not the closure run of a single commit that
-the closure milestone asks for. Figures that rest on the SRAM views are
+the tree onward. It is therefore not a run of a single commit, which the
+design's sign-off requires. Figures that rest on the SRAM views are
 estimates, since those views are typical-only. Each section takes one class
 of r10's misses (run record r10 sign-off): the tool's own lines, the cause,
 the fix and the figures before and after.

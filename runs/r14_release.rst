@@ -9,7 +9,7 @@ r14 Closure run of one commit and release 1.0
 
 Run r14 is one ``make -k signoff NUM_CORES=12`` from a fresh clone of commit
 f1429bc with an empty build folder, and no change to the clone while it ran.
-It is the run of one commit that the closure milestone asks for, and release
+It is a run of one commit, as the design's sign-off requires, and release
 1.0 is cut from its commit. The RTL is the frozen RTL of b69a578. f1429bc
 holds the post-route stages of 3610bd2 that run r13 used (record r12 and
 r13), the refactored threshold swaps of 74a8d83 (the same 106 swaps on r13's

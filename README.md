@@ -31,14 +31,16 @@ picture reduced with ImageMagick).
 build folder and no change to the clone while it ran (run record
 `runs/r14_release.rst`). The sign-off command gives **SIGNOFF PASS** on
 r14's final database (28 checks passing, six not applicable; figures in
-`runs/signoff.csv`), so the block is signed off. `signoff run --release` on the same database
+`runs/signoff.csv`), and `signoff run --release` on the same database
 gives SIGNOFF PASS at the release bars (29 checks passing, the record check
-among them). The
-commits after f1429bc change only the documents, the run records and pictures, and the
-pending list. One item of the project's own stands open: the clock trunk
-report fails on 15 of 242 trunk nets (DR-14), after three attempts with their records
-(`runs/r12_trunks.rst`); it is listed in `signoff/pending`, and the
-closure milestone's bar that the project's scripts pass is not met by it.
+among them). One of the project's own scripts fails in that run: the clock
+trunk report, on 15 of 242 trunk nets (DR-14), after three attempts with
+their records (`runs/r12_trunks.rst`). The design counts as signed off only
+when one `make signoff` gives SIGNOFF PASS and every project script passes,
+so **release 1.0 is not signed off**; it stays so until the trunk report
+passes. The miss is listed in `signoff/pending`. The commits after f1429bc
+change only the documents, the run records and pictures, and the pending
+list.
 The RTL is frozen at b69a578. Each figure below names the run and commit
 that made it; the figures of r14 equal those of r13, which took r12's routed
 database through the same post-route stages (run record `runs/r12_closure.rst`).
@@ -77,17 +79,17 @@ database through the same post-route stages (run record `runs/r12_closure.rst`).
 | clock trunks on M6 and M7 | trunk report | 93.1% of 8,699 um of trunk wire on M6 and M7; 15 of 242 trunk nets have wire below M6 beyond pin stubs (r10: 53 of 239, 81.3%; r11: 14; r13: 15) | r14 final, f1429bc |
 | hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff` in `make signoff`): GDS, LEF, the SS, TT and FF models, both netlists, SPEF with each SDC, the SDCs' sources, pin order; the SS model within 11.5 ps of flat timing; the SDCs stand alone, with the budget reference flip-flops of the final netlist; the trunk report is read by no tool; the GDS has no SRAM layout | r14 final, f1429bc |
 
-Closed: issues 2, 3 and 5. Issue 8 (closure) and issue 9 (hand-off and
-release 1.0) are submitted with release run r14. r14 closes every sign-off
-miss of r10 in one run of one commit: routed setup, test mode, data and
-clock transition, IR drop. Open: clock trunk wire below M6 (DR-14, the
+Closed in the design, in release 1.0 (run r14, one run of one commit): every
+sign-off miss of r10, that is routed setup, test mode, data and clock
+transition and IR drop. Open: clock trunk wire below M6 (DR-14, the
 project's trunk report; three attempts in run record `runs/r12_trunks.rst`,
-the last two not in the flow); the GDS without SRAM layout and the figures
-that rest on the SRAMs' typical-only views (estimates); the post-route
-reroute's setup drift of 39.2 ps, met only by threshold swaps. A whole
-`.ci/run` on an idle machine took 1,190 s against CI's aim of 1,200 s
-(section below). The open items with their figures are listed in
-`signoff/pending` and in the integration notes, section 14.
+the last two not in the flow), which keeps the block from being signed off;
+the GDS without SRAM layout and the figures that rest on the SRAMs'
+typical-only views (estimates); the post-route reroute's setup drift of
+39.2 ps, met only by threshold swaps. A whole `.ci/run` on an idle machine
+took 1,190 s against CI's aim of 1,200 s (section below). The open items
+with their figures are listed in `signoff/pending` and in the integration
+notes, section 14.
 
 ## Building and testing
 
