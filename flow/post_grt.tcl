@@ -30,5 +30,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 utl::info FLW 950 "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 
+# Trunk guides off the strap pairs, before the guides are written again
+source [file join [file dirname [info script]] trunk_guides.tcl]
+
 # The guides were written before this hook
 write_guides $::env(RESULTS_DIR)/route.guide
