@@ -395,25 +395,9 @@ set blocked_rows    [blocked_gcells [strap_keepouts $block M6] $gcell]
 
 # Cells of the trunk nets
 set trunk_cells [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set cells {}
-    set is_trunk 1
+foreach net [trunk_nets $block] {
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master getType] eq "BLOCK" || ([regexp {^(DFF|SDF|DHL|DLL)} [$master getName]] \
-                && [[$iterm getMTerm] getName] eq "CLK")} {
-            set is_trunk 0
-            break
-        }
-        lappend cells [$iterm getInst]
-    }
-    if {$is_trunk} {
-        foreach inst $cells {
-            dict set trunk_cells [$inst getName] $inst
-        }
+        dict set trunk_cells [[$iterm getInst] getName] [$iterm getInst]
     }
 }
 

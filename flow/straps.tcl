@@ -1,6 +1,6 @@
 # ============================================================================
 # straps.tcl
-# Keep-outs of the M6 and M7 power straps
+# Keep-outs of the M6 and M7 power straps, and the clock trunk nets
 # ============================================================================
 
 # Keep-outs of the VDD and VSS straps on one layer, as {low high start end}
@@ -58,4 +58,29 @@ proc blocked_gcells {keepouts gcell} {
         }
     }
     return [dict keys [dict filter $cover script {index overlap} {expr {2 * $overlap >= $gcell}}]]
+}
+
+# Clock trunk nets: clock nets that reach no register or SRAM clock pin, that
+# is the root nets and every net of a tree above its last buffer level (the
+# trunk report's definition)
+proc trunk_nets {block} {
+    set trunks {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set is_trunk 1
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master getType] eq "BLOCK" || ([regexp {^(DFF|SDF|DHL|DLL)} [$master getName]] \
+                    && [[$iterm getMTerm] getName] eq "CLK")} {
+                set is_trunk 0
+                break
+            }
+        }
+        if {$is_trunk} {
+            lappend trunks $net
+        }
+    }
+    return $trunks
 }

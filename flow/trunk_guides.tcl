@@ -78,24 +78,7 @@ proc clear_span {blocked layer_name low high last} {
 # Trunk nets
 # ============================================================================
 
-set trunks {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set is_trunk 1
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master getType] eq "BLOCK" || ([regexp {^(DFF|SDF|DHL|DLL)} [$master getName]] \
-                && [[$iterm getMTerm] getName] eq "CLK")} {
-            set is_trunk 0
-            break
-        }
-    }
-    if {$is_trunk} {
-        lappend trunks $net
-    }
-}
+set trunks [trunk_nets $block]
 
 # ============================================================================
 # Runs below M6 raised

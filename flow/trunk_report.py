@@ -30,6 +30,11 @@ def is_sink(iterm):
         iterm.getMTerm().getName() == "CLK"
 
 
+def is_trunk(net):
+    """A clock net that reaches no register or SRAM clock pin."""
+    return net.getSigType() == "CLOCK" and not any(is_sink(iterm) for iterm in net.getITerms())
+
+
 def segments(wire, micron):
     """Yield (layer name, length in um) of each wire segment, vias left out."""
     paths = odb.dbWirePathItr()
@@ -56,9 +61,7 @@ def main(odb_path, report_path):
     failures = 0
     trunks = 0
     for net in block.getNets():
-        if net.getSigType() != "CLOCK":
-            continue
-        if any(is_sink(iterm) for iterm in net.getITerms()):
+        if not is_trunk(net):
             continue
         wire = net.getWire()
         if wire is None:
@@ -94,4 +97,5 @@ def main(odb_path, report_path):
     sys.exit(1 if failures else 0)
 
 
-main(sys.argv[1], sys.argv[2])
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2])

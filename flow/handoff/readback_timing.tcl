@@ -6,14 +6,8 @@
 # Run from the hand-off folder, so that each SDC finds what it sources as the
 # SoC will
 
-foreach library $::env(HANDOFF_LIBRARIES) {
-    read_liberty $library
-}
-read_verilog mullein_dmc.v
-link_design mullein_dmc
-read_spef mullein_dmc.spef
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+source [file join [file dirname [info script]] load_timing.tcl]
+load_handoff_timing $::env(HANDOFF_SDC)
 
 # ============================================================================
 # Annotation and slack

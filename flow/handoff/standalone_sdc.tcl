@@ -10,14 +10,8 @@
 # and SPEF at SS, and sources nothing from outside the hand-off. Run from the
 # hand-off folder, which holds the netlist, the SPEF and constraints/grade.tcl.
 
-foreach library $::env(HANDOFF_LIBRARIES) {
-    read_liberty $library
-}
-read_verilog mullein_dmc.v
-link_design mullein_dmc
-read_spef mullein_dmc.spef
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SOURCE_SDC)
+source [file join [file dirname [info script]] load_timing.tcl]
+load_handoff_timing $::env(HANDOFF_SOURCE_SDC)
 
 if {![array exists ::clock_arrival::chosen]} {
     puts "FAIL  $::env(HANDOFF_SOURCE_SDC) chose no budget reference"
