@@ -25,7 +25,7 @@ ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan place cts route final eco gds views signoff signoff-run scan-sim-final report-clock-final trunk-report trunk-report-test report-clock model ci ci-function ci-layout ci-flow ci-check-flow ci-check-targets ci-early \
+.PHONY: all synth floorplan place cts route final eco eco-route eco-wires gds views signoff signoff-run scan-sim-final report-clock-final trunk-report trunk-report-test report-clock model ci ci-function ci-layout ci-flow ci-check-flow ci-check-targets ci-early \
         check-flow check-flow-test check-flow-run check-targets check-targets-test check-targets-run cell-count report-timing picture picture-units \
         fourstate fourstate-test scan-netlist scan-sim scan-sim-test
 
@@ -53,14 +53,22 @@ route: cts
 	$(ORFS) route
 
 # The post-route repair runs between the fill and the final report, once for
-# each routed database, and threshold swaps follow on its final wires; with
-# nothing to repair both leave the fill as it is
+# each routed database: extraction in a session of its own, the repair, its
+# detailed route, and threshold swaps on its final wires; with nothing to
+# repair they leave the fill as it is
+ECO_STAGES = \
+	rm -f $(RESULTS)/6_eco_route.todo $(RESULTS)/6_eco_unreached.txt && \
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract && \
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	$(MAKE) --no-print-directory eco-route && \
+	$(ORFS) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap && \
+	$(ORFS) run RUN_SCRIPT=flow/apply_swaps.tcl RUN_LOG_NAME_STEM=6_eco_apply
+
 final: route
 	$(ORFS) 6_1_fill $(RESULTS)/6_1_fill.sdc
 	if [ ! $(RESULTS)/6_eco.done -nt $(RESULTS)/5_route.odb ]; then \
-	    $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
-	    $(ORFS) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap && \
-	    $(ORFS) run RUN_SCRIPT=flow/apply_swaps.tcl RUN_LOG_NAME_STEM=6_eco_apply && \
+	    cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_eco_input.odb && \
+	    $(ECO_STAGES) && \
 	    touch $(RESULTS)/6_eco.done; \
 	fi
 	$(ORFS) finish
@@ -71,9 +79,37 @@ gds: final
 # One more post-route repair round on the variant's 6_1_fill.odb, without
 # checking what changed upstream, then make redo-6_report redo-gds
 eco:
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(ORFS) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap
-	$(ORFS) run RUN_SCRIPT=flow/apply_swaps.tcl RUN_LOG_NAME_STEM=6_eco_apply
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_eco_input.odb
+	$(ECO_STAGES)
+
+# The repair's detailed route, when eco.tcl left one to do. An attempt that
+# stops with DRT-1231 (a pin without access point) lists the pins for the
+# next, which routes their nets again too; one that stops otherwise, or
+# names no pin, ends the stage
+eco-route:
+	if [ -f $(RESULTS)/6_eco_route.todo ]; then \
+	    for attempt in 1 2 3 4; do \
+	        if $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt; then exit 0; fi; \
+	        pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/6_eco_route_$$attempt.log); \
+	        test -n "$$pins" || exit 1; \
+	        echo "$$pins" >> $(RESULTS)/6_eco_unreached.txt; \
+	    done; \
+	    exit 1; \
+	fi
+
+# Wires of the final database against those before the post-route repair:
+# nets rerouted, and every trunk wire unchanged (fails otherwise); first seen
+# to fail against the global routes, where no trunk has a wire
+eco-wires: gds
+	if [ -f $(RESULTS)/6_eco_input.odb ]; then \
+	    ! openroad -python -exit flow/compare_wires.py $(RESULTS)/6_eco_input.odb $(RESULTS)/5_1_grt.odb \
+	        $(REPORTS)/eco_wires_bad.txt > /dev/null 2>&1 && \
+	    grep -q "^FAIL  trunk wires changed" $(REPORTS)/eco_wires_bad.txt && \
+	    openroad -python -exit flow/compare_wires.py $(RESULTS)/6_eco_input.odb $(RESULTS)/6_final.odb \
+	        $(REPORTS)/eco_wires.txt; \
+	else \
+	    echo "no post-route repair input, nothing to compare" > $(REPORTS)/eco_wires.txt; \
+	fi
 
 # Rerun one stage from the database that the stage before it saved, without
 # checking what changed upstream, e.g. make redo-place
@@ -313,7 +349,7 @@ handoff-read-trunks:
 # Every check of the sign-off command in both modes, then the project's own
 # scripts on the same build; a failing step does not stop the others under
 # make -k. The command records its main figures in runs/signoff.csv.
-signoff: views signoff-run check-targets cell-count fourstate scan-sim-final trunk-report report-clock-final handoff
+signoff: views signoff-run check-targets cell-count fourstate scan-sim-final trunk-report eco-wires report-clock-final handoff
 
 signoff-run: views
 	signoff run signoff/mullein_dmc.toml --record

@@ -3,13 +3,16 @@
 # Post-route repair of slew, setup and hold
 # ============================================================================
 
-# Run by make final between the fill and the final report. The result
-# replaces 6_1_fill.odb and 6_1_fill.sdc; with nothing to repair both stay
-# as they are. Setup and slew misses are first tried with threshold swaps,
-# which keep every wire (flow/vt_swap.tcl). When they would meet every check, nothing is
+# Run by make final between the fill and the final report, after
+# flow/eco_extract.tcl has extracted the routed database in a session of its
+# own. With nothing to repair 6_1_fill.odb and 6_1_fill.sdc stay as they
+# are. Setup and slew misses are first tried with threshold swaps, which keep
+# every wire (flow/vt_swap.tcl). When they would meet every check, nothing is
 # written here, and flow/eco_swap.tcl makes them. Otherwise what they leave
-# is repaired with new or resized cells and a whole detailed route, after
-# which flow/eco_swap.tcl swaps again on the new wires.
+# is repaired with new or resized cells. The wires of the nets that the
+# repair changed are destroyed, the trunk wires are held (flow/wires.tcl),
+# and flow/eco_route.tcl routes what is missing, keeping every other wire;
+# flow/eco_swap.tcl then swaps again on the new wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -48,7 +51,10 @@ proc instance_signature {inst} {
 # ============================================================================
 
 source [file join [file dirname [info script]] vt_swap.tcl]
-routed_parasitics $::env(OBJECTS_DIR)/6_eco_input.spef
+source [file join [file dirname [info script]] wires.tcl]
+source [file join [file dirname [info script]] straps.tcl]
+file delete -force $results/6_eco_route.todo $results/6_eco_grt.odb
+read_routed_parasitics $::env(OBJECTS_DIR)/6_eco_input.spef
 
 report_eco "Before the ECO"
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/6_eco_before_slew.rpt
@@ -202,34 +208,34 @@ utl::info FLW 941 "[dict size $touched] nets touched, wires of $destroyed destro
 
 log_cmd global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-# Detailed routing of the touched nets alone, under the kept wires of the
-# others, reached 3.3 million violations at 60% of its first pass and 25 GB
-# on r10 (three threads), so every signal net is routed again from its guide
+# ECO_ROUTE = whole destroys every other signal wire too, as the flow did up
+# to release 1.0, for a reroute of the whole block from its guides
 set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "whole"} {
+    set trunk_names [dict create]
+    foreach net [trunk_nets $block] {
+        dict set trunk_names [$net getName] 1
     }
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $trunk_names [$net getName]]} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+    utl::info FLW 944 "wires of $rerouted more nets destroyed for a whole detailed route"
 }
-utl::info FLW 944 "wires of $rerouted more nets destroyed for a whole detailed route"
+
+# The trunk wires that the repair did not touch are held, so that the router
+# neither rips them up nor rewrites them
+set held 0
+foreach net [trunk_nets $block] {
+    incr held [set_wire_type $net FIXED]
+}
+utl::info FLW 974 "$held trunk wires held for the detailed route"
+
 orfs_write_db $results/6_eco_grt.odb
-
-log_cmd detailed_route -output_drc $reports/6_eco_drc.rpt -output_maze $results/6_eco_maze.log \
-    -drc_report_iter_step 5 -verbose 1
-
-# ============================================================================
-# Fill and write
-# ============================================================================
-
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-if {![design_is_routed]} {
-    utl::error FLW 942 "the ECO left unrouted nets"
-}
-
-orfs_write_db $results/6_1_fill.odb
-orfs_write_sdc $results/6_1_fill.sdc
+orfs_write_sdc $results/6_eco_grt.sdc
+set out [open $results/6_eco_route.todo w]
+puts $out "[dict size $touched] nets touched, $destroyed wires destroyed, $rerouted more destroyed, $held trunk wires held"
+close $out

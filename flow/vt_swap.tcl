@@ -65,56 +65,88 @@ proc vt_swap_batch {batch hold_floor barred_name} {
     return $hold
 }
 
-# Swaps the non-SLVT cells of the paths under the setup margin (ps), a batch
-# of up to path_count paths a round, until the worst setup slack reaches the
-# margin, no candidate is left, or max_rounds have run. A batch that takes the
-# worst hold slack below hold_floor (ps) is swapped back and its cells are not
-# tried again. Returns the number of cells swapped.
-proc vt_swap_setup {margin hold_floor max_rounds path_count} {
+# Rounds of swaps. Each round calls gather with the cells barred so far and
+# takes {batch note}: a batch (instance -> {master twin}) and the words that
+# the round's messages give, or an empty batch when the round should stop.
+# A batch that takes the worst hold slack below hold_floor (ps) is swapped
+# back and its cells are barred. The messages are those of kind (setup or
+# slew). Returns the number of cells swapped.
+proc vt_swap_rounds {kind gather hold_floor max_rounds} {
+    array set ids {setup {950 951 952} slew {953 954 955}}
+    lassign $ids($kind) id_empty id_back id_done
     set swapped 0
     set barred [dict create]
     for {set round 1} {$round <= $max_rounds} {incr round} {
-        set worst [vt_swap_worst max]
-        if {$worst >= $margin} {
+        lassign [{*}$gather $barred] batch note
+        if {$note eq ""} {
             break
         }
-        set batch [dict create]
-        foreach path_end [find_timing_paths -path_delay max -sort_by_slack \
-                              -group_path_count $path_count -endpoint_path_count 1 \
-                              -slack_max $margin] {
-            foreach {inst master twin} [vt_swap_candidates $path_end] {
-                if {![dict exists $barred $inst]} {
-                    dict set batch $inst [list $master $twin]
-                }
-            }
-        }
         if {[dict size $batch] == 0} {
-            utl::info FLW 950 "threshold swap round $round: no candidate left, worst setup slack [format %.2f $worst] ps"
+            utl::info FLW $id_empty "$kind swap round $round: $note, none left to swap"
             break
         }
         set hold [vt_swap_batch $batch $hold_floor barred]
         if {$hold < $hold_floor} {
-            utl::info FLW 951 "threshold swap round $round: [dict size $batch] cells swapped back, worst hold slack would be [format %.2f $hold] ps"
+            utl::info FLW $id_back "$kind swap round $round: [dict size $batch] cells swapped back, worst hold slack would be [format %.2f $hold] ps"
             continue
         }
         incr swapped [dict size $batch]
-        utl::info FLW 952 "threshold swap round $round: [dict size $batch] cells to SLVT, worst setup slack [format %.2f [vt_swap_worst max]] ps, worst hold slack [format %.2f $hold] ps"
+        utl::info FLW $id_done "$kind swap round $round: $note, [dict size $batch] cells to SLVT, worst setup slack [format %.2f [vt_swap_worst max]] ps, worst hold slack [format %.2f $hold] ps"
     }
     return $swapped
+}
+
+# The non-SLVT cells of up to path_count paths under the setup margin (ps);
+# no note once the worst setup slack reaches the margin
+proc vt_swap_setup_batch {margin path_count barred} {
+    set worst [vt_swap_worst max]
+    if {$worst >= $margin} {
+        return [list {} ""]
+    }
+    set batch [dict create]
+    foreach path_end [find_timing_paths -path_delay max -sort_by_slack \
+                          -group_path_count $path_count -endpoint_path_count 1 \
+                          -slack_max $margin] {
+        foreach {inst master twin} [vt_swap_candidates $path_end] {
+            if {![dict exists $barred $inst]} {
+                dict set batch $inst [list $master $twin]
+            }
+        }
+    }
+    return [list $batch "worst setup slack [format %.2f $worst] ps before"]
+}
+
+# Swaps the non-SLVT cells of the paths under the setup margin (ps), a batch
+# of up to path_count paths a round, until the worst setup slack reaches the
+# margin, no candidate is left, or max_rounds have run. Returns the number of
+# cells swapped.
+proc vt_swap_setup {margin hold_floor max_rounds path_count} {
+    return [vt_swap_rounds setup [list vt_swap_setup_batch $margin $path_count] $hold_floor $max_rounds]
 }
 
 # Extracted parasitics of the routed database for both corners, and the flow's
 # constraints read after them, since the port budgets count from the
 # extracted clock arrivals. One extraction serves both corners, as in the
 # final report; it equalled the sign-off command's on r11's final database.
-proc routed_parasitics {spef} {
+# A database written after extract_parasitics has lost the router's patches,
+# so a session that keeps wires and writes the database reads the SPEF of an
+# extraction run in a session of its own (flow/eco_extract.tcl).
+proc extract_routed {spef} {
     define_process_corner -ext_model_index 0 X
     log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
+}
+
+proc read_routed_parasitics {spef} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
+}
+
+proc routed_parasitics {spef} {
+    extract_routed $spef
+    read_routed_parasitics $spef
 }
 
 # Threshold swaps on the routed database for setup, then for slew, listed in
@@ -156,51 +188,41 @@ proc vt_swap_slew_violators {} {
     return [lsort -unique $pins]
 }
 
-# Drivers of the nets of pins over the slew limit go to their SLVT twins,
-# which drive harder, until no pin is over, no driver is left or max_rounds
-# have run. Clock nets and registers are left out, as in the setup swaps.
-# A round that takes the worst hold slack below hold_floor (ps) is swapped
-# back. Returns the number of cells swapped.
-proc vt_swap_slew {hold_floor max_rounds} {
-    set swapped 0
-    set barred [dict create]
-    for {set round 1} {$round <= $max_rounds} {incr round} {
-        set violators [vt_swap_slew_violators]
-        if {[llength $violators] == 0} {
-            break
-        }
-        set batch [dict create]
-        foreach name $violators {
-            set pin [get_pins -quiet $name]
-            if {$pin eq ""} {
-                continue
-            }
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-                continue
-            }
-            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-                set inst [get_cells -of_objects $driver]
-                set inst_name [get_full_name $inst]
-                set master [get_property $inst ref_name]
-                set twin [vt_swap_twin $master]
-                if {$twin ne "" && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] \
-                        && ![dict exists $barred $inst_name]} {
-                    dict set batch $inst_name [list $master $twin]
-                }
-            }
-        }
-        if {[dict size $batch] == 0} {
-            utl::info FLW 953 "slew swap round $round: [llength $violators] pins over, no driver left to swap"
-            break
-        }
-        set hold [vt_swap_batch $batch $hold_floor barred]
-        if {$hold < $hold_floor} {
-            utl::info FLW 954 "slew swap round $round: [dict size $batch] drivers swapped back, worst hold slack would be [format %.2f $hold] ps"
+# The drivers of the nets of pins over the slew limit that have an SLVT twin,
+# clock nets and registers left out as in the setup swaps; no note once no
+# pin is over
+proc vt_swap_slew_batch {barred} {
+    set violators [vt_swap_slew_violators]
+    if {[llength $violators] == 0} {
+        return [list {} ""]
+    }
+    set batch [dict create]
+    foreach name $violators {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
             continue
         }
-        incr swapped [dict size $batch]
-        utl::info FLW 955 "slew swap round $round: [llength $violators] pins over, [dict size $batch] drivers to SLVT"
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set inst [get_cells -of_objects $driver]
+            set inst_name [get_full_name $inst]
+            set master [get_property $inst ref_name]
+            set twin [vt_swap_twin $master]
+            if {$twin ne "" && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] \
+                    && ![dict exists $barred $inst_name]} {
+                dict set batch $inst_name [list $master $twin]
+            }
+        }
     }
-    return $swapped
+    return [list $batch "[llength $violators] pins over"]
+}
+
+# Drivers of the nets of pins over the slew limit go to their SLVT twins,
+# which drive harder, until no pin is over, no driver is left or max_rounds
+# have run. Returns the number of cells swapped.
+proc vt_swap_slew {hold_floor max_rounds} {
+    return [vt_swap_rounds slew vt_swap_slew_batch $hold_floor $max_rounds]
 }
