@@ -83,17 +83,10 @@ proc wire_type {net} {
     return [$decoder getWireType]
 }
 
-# The wire of net encoded again with every path of type (FIXED or ROUTED).
-# Branches keep their junctions through a map from the old junction ids to
-# the encoder's new ones.
-proc set_wire_type {net type} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 0
-    }
-    set operations [wire_operations $wire]
-    set before [wire_signature $net]
-    set wire_type $type
+# A wire encoded from its operations (wire_operations) with every path of
+# type (FIXED or ROUTED). Branches keep their junctions through a map from the
+# old junction ids to the encoder's new ones.
+proc encode_wire {wire operations type} {
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
     set junctions [dict create]
@@ -108,33 +101,33 @@ proc set_wire_type {net type} {
         switch -- [lindex $operation 0] {
             PATH {
                 if {$rule ne ""} {
-                    $encoder newPath [lindex $operation 1] $wire_type $rule
+                    $encoder newPath [lindex $operation 1] $type $rule
                 } else {
-                    $encoder newPath [lindex $operation 1] $wire_type
+                    $encoder newPath [lindex $operation 1] $type
                 }
             }
             JUNCTION {
                 set junction [dict get $junctions [lindex $operation 1]]
                 if {$rule ne ""} {
-                    $encoder newPath $junction $wire_type $rule
+                    $encoder newPath $junction $type $rule
                 } else {
-                    $encoder newPath $junction $wire_type
+                    $encoder newPath $junction $type
                 }
             }
             SHORT {
                 set junction [dict get $junctions [lindex $operation 1]]
                 if {$rule ne ""} {
-                    $encoder newPathShort $junction [lindex $operation 2] $wire_type $rule
+                    $encoder newPathShort $junction [lindex $operation 2] $type $rule
                 } else {
-                    $encoder newPathShort $junction [lindex $operation 2] $wire_type
+                    $encoder newPathShort $junction [lindex $operation 2] $type
                 }
             }
             VWIRE {
                 set junction [dict get $junctions [lindex $operation 1]]
                 if {$rule ne ""} {
-                    $encoder newPathVirtualWire $junction [lindex $operation 2] $wire_type $rule
+                    $encoder newPathVirtualWire $junction [lindex $operation 2] $type $rule
                 } else {
-                    $encoder newPathVirtualWire $junction [lindex $operation 2] $wire_type
+                    $encoder newPathVirtualWire $junction [lindex $operation 2] $type
                 }
             }
             POINT {
@@ -166,6 +159,18 @@ proc set_wire_type {net type} {
         }
     }
     $encoder end
+}
+
+# The wire of net encoded again with every path of type (FIXED or ROUTED),
+# its shapes unchanged
+proc set_wire_type {net type} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set operations [wire_operations $wire]
+    set before [wire_signature $net]
+    encode_wire $wire $operations $type
     if {[wire_signature $net] ne $before} {
         utl::error FLW 972 "wire of [$net getName] changed its shapes when encoded as $type"
     }
@@ -203,4 +208,98 @@ proc wire_signature {net} {
         }
     }
     return [join [lsort $shapes] \n]
+}
+
+# ============================================================================
+# Wires held as obstructions
+# ============================================================================
+
+# The detailed router reroutes a FIXED wire where a violation lies near it (in
+# the first whole-design trial 22 of 242 held trunk wires changed), and it
+# stopped on a signal net made special. A net is therefore held by taking
+# its wire and guides off, so that the router leaves the net alone, and
+# putting an obstruction on each of the wire's shapes, so that every other
+# net keeps its distance from it; release_wires takes the obstructions off
+# and encodes each wire again from its operations, shapes unchanged. The
+# held nets are kept in ::held_wires (name -> {operations signature}) and
+# the obstructions in ::held_obstructions.
+
+proc wire_boxes {wire} {
+    set boxes {}
+    set path_iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set point [$path_shape cget -point]
+            set x [$point getX]
+            set y [$point getY]
+            foreach box [$via getBoxes] {
+                lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                                   [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc hold_wires {nets} {
+    set block [ord::get_db_block]
+    if {![info exists ::held_wires]} {
+        set ::held_wires [dict create]
+        set ::held_obstructions {}
+    }
+    set held 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        dict set ::held_wires [$net getName] [list [wire_operations $wire] [wire_signature $net]]
+        foreach box [wire_boxes $wire] {
+            lassign $box layer x0 y0 x1 y1
+            lappend ::held_obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+        }
+        odb::dbWire_destroy $wire
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        incr held
+    }
+    return $held
+}
+
+proc release_wires {} {
+    if {![info exists ::held_wires]} {
+        return 0
+    }
+    foreach obstruction $::held_obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set block [ord::get_db_block]
+    set released 0
+    dict for {name entry} $::held_wires {
+        lassign $entry operations signature
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            utl::error FLW 985 "held net $name was routed while held"
+        }
+        encode_wire [odb::dbWire_create $net] $operations ROUTED
+        if {[wire_signature $net] ne $signature} {
+            utl::error FLW 986 "held net $name did not come back as it was"
+        }
+        incr released
+    }
+    unset ::held_wires ::held_obstructions
+    return $released
 }
