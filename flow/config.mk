@@ -123,7 +123,3 @@ export MIN_CLK_ROUTING_LAYER  = M6
 export PRE_GLOBAL_ROUTE_TCL   = flow/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = flow/post_grt.tcl
 
-# The trunk nets are routed in a pass of their own before the other nets, and
-# held through the stage's detailed route (flow/trunk_route.tcl)
-export PRE_DETAIL_ROUTE_TCL   = flow/trunk_route.tcl
-export POST_DETAIL_ROUTE_TCL  = flow/trunk_route_end.tcl
