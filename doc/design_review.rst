@@ -182,7 +182,11 @@ to DR-19 came from a later review of the design itself.
      - open. The trunk report on the final database of r11 fails on 14 of
        242 trunk nets (93.1% of 8,692 um of trunk wire on M6 and M7), against
        53 of 239 (81.3%) in r10, and on the final databases of r13 and of
-       release run r14 on 15 (93.1%).
+       release run r14 on 15 (93.1%). With the guide step in the flow, the
+       whole route of development run r15 fails on 3 (94.3%), and the
+       post-route repair of r15 keeps every trunk wire; the trunk passes and
+       the trunk repair of r15 (attempts 4 to 6, run record r15) did not do
+       better. No release run covers the guide step yet.
        The global router lowers a whole trunk net below M6 once one edge finds
        no M6 or M7 track, and pins under the power straps gave such edges. The
        tree hook moves trunk buffers and clock gates clear of the straps, and

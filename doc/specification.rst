@@ -1030,12 +1030,19 @@ failing paths to SLVT, and slew misses by swapping the drivers of their nets,
 with the slew held at 73 ps, 2 ps under the limit. A swap may take the worst
 hold slack at FF down to 5 ps, or to where it already stood. Only what the
 swaps leave (slew on nets whose driver is already SLVT, load and hold misses)
-is repaired with new or resized cells, and the block is then routed again
-from its guides. That reroute moved the worst setup slack by 10.9 ps in r11,
-19.2 ps in r12 and 39.2 ps in r13, and took a net that met the slew limit
-2.2 ps over it in r12, so the swaps are made once more on the new wires. The swaps are listed on the
-extracted database and made on the database as routed, because a database
-written after extraction loses the router's patches (r12).
+is repaired with new or resized cells. Up to release 1.0 the block was then
+routed again from its guides; that whole reroute moved the worst setup slack
+by 10.9 ps in r11, 19.2 ps in r12 and 39.2 ps in r13, took a net that met
+the slew limit 2.2 ps over it in r12, and took a trunk net below M6 in r13.
+From release 1.1 the repair keeps the routed wires: only the nets on new,
+resized or moved cells lose their wires and are routed again, with the trunk
+wires held fixed, and the router may move other wires only where the new
+ones break a rule (``make eco-wires`` counts them and fails when a trunk wire
+changed). Extraction for the repair runs in a session of its own, because
+extraction rewrites the wires in its session. The swaps are made once more
+on the new wires. They are listed on the extracted database and made on the
+database as routed, because a database written after extraction loses the
+router's patches (r12).
 
 11 Grade
 ========

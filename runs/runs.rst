@@ -102,3 +102,9 @@ database taken through the post-route stages of 3610bd2 and gave SIGNOFF
 PASS (run record r12 and r13). r14 is one ``make -k signoff`` from a fresh clone
 of f1429bc with an empty build folder, the release run of 1.0, and repeats
 r13's figures (run record r14).
+r15 is a development run for release 1.1 (route from a fresh clone of
+60a0dc0, post-route stages and sign-off with the checkout moved to 64966a9
+and aa10f83): the trunk guide step in a whole route (3 of 242 trunk nets
+failing), the post-route repair that keeps the routed wires (850 nets
+rerouted, drift 11.0 ps, every trunk wire unchanged) and SIGNOFF PASS with
+setup +9.29 ps and hold +7.91 ps (run record r15).

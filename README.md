@@ -79,6 +79,16 @@ database through the same post-route stages (run record `runs/r12_closure.rst`).
 | clock trunks on M6 and M7 | trunk report | 93.1% of 8,699 um of trunk wire on M6 and M7; 15 of 242 trunk nets have wire below M6 beyond pin stubs (r10: 53 of 239, 81.3%; r11: 14; r13: 15) | r14 final, f1429bc |
 | hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff` in `make signoff`): GDS, LEF, the SS, TT and FF models, both netlists, SPEF with each SDC, the SDCs' sources, pin order; the SS model within 11.5 ps of flat timing; the SDCs stand alone, with the budget reference flip-flops of the final netlist; the trunk report is read by no tool; the GDS has no SRAM layout | r14 final, f1429bc |
 
+**Towards release 1.1** (flow at e2300a5, not yet released; development
+run r15, run record `runs/r15_trunks_eco.rst`, not a run of one commit):
+the trunk guide step is in the flow and leaves 3 of 242 trunk nets failing
+the trunk report (r14: 15); the post-route repair now reroutes only the nets
+that it changed (850 of 132,450, drift 11.0 ps against r14's 39.2 ps) and
+keeps every trunk wire; r15's final database gives SIGNOFF PASS (setup
++9.29 ps, hold +7.91 ps) with every project script passing but the trunk
+report. Six attempts on the trunks are recorded; the design is not signed
+off. CI took 2,558 s on the landing of a4c8f41, over its 1,200 s aim.
+
 Closed in the design, in release 1.0 (run r14, one run of one commit): every
 sign-off miss of r10, that is routed setup, test mode, data and clock
 transition and IR drop. Open: clock trunk wire below M6 (DR-14, the
@@ -140,8 +150,10 @@ threshold-voltage shares by stage), `make picture`, `make picture-units`
 post-route repair round on a variant's filled database). `make final` runs
 the post-route repair between the fill and the final report, once for each
 routed database: threshold swaps for setup and slew on the extracted wires,
-then, for what they leave, cell repair and a whole reroute, and the swaps
-again on the new wires (specification, section 10.4). `make handoff` builds the hand-off views of the final
+then, for what they leave, cell repair and a detailed route of the nets that
+it changed, with every other wire kept and the trunk wires held, and the
+swaps again on the new wires (specification, section 10.4); `make eco-wires`
+compares the wires before and after it. `make handoff` builds the hand-off views of the final
 database into `build/handoff` and reads each one back (integration notes,
 section 13). `make signoff` builds to GDS and views and runs every check of
 the command in both modes with `--record`, which writes `runs/signoff.csv`,
