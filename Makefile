@@ -25,7 +25,7 @@ ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan place cts route final eco eco-route eco-wires gds views signoff signoff-run scan-sim-final report-clock-final trunk-report trunk-report-test report-clock model ci ci-function ci-layout ci-flow ci-check-flow ci-check-targets ci-early \
+.PHONY: all synth floorplan place cts route trunk-repair final eco eco-route eco-wires gds views signoff signoff-run scan-sim-final report-clock-final trunk-report trunk-report-test report-clock model ci ci-function ci-layout ci-flow ci-check-flow ci-check-targets ci-early \
         check-flow check-flow-test check-flow-run check-targets check-targets-test check-targets-run cell-count report-timing picture picture-units \
         fourstate fourstate-test scan-netlist scan-sim scan-sim-test
 
@@ -51,6 +51,28 @@ cts: place
 
 route: cts
 	$(ORFS) route
+	$(MAKE) --no-print-directory trunk-repair
+
+# Trunk nets that the whole-design route left with a run below M6 over the
+# trunk report's 2.0 um are routed again over M6 and M7 in a scratch design
+# in which every other net is held as special wiring, and their new wires are
+# put into 5_route.odb (flow/trunk_repair_scratch.tcl); once for each
+# detailed route
+TRUNK_REPAIR = $(RESULTS)/trunk_repair
+
+trunk-repair:
+	if [ ! $(RESULTS)/5_4_trunks.done -nt $(RESULTS)/5_2_route.odb ]; then \
+	    rm -rf $(TRUNK_REPAIR) && mkdir -p $(TRUNK_REPAIR) && \
+	    cp $(RESULTS)/5_route.odb $(TRUNK_REPAIR)/5_route_input.odb && \
+	    export TRUNK_REPAIR_WORK=$(TRUNK_REPAIR) TRUNK_REPAIR_LIMIT=2.0 \
+	        TRUNK_REPAIR_ODB=$(TRUNK_REPAIR)/5_route_input.odb TRUNK_REPAIR_OUT=$(RESULTS)/5_route.odb && \
+	    $(ORFS) run RUN_SCRIPT=flow/trunk_repair_plan.tcl RUN_LOG_NAME_STEM=5_4_trunk_plan && \
+	    if [ -f $(TRUNK_REPAIR)/scratch.def ]; then \
+	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_scratch.tcl RUN_LOG_NAME_STEM=5_4_trunk_scratch && \
+	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_splice.tcl RUN_LOG_NAME_STEM=5_4_trunk_splice; \
+	    fi && \
+	    touch $(RESULTS)/5_4_trunks.done; \
+	fi
 
 # The post-route repair runs between the fill and the final report, once for
 # each routed database: extraction in a session of its own, the repair, its

@@ -1,0 +1,162 @@
+# ============================================================================
+# trunk_runs.tcl
+# Trunk runs below M6, and routed wires carried between sessions
+# ============================================================================
+
+source [file join [file dirname [info script]] wires.tcl]
+
+# Runs below M6 longer than limit (database units) on a net's wire, as
+# {layer xMin yMin xMax yMax}
+proc trunk_low_runs {net limit} {
+    set runs {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $runs
+    }
+    set path_iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia] || [$shape getTechLayer] eq "NULL"} {
+                continue
+            }
+            if {[[$shape getTechLayer] getRoutingLevel] >= 6} {
+                continue
+            }
+            if {max([$shape getDX], [$shape getDY]) > $limit} {
+                lappend runs [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $runs
+}
+
+# A net's wire as operations that name their layers, vias, pins and rules,
+# so that another session's database can rebuild it (wire_from_names)
+proc wire_names {net} {
+    set named {}
+    foreach operation [wire_operations [$net getWire]] {
+        set code [lindex $operation 0]
+        switch -- $code {
+            PATH {
+                lappend named [list PATH [[lindex $operation 1] getName]]
+            }
+            SHORT - VWIRE {
+                lappend named [list $code [lindex $operation 1] [[lindex $operation 2] getName]]
+            }
+            VIA {
+                lappend named [list VIA [lindex $operation 1] [[lindex $operation 2] getName]]
+            }
+            TECH_VIA {
+                lappend named [list TECH_VIA [lindex $operation 1] [[lindex $operation 2] getName]]
+            }
+            ITERM {
+                set iterm [lindex $operation 1]
+                lappend named [list ITERM [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            }
+            BTERM {
+                lappend named [list BTERM [[lindex $operation 1] getName]]
+            }
+            RULE {
+                set rule [lindex $operation 1]
+                lappend named [list RULE [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
+            }
+            default {
+                lappend named $operation
+            }
+        }
+    }
+    return $named
+}
+
+# The operations of wire_names with this database's objects
+proc names_to_operations {block named} {
+    set tech [ord::get_db_tech]
+    set operations {}
+    foreach operation $named {
+        set code [lindex $operation 0]
+        switch -- $code {
+            PATH {
+                lappend operations [list PATH [$tech findLayer [lindex $operation 1]]]
+            }
+            SHORT - VWIRE {
+                lappend operations [list $code [lindex $operation 1] [$tech findLayer [lindex $operation 2]]]
+            }
+            VIA {
+                set via [$block findVia [lindex $operation 2]]
+                if {$via eq "NULL"} {
+                    utl::error FLW 981 "via [lindex $operation 2] is not in this database"
+                }
+                lappend operations [list VIA [lindex $operation 1] $via]
+            }
+            TECH_VIA {
+                lappend operations [list TECH_VIA [lindex $operation 1] [$tech findVia [lindex $operation 2]]]
+            }
+            ITERM {
+                set inst [$block findInst [lindex $operation 1]]
+                lappend operations [list ITERM [$inst findITerm [lindex $operation 2]]]
+            }
+            BTERM {
+                lappend operations [list BTERM [$block findBTerm [lindex $operation 1]]]
+            }
+            RULE {
+                set rule [$block findNonDefaultRule [lindex $operation 1]]
+                if {$rule eq "NULL"} {
+                    set rule [$tech findNonDefaultRule [lindex $operation 1]]
+                }
+                lappend operations [list RULE [$rule getLayerRule [$tech findLayer [lindex $operation 2]]]]
+            }
+            default {
+                lappend operations $operation
+            }
+        }
+    }
+    return $operations
+}
+
+# A net's wire replaced by one built from wire_names operations
+proc wire_from_names {block net named} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    encode_wire [odb::dbWire_create $net] [names_to_operations $block $named] ROUTED
+}
+
+# A routed net held as special wires of the same shapes, which the global
+# and detailed routers keep as they are; a net without wire is made special
+# too, so that neither router routes it. Returns the number of shapes.
+proc hold_special {net} {
+    set wire [$net getWire]
+    $net setSpecial
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set count 0
+    set path_iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set point [$path_shape cget -point]
+                if {[$shape getTechVia] ne "NULL"} {
+                    odb::dbSBox_create $swire [$shape getTechVia] [$point getX] [$point getY] NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getVia] [$point getX] [$point getY] NONE
+                }
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+            incr count
+        }
+    }
+    odb::dbWire_destroy $wire
+    return $count
+}
