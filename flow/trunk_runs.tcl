@@ -13,22 +13,16 @@ proc trunk_low_runs {net limit} {
     if {$wire eq "NULL"} {
         return $runs
     }
-    set path_iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia] || [$shape getTechLayer] eq "NULL"} {
-                continue
-            }
-            if {[[$shape getTechLayer] getRoutingLevel] >= 6} {
-                continue
-            }
-            if {max([$shape getDX], [$shape getDY]) > $limit} {
-                lappend runs [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
+    foreach_path_shape $wire path_shape {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [$shape getTechLayer] eq "NULL"} {
+            continue
+        }
+        if {[[$shape getTechLayer] getRoutingLevel] >= 6} {
+            continue
+        }
+        if {max([$shape getDX], [$shape getDY]) > $limit} {
+            lappend runs [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
     return $runs
@@ -136,26 +130,20 @@ proc hold_special {net} {
     }
     set swire [odb::dbSWire_create $net ROUTED]
     set count 0
-    set path_iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set point [$path_shape cget -point]
-                if {[$shape getTechVia] ne "NULL"} {
-                    odb::dbSBox_create $swire [$shape getTechVia] [$point getX] [$point getY] NONE
-                } else {
-                    odb::dbSBox_create $swire [$shape getVia] [$point getX] [$point getY] NONE
-                }
+    foreach_path_shape $wire path_shape {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+            set point [$path_shape cget -point]
+            if {[$shape getTechVia] ne "NULL"} {
+                odb::dbSBox_create $swire [$shape getTechVia] [$point getX] [$point getY] NONE
             } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                    [$shape xMax] [$shape yMax] NONE
+                odb::dbSBox_create $swire [$shape getVia] [$point getX] [$point getY] NONE
             }
-            incr count
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax] NONE
         }
+        incr count
     }
     odb::dbWire_destroy $wire
     return $count

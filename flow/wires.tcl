@@ -188,24 +188,41 @@ proc wire_signature {net} {
         return ""
     }
     set shapes {}
+    foreach_path_shape $wire path_shape {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+            if {[$shape getTechVia] ne "NULL"} {
+                set name [[$shape getTechVia] getName]
+            } else {
+                set name [[$shape getVia] getName]
+            }
+            lappend shapes "via $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        } else {
+            lappend shapes "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        }
+    }
+    return [join [lsort $shapes] \n]
+}
+
+# Runs body once for each shape of a wire, path by path, with var set to the
+# path shape (its shape and point); break and continue act as in a loop
+proc foreach_path_shape {wire var body} {
+    upvar 1 $var path_shape
     set path_iterator [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     $path_iterator begin $wire
     while {[$path_iterator getNextPath $path]} {
         while {[$path_iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                if {[$shape getTechVia] ne "NULL"} {
-                    set name [[$shape getTechVia] getName]
-                } else {
-                    set name [[$shape getVia] getName]
+            set code [catch {uplevel 1 $body} result options]
+            switch -- $code {
+                0 - 4 {}
+                3 {return}
+                default {
+                    dict incr options -level
+                    return -options $options $result
                 }
-                lappend shapes "via $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-            } else {
-                lappend shapes "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
             }
         }
     }
-    return [join [lsort $shapes] \n]
 }
