@@ -538,6 +538,7 @@ report-timing:
 	    $(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(notdir $(basename $(PLACED)))
 
 picture:
+	mkdir -p $(BUILD)/flow
 	PICTURE_ODB=$(abspath $(PLACED)) PICTURE_PNG=$(abspath $(BUILD)/flow/mullein_dmc_$(VARIANT)_$(notdir $(basename $(PLACED))).png) \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 

@@ -1229,7 +1229,10 @@ middle of the east edge.
 Only the pin stubs and vias of trunk buffers may touch layers below M6. The
 clock trunk wire-length report (``make trunk-report``) gives the trunk wire of
 each clock by layer on the routed database and fails where a trunk net has a
-segment longer than 1 um below M6. On r10 it failed: 53 of 239 trunk nets had wire below M6 (DR-14).
+segment longer than 2.0 um below M6. The report judged 1 um when it was
+written and 2.0 um since ef2827f, after pin access on M2 to M5 took up to
+1.6 um in the first routed run (r07); this section said 1 um until release
+1.1. On r10 it failed: 53 of 239 trunk nets had wire below M6 (DR-14).
 
 The flow builds this structure as follows. The tree builder makes the H-tree
 and the leaves, with clusters of at most 16 flip-flops within 30 um and a
@@ -1239,6 +1242,16 @@ or SRAM clock pin, and the global router holds every trunk net to M6 and M7
 M7 between the power straps. After the tree, a BUFx24 is placed directly
 below each clock pin and the long root trunks get repeaters. The RTL's
 ICGx1 clock gates are sized to ICGx4 before the tree.
+
+After global routing, the trunk guides below M6 outside the pin gcells are
+raised to M6 or M7, and M6 and M7 guides in gcells that the strap pairs block
+are moved to gcells with tracks (the guide step). The detailed router may
+still take a lower layer where it costs the same wire without the via stacks
+(3 of 242 trunk nets in r15 and r16). After the detailed route, each such net
+is routed again in a scratch design in which every other net is held as
+special wiring and M2 to M5 are closed outside 0.6 um windows round the net's
+pins, and its new wire is put into the routed database (the trunk repair,
+after release 1.1).
 
 Extraction raises the transition of the leaves behind the queue entries'
 clock gates by up to 40% over the placement estimate (r10: 36 ps estimated,
@@ -1603,14 +1616,18 @@ The following limits of the design are known and accepted.
   every corner, which the clock tap alone cannot give (section 13.1). The
   queue SRAMs are clocked at or one level above the leaf, so their address
   paths rely on hold buffers from repair.
-- In r13 and in release run r14, 15 of 242 clock trunk nets have wire below
-  M6 beyond pin stubs (r11: 14; section 13, Mullein-DMC design review, DR-14). A correction of the
-  trunk guides took a trial window from 15 failing nets to 3 but is not in
-  the flow (run record r12 trunks).
-- The post-route repair reroutes the whole block from its guides when it
-  changes any cell, 45 to 48 minutes on twelve threads in r11 to r13
-  (83.6 minutes in r14 on a slower machine),
-  because rerouting only the changed nets under the kept wires diverged.
+- In release run r14, 15 of 242 clock trunk nets have wire below M6 beyond
+  pin stubs, and in release run r16 (release 1.1, with the guide step) 3
+  (r11: 14; section 13, Mullein-DMC design review, DR-14). The trunk repair
+  that came after release 1.1 took r16's routed database to 0 (development
+  run r17); no release run has covered it yet.
+- Up to release 1.0 the post-route repair rerouted the whole block from its
+  guides when it changed any cell (45 to 48 minutes on twelve threads in r11
+  to r13, 83.6 in r14). From release 1.1 it reroutes only the nets that it
+  changed (section 10.4); the router then stopped once in r15 and r16 on a
+  pin without access point (DRT-1231) of a net that the repair did not
+  touch, and the stage routed that net again too. A database on which four
+  such attempts do not end clean would stop the stage.
 - In scan_shift the release of the reset synchronizers' asynchronous set has
   no removal check, on the written reason of the scan_shift SDC. r11 read
   -35.9 ps there at SS before that exception, and r12's sign-off passed
