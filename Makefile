@@ -380,7 +380,7 @@ scan-sim-final: gds
 	$(MAKE) --no-print-directory scan-sim ODB=$(RESULTS)/6_final.odb
 
 report-clock-final: gds
-	$(MAKE) --no-print-directory report-clock CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory report-clock CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_CHECK=1
 
 model:
 	bash model/run_models.sh
@@ -557,12 +557,17 @@ picture-units:
 # Clock latency, skew and transition, one corner a session
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 
+# With CLOCK_CHECK=1 each corner fails where a clock-net pin is over 45 ps,
+# and both corners run before the target fails
 report-clock:
+	status=0; \
 	for corner in slow fast; do \
 	    CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF) \
+	        CLOCK_CHECK=$(CLOCK_CHECK) \
 	        $(ORFS) run RUN_SCRIPT=flow/report_clock.tcl RUN_LOG_NAME_STEM=clock_$${corner}_$(notdir $(basename $(CLOCK_ODB))) \
-	        || exit 1; \
-	done
+	        || status=1; \
+	done; \
+	exit $$status
 
 # Clock trunk wire length by layer on the routed database (DR-14)
 ROUTED ?= $(RESULTS)/6_final.odb

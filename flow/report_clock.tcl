@@ -80,3 +80,15 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 29] {
 }
 puts [format "\nClock transition at %s: %d pins, worst %.1f ps at %s, %d over %.0f ps" \
     $corner $pins $worst $worst_pin $misses $limit]
+
+# With CLOCK_CHECK set, the figure is judged: the requirements ask for 45 ps
+# on clock nets at every corner, which the sign-off command judges at typical
+# only, so this stands in for SS and FF
+if {[info exists ::env(CLOCK_CHECK)] && $::env(CLOCK_CHECK) eq "1"} {
+    set verdict [expr {$misses == 0 ? "PASS" : "FAIL"}]
+    puts [format "%s  clock transition at %s: %d of %d clock-net pins over %.0f ps" \
+        $verdict $corner $misses $pins $limit]
+    if {$misses > 0} {
+        utl::error FLW 932 "clock transition at $corner: $misses pins over $limit ps"
+    }
+}
