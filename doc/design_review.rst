@@ -138,17 +138,27 @@ to DR-19 came from a later review of the design itself.
        clock pins at the typical corner misses it.
      - medium
      - The grade script sets 45 ps on clock paths
-       (``set_max_transition -clock_path``, in the SDC's time unit), which
-       sign-off's electrical check holds at every corner.
+       (``set_max_transition -clock_path``, in the SDC's time unit), judged
+       at SS and FF by ``make report-clock`` (the sign-off command judges
+       clock slew at typical only).
      - The grade script's clock-path limit. Clock transition at SS and FF
        after clock tree synthesis.
-     - closed in r11 (sign-off at fa219ca): the clocks check passes, 16 of
-       16 items, with every leaf that read over 30 ps at SS after the tree
-       split in two (29 leaves), and the electrical check, which holds the
-       grade script's 45 ps on clock paths at SS, TT and FF, passes. In r10,
-       8 of 8,939 register clock pins read 46.3 ps at TT, and timed with its
-       SPEF at each corner 48.1 ps at SS and 47.1 ps at FF (run record r11,
-       section 4).
+     - open. The clocks check of the sign-off command passes in r11 to r16
+       (16 of 16 items; 38.2 ps in release run r16), but it judges register
+       clock pins at typical only, and the electrical check holds 75 ps on
+       every pin at each corner (its items read "at most 0.075"), not the
+       grade script's 45 ps on clock paths; up to release 1.1 this row said
+       that the electrical check holds the 45 ps, which its reports do not
+       show. ``make report-clock`` on the final database of release run r16
+       reads 189 of 11,183 clock-net pins over 45 ps at SS (worst 56.4 ps at
+       a buffer input behind a timing-table clock gate, register clock pins
+       up to 52.6 ps) and 20 at FF (50.4 ps) (run record r16, section 3).
+       Since 4928c89 it fails there (``CLOCK_CHECK=1`` in ``make signoff``),
+       seen to fail on r16's database; the leaf split after the tree (29
+       leaves over 30 ps at SS split in two, r11) is not enough. In r10, 8 of
+       8,939 register clock pins read 46.3 ps at TT, and timed with its SPEF
+       at each corner 48.1 ps at SS and 47.1 ps at FF (run record r11,
+       section 4). Listed in ``signoff/pending`` (clock_transition).
    * - DR-12
      - With SS clock-to-output (85 ps derated), 84 ps of skew on unbalanced
        gated branches and clock-path derate, a stage has about 910 ps of

@@ -16,11 +16,13 @@ for each x16 channel. The copies are identical and have no parameter or
 strap that tells them apart. The block connects to the units below.
 
 The figures of these notes that name run r11 were measured there. Runs r12
-to r14 follow r11 closely up to routing, with the same floorplan and pins,
+to r16 follow r11 closely up to routing, with the same floorplan and pins,
 126,234 placed instances and 2,877 hold buffers after the tree. The final
-database of release run r14, which gives SIGNOFF PASS, differs from r11's
-mainly in the cells of the post-route repair and the routing after it
-(section 14), and equals r13's in every figure of these notes.
+database of release run r14 (release 1.0), which gives SIGNOFF PASS, differs
+from r11's mainly in the cells of the post-route repair and the routing
+after it, and equals r13's in every figure of these notes. That of release
+run r16 (release 1.1) differs from r14's in the trunk guides, the 340 cells
+of its post-route repair and the 850 nets that it rerouted (section 14).
 
 .. table:: Connections
 
@@ -287,9 +289,11 @@ chose for each clock, and writes each mode's SDC with
 "budget reference of CLOCK not found" where its reference pin is not in
 the netlist that it constrains. The hand-off SDCs therefore belong to the
 netlist of the same hand-off, and a new netlist needs SDCs written from it.
-The reference flip-flops of release run r14 are listed below.
+The reference flip-flops of release run r16 are listed below (r14 chose
+``u_checker.bank[4].auto_tppd[5]$_DFFE_PP_/CLK`` and
+``u_checker.bank[23].precharge_to_act[4]$_DFF_P_/CLK`` for clk_core).
 
-.. list-table:: Budget reference flip-flops of run r14 at SS
+.. list-table:: Budget reference flip-flops of run r16 at SS
    :header-rows: 1
    :widths: 16 42 42
 
@@ -297,8 +301,8 @@ The reference flip-flops of release run r14 are listed below.
      - func
      - scan_shift
    * - ``clk_core``
-     - ``u_checker.bank[4].auto_tppd[5]$_DFFE_PP_/CLK``
-     - ``u_checker.bank[23].precharge_to_act[4]$_DFF_P_/CLK``
+     - ``u_bank_state.precharge_count[222]$_DFF_P_/CLK``
+     - ``u_checker.bank[4].precharge_to_act[0]$_DFF_P_/CLK``
    * - ``clk_safe``
      - ``u_fault.sync_to_safe.first_stage[2]$_DFF_P_/CLK``
      - ``u_fault.sync_to_safe.first_stage[2]$_DFF_P_/CLK``
@@ -313,16 +317,16 @@ into every arc. The SS model was compared with flat timing of the netlist and
 SPEF under the same zero budgets. The results are listed below, and the model
 must be used with the margins that they give.
 
-.. table:: SS model against flat timing, runs r11, r13 and r14
+.. table:: SS model against flat timing, runs r11, r13, r14 and r16
 
-   ==========================  ===========  ===========  ===========  ==============================================
-   arc                         r11          r13          r14          use at the top
-   ==========================  ===========  ===========  ===========  ==============================================
-   input setup and hold        0.01 ps      0.01 ps      0.01 ps      as written
-   clock to output, late       11.5 ps      11.5 ps      11.5 ps      as written (the model is late, so pessimistic)
-   clock to output, early      35.3 ps      35.4 ps      35.4 ps      output hold judged flat, or with this margin
-   reset pins                  315.6 ps     315.9 ps     315.9 ps     reset timing judged flat
-   ==========================  ===========  ===========  ===========  ==============================================
+   ==========================  ===========  ===========  ===========  ===========  ==============================================
+   arc                         r11          r13          r14          r16          use at the top
+   ==========================  ===========  ===========  ===========  ===========  ==============================================
+   input setup and hold        0.01 ps      0.01 ps      0.01 ps      0.01 ps      as written
+   clock to output, late       11.5 ps      11.5 ps      11.5 ps      11.5 ps      as written (the model is late, so pessimistic)
+   clock to output, early      35.3 ps      35.4 ps      35.4 ps      35.3 ps      output hold judged flat, or with this margin
+   reset pins                  315.6 ps     315.9 ps     315.9 ps     316.4 ps     reset timing judged flat
+   ==========================  ===========  ===========  ===========  ===========  ==============================================
 
 
 The model's clock-to-output arcs carry the late arrival only, so the model
@@ -601,24 +605,31 @@ Liberty view is typical-only.
 14 Open items
 =============
 
-Release 1.0 is cut from commit f1429bc, whose run r14 (one ``make -k
-signoff`` from a fresh clone with an empty build folder) gives SIGNOFF PASS on
-the final database: setup +5.30 ps at SS, hold +8.14 ps at FF, 38.2 ps of
-clock transition at TT, 1.65% and 2.09% of static drop (estimates) and 47.08
-mW on the workload at TT (estimate), and SIGNOFF PASS at the release bars
-(``signoff run --release``, run record r14). One of the project's own
-scripts fails in that run: the clock trunk report, on 15 of 242 trunk nets
-(DR-14). The design counts as signed off only when one ``make signoff``
-gives SIGNOFF PASS and every project script passes, so release 1.0 is not
-signed off, and stays so until the trunk report passes. The items below
-stand, which the SoC must allow for or have closed.
+Release 1.1 is cut from commit ff03c1c, whose run r16 (one ``make -k
+signoff NUM_CORES=12`` from a fresh clone with an empty build folder) gives
+SIGNOFF PASS on the final database: setup +9.29 ps at SS, hold +7.91 ps at
+FF, 38.2 ps of clock transition at TT, port skew 33.6 ps, 1.65% and 2.09%
+of static drop (estimates) and 47.08 mW on the workload at TT (estimate),
+and SIGNOFF PASS at the release bars (``signoff run --release``, run record
+r16). Release 1.0 (f1429bc, run r14) stays buildable from its commit. One of
+the project's own scripts fails in r16: the clock trunk report, on 3 of 242
+trunk nets (r14: 15; DR-14). The project's clock report also reads clock
+transition over the requirements' 45 ps at SS and FF (DR-11), which the
+sign-off command judges at typical only. The design counts as signed off
+only when one ``make signoff`` gives SIGNOFF PASS and every project script
+passes, so release 1.1 is not signed off. The items below stand, which the
+SoC must allow for or have closed.
 
-.. table:: Open items after run r14
+.. table:: Open items after run r16
 
    =================================  ==========================  =============================================
    item                               figure                      limit
    =================================  ==========================  =============================================
-   clock trunk wire below M6          15 nets in r14              none beyond pin stubs (DR-14)
+   clock trunk wire below M6          3 nets in r16 (0 after the  none beyond pin stubs of 2.0 um (DR-14)
+                                      trunk repair that came
+                                      after release 1.1, r17)
+   clock transition at SS and FF      189 pins over at SS (56.4   45 ps on clock nets (DR-11)
+                                      ps), 20 at FF (50.4 ps)
    removal at SS, scan_shift          excepted (section 4.3)      the exception's reason must hold at the top
    =================================  ==========================  =============================================
 

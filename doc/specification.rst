@@ -1065,8 +1065,10 @@ rules and those of the flow are listed below.
      - 75 ps on the design
      - grade script
    * - maximum transition, clock
-     - 45 ps on clock paths (``set_max_transition -clock_path``), held at
-       every corner by sign-off's electrical check
+     - 45 ps on clock paths (``set_max_transition -clock_path``), judged at
+       typical by sign-off's clocks check and at SS and FF by ``make
+       report-clock`` (``CLOCK_CHECK=1``); sign-off's electrical check holds
+       75 ps on every pin. Missed at SS and FF in release 1.1 (DR-11)
      - grade script
    * - clock trunks
      - root to the last buffer level on M6 and M7 only
@@ -1258,7 +1260,10 @@ clock gates by up to 40% over the placement estimate (r10: 36 ps estimated,
 48 ps extracted at SS). Every leaf whose worst register clock pin is over
 30 ps at SS after the tree is therefore split in two, the second half driven
 by a copy of the leaf buffer on the same input net, so that the branch keeps
-its depth and the routed transition stays under the 45 ps limit.
+its depth and the routed transition stays under the 45 ps limit. It does
+at typical (38.2 ps in r16) but not at SS and FF: on r16's final database
+189 clock-net pins read over 45 ps at SS (worst 56.4 ps) and 20 at FF
+(DR-11).
 
 13.1 SRAM clock arrival
 -----------------------

@@ -90,6 +90,14 @@ router's own count of violations at its end.
          release 1.0            repair
    r14   f1429bc, one commit,   sign-off,    +5.30     0.0         +8.1       n/a          0      16,256      r14_release.rst
          release 1.0            extracted
+   r16   ff03c1c, one commit,   global       +30.0     -0.0        +10.0      0            n/a    n/a         r16_release.rst
+         release 1.1            route
+   r16   ff03c1c, one commit,   detailed     +7.6      -0.0        +6.0       n/a          0      n/a         r16_release.rst
+         release 1.1            route
+   r16   ff03c1c, one commit,   post-route   +10.3     -0.0        +10.0      n/a          0      n/a         r16_release.rst
+         release 1.1            repair
+   r16   ff03c1c, one commit,   sign-off,    +9.29     0.0         +7.9       n/a          0      16,256      r16_release.rst
+         release 1.1            extracted
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their
