@@ -193,10 +193,17 @@ to DR-19 came from a later review of the design itself.
        242 trunk nets (93.1% of 8,692 um of trunk wire on M6 and M7), against
        53 of 239 (81.3%) in r10, and on the final databases of r13 and of
        release run r14 on 15 (93.1%). With the guide step in the flow, the
-       whole route of development run r15 fails on 3 (94.3%), and the
-       post-route repair of r15 keeps every trunk wire; the trunk passes and
-       the trunk repair of r15 (attempts 4 to 6, run record r15) did not do
-       better. No release run covers the guide step yet.
+       whole route of development run r15 and of release run r16 (release
+       1.1, ff03c1c) fails on 3 (94.3%), and the post-route repair keeps
+       every trunk wire (run record r16); the trunk passes and the trunk
+       repair of r15 (attempts 4 to 6, run record r15) did not do better.
+       Attempt 7, the trunk repair of fb1d513 (the listed nets routed again
+       in a scratch design with every other net held as special wiring and
+       M2 to M5 closed outside their pin windows), took r16's routed
+       database to 0 failing nets (94.4% of 8,737.3 um on M6 and M7), and
+       development run r17 passed the trunk report, sign-off and every
+       project script of that commit after it (run record r17). No release
+       run covers the trunk repair yet, so the row stays open.
        The global router lowers a whole trunk net below M6 once one edge finds
        no M6 or M7 track, and pins under the power straps gave such edges. The
        tree hook moves trunk buffers and clock gates clear of the straps, and

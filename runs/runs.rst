@@ -98,6 +98,10 @@ router's own count of violations at its end.
          release 1.1            repair
    r16   ff03c1c, one commit,   sign-off,    +9.29     0.0         +7.9       n/a          0      16,256      r16_release.rst
          release 1.1            extracted
+   r17   fb1d513, trunk repair  post-route   +10.3     -0.0        +10.0      n/a          0      n/a         r17_trunk_repair.rst
+         on r16's routes        repair
+   r17   fb1d513, trunk repair  sign-off,    +8.38     0.0         +8.0       n/a          0      16,255      r17_trunk_repair.rst
+         on r16's routes        extracted
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their
@@ -116,3 +120,9 @@ and aa10f83): the trunk guide step in a whole route (3 of 242 trunk nets
 failing), the post-route repair that keeps the routed wires (850 nets
 rerouted, drift 11.0 ps, every trunk wire unchanged) and SIGNOFF PASS with
 setup +9.29 ps and hold +7.91 ps (run record r15).
+r16 is one ``make -k signoff`` from a fresh clone of ff03c1c with an empty
+build folder, the release run of 1.1: it repeats r15's figures, and its
+trunk report fails on 3 of 242 nets (run record r16). r17 is a development
+run: r16's routed database through the trunk repair of fb1d513 (0 of 242
+trunk nets failing) and the post-route stages, sign-off and project scripts
+of that commit at three threads (run record r17).
