@@ -158,8 +158,15 @@ check), and its ``electrical`` check holds 75 ps on every pin at each
 corner, so neither sees these pins. At SS the pins over 45 ps are the
 inputs of buffers behind the timing-table clock gates (up to 56.4 ps) and
 register clock pins of leaves such as the one of read-queue entry 3 (up to
-52.6 ps). By the project's own measure the design misses the clock
-transition limit at SS and FF. This was read in this run for the first
+52.6 ps). A probe on the final database at SS (a Tcl session of its own,
+not kept in the project) put the 189 pins on 17 nets: 16 of them driven by
+a BUFx24 with 6 to 18 loads, the root nets of the timing-table clock gates'
+trees (six nets, up to 56.4 ps), of ``active_clock`` and of three queue
+entries, and six nets of the fifth level of ``clk_core_regs`` (up to
+53.7 ps), and one by a BUFx4f (52.9 ps). These are the tree's wide, long
+upper nets on M6 and M7, so the remedy lies in the tree's fan-out above the
+leaves, which no run has tried. By the project's own measure the design
+misses the clock transition limit at SS and FF. This was read in this run for the first
 time; r14 and r15 ran the same report on the same tree but their records do
 not give its transition lines, and r16's database equals r15's. The item is
 listed in ``signoff/pending`` (clock_transition).
