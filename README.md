@@ -39,7 +39,9 @@ DR-14), after six attempts with their records (`runs/r12_trunks.rst`,
 `runs/r15_trunks_eco.rst`). The project's clock report also reads clock
 transition over the requirements' 45 ps at SS (189 clock-net pins, worst
 56.4 ps) and FF (20 pins, 50.4 ps), which the sign-off command judges at
-typical only (38.2 ps; DR-11). The design counts as signed off only when one
+typical only (38.2 ps; DR-11); that gap of the command stands as a
+`tool:` row in `signoff/pending`, and `make report-clock CLOCK_CHECK=1`
+stands in for it at SS and FF (it fails there). The design counts as signed off only when one
 `make signoff` gives SIGNOFF PASS and every project script passes, so
 **release 1.1 is not signed off**, and neither is release 1.0 (commit
 f1429bc, run r14, which stays buildable from its commit). Both misses are
