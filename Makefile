@@ -554,16 +554,19 @@ picture-units:
 	    PICTURE_BOXES=$(UNITS_STEM).boxes $(OPENROAD) flow/picture_units.tcl
 	$(PYTHON_EXE) flow/picture_units.py $(UNITS_STEM).boxes $(UNITS_STEM).png
 
-# Clock latency, skew and transition, one corner a session
+# Clock latency, skew and transition, one corner a session, with each clock
+# net's driver, loads, capacitance, wire and transition in
+# $(REPORTS)/clock_nets_<corner>_<stage>.txt
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 
 # With CLOCK_CHECK=1 each corner fails where a clock-net pin is over 45 ps,
 # and both corners run before the target fails
 report-clock:
+	mkdir -p $(REPORTS)
 	status=0; \
 	for corner in slow fast; do \
 	    CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF) \
-	        CLOCK_CHECK=$(CLOCK_CHECK) \
+	        CLOCK_CHECK=$(CLOCK_CHECK) CLOCK_NETS_FILE=$(REPORTS)/clock_nets_$${corner}_$(notdir $(basename $(CLOCK_ODB))).txt \
 	        $(ORFS) run RUN_SCRIPT=flow/report_clock.tcl RUN_LOG_NAME_STEM=clock_$${corner}_$(notdir $(basename $(CLOCK_ODB))) \
 	        || status=1; \
 	done; \

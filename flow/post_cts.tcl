@@ -41,8 +41,12 @@ proc clock_leaf_nets {root} {
 }
 
 # A buffer of the given cell at a location, driven from a net, that drives a
-# new net of its own
+# new net of its own; a name already taken gets a number
 proc clock_driver {block name master input x y} {
+    set base $name
+    for {set copy 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr copy} {
+        set name ${base}_$copy
+    }
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -101,26 +105,34 @@ repair_clock_nets -max_wire_length 40
 # Leaf nets
 # ============================================================================
 
-# Routing raised the transition of the queue entries' gated leaves by up to
-# 40% over the placement estimate (r10: 36 ps estimated, 48 ps extracted at
-# SS), so every leaf above 30 ps at SS is split in two here. The second half
-# is driven by a copy of the leaf's buffer on the same input net, and the
-# branch keeps its depth.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set leaf_limit 30.0
-set split 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
+# Worst transition over every load of a net, at the corners loaded
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
+            continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+            continue
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
+    return $worst
+}
+
+# A clock net driven by a buffer, halved: its sinks are split across the
+# longer side of their box and the second half is driven by a copy of the
+# buffer on the same input net, so that the branch keeps its depth. Where
+# the buffer is itself driven by a buffer, the copy stands at the second
+# half's centre and the buffer moves to the first half's centre. Where it is
+# driven by a clock gate or a port, both stay where the buffer stood: a
+# clock gate's ICGx4 reads over 50 ps at SS where it drives two buffers
+# 50 um apart. With near 0 the copy goes to the half's centre in every
+# case, as for the leaves. Nets with fewer than least sinks are left;
+# returns 1 if the net was split
+proc split_clock_net {block net {near 1} {least 4}} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    if {[leaf_slew $net] <= $leaf_limit} {
-        continue
-    }
     set sinks {}
     set xs {}
     set ys {}
@@ -133,11 +145,10 @@ foreach net [$block getNets] {
         lappend xs $x
         lappend ys $y
     }
-    if {[llength $sinks] < 4} {
-        continue
+    if {[llength $sinks] < $least} {
+        return 0
     }
 
-    # The sinks are halved across the longer side of their box
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
@@ -148,20 +159,112 @@ foreach net [$block getNets] {
 
     set buffer [$driver getInst]
     set input [[$buffer findITerm A] getNet]
+    set input_driver [$input getFirstOutput]
+    set twin [expr {!$near || ($input_driver ne "NULL" && [regexp {^BUF} [[[$input_driver getInst] getMaster] getName]])}]
     set cx [expr {round([::tcl::mathop::+ {*}[lmap sink $second {lindex $sink 1}]] / double([llength $second]))}]
     set cy [expr {round([::tcl::mathop::+ {*}[lmap sink $second {lindex $sink 2}]] / double([llength $second]))}]
-    set half_net [clock_driver $block [$buffer getName]_split [$buffer getMaster] $input $cx $cy]
+    set bx [expr {round([::tcl::mathop::+ {*}[lmap sink $first {lindex $sink 1}]] / double([llength $first]))}]
+    set by [expr {round([::tcl::mathop::+ {*}[lmap sink $first {lindex $sink 2}]] / double([llength $first]))}]
+    if {$twin} {
+        set half_net [clock_driver $block [$buffer getName]_split [$buffer getMaster] $input $cx $cy]
+        $buffer setLocation $bx $by
+    } else {
+        lassign [$buffer getLocation] x y
+        set half_net [clock_driver $block [$buffer getName]_split [$buffer getMaster] $input $x $y]
+    }
     foreach sink $second {
         set iterm [lindex $sink 0]
         $iterm disconnect
         $iterm connect $half_net
     }
-    set bx [expr {round([::tcl::mathop::+ {*}[lmap sink $first {lindex $sink 1}]] / double([llength $first]))}]
-    set by [expr {round([::tcl::mathop::+ {*}[lmap sink $first {lindex $sink 2}]] / double([llength $first]))}]
-    $buffer setLocation $bx $by
-    incr split
+    return 1
+}
+
+# Clock nets driven by a buffer, with the worst transition at a load
+proc buffered_clock_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Routing raised the transition of the queue entries' gated leaves by up to
+# 40% over the placement estimate (r10: 36 ps estimated, 48 ps extracted at
+# SS), so every leaf above 30 ps at SS is split in two here. The second half
+# is driven by a copy of the leaf's buffer on the same input net, and the
+# branch keeps its depth.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_limit 30.0
+set split 0
+foreach net [buffered_clock_nets $block] {
+    if {[leaf_slew $net] <= $leaf_limit} {
+        continue
+    }
+    incr split [split_clock_net $block $net 0]
 }
 utl::info FLW 928 "$split leaf nets over [format %.0f $leaf_limit] ps at SS split in two"
+
+# ============================================================================
+# Every net of the tree
+# ============================================================================
+
+# The tree builder drives the root net of each clock gate's tree and the
+# nets of its H-tree's last levels from one BUFx24 with up to 18 BUFx24
+# loads over 40 to 90 um, and a long-wire repeater of a leaf can be a
+# BUFx4f. In r16 these nets read up to 64.1 ps at SS on placement
+# parasitics and 56.4 ps extracted, over the requirements' 45 ps. On r16's
+# nets that reach no register, the extracted transition at a load was at
+# most 1.17 times the placement estimate at SS and 1.23 times at FF, so
+# every net of the tree is held to 36 ps at the corners loaded (36 x 1.23 =
+# 44.3 ps). A net over that whose buffer is smaller than BUFx24 gets a
+# BUFx24; a net whose buffer is a BUFx24 is split in two as the leaves are
+# (down to one load a half, where a leaf keeps at least two),
+# which adds one load to the net above, so the step repeats until no net is
+# over or a pass changes nothing. The step comes before the SRAM taps, which
+# are chosen on the finished tree, and once more after them.
+# ORFS sources this script inside a procedure, so the step's figures are
+# kept in the global namespace
+set ::tree_limit 36.0
+set ::tree_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set ::tree_split 0
+set ::tree_sized 0
+proc hold_tree_nets {block stage} {
+    global tree_limit tree_master tree_split tree_sized
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        estimate_parasitics -placement
+        set changed 0
+        set over 0
+        foreach net [buffered_clock_nets $block] {
+            if {[load_slew $net] <= $tree_limit} {
+                continue
+            }
+            incr over
+            set buffer [[$net getFirstOutput] getInst]
+            if {[[$buffer getMaster] getName] ne [$tree_master getName]} {
+                $buffer swapMaster $tree_master
+                incr tree_sized
+                incr changed
+            } elseif {[split_clock_net $block $net 1 2]} {
+                incr tree_split
+                incr changed
+            }
+        }
+        utl::info FLW 936 "tree $stage, pass $pass: $over clock nets over [format %.0f $tree_limit] ps, $changed changed"
+        if {$changed == 0} {
+            break
+        }
+    }
+}
+hold_tree_nets $block "before the SRAM taps"
 
 # ============================================================================
 # SRAM clock pins
@@ -335,6 +438,19 @@ dict for {inst_name entry} $plan {
     utl::info FLW 924 [format "%s clocked through clkbuf_sram_%d, a twin of %s, %d levels above the leaf" \
         $inst_name [dict get $numbers $inst_name] [$buffer getName] [dict get $entry level]]
 }
+
+# The SRAM taps add loads to nets of the tree (r16: two BUFx24 on one net),
+# so the step runs once more, and the nets left over the limit are listed
+hold_tree_nets $block "after the SRAM taps"
+estimate_parasitics -placement
+set left {}
+foreach net [buffered_clock_nets $block] {
+    set slew [load_slew $net]
+    if {$slew > $::tree_limit} {
+        lappend left [format "%s %.1f ps" [$net getName] $slew]
+    }
+}
+utl::info FLW 937 "$::tree_split tree nets split and $::tree_sized buffers sized to BUFx24; [llength $left] nets over [format %.0f $::tree_limit] ps: [join $left {, }]"
 
 detailed_placement
 global_connect

@@ -7,7 +7,9 @@
 # tree, CLOCK_SDC the mode and CLOCK_CORNER the corner (slow or fast). Only
 # that corner's libraries are read, so no figure mixes two corners. A
 # routed database is read with the parasitics of CLOCK_SPEF when it is set,
-# else with global-routing or placement estimates.
+# else with global-route estimates where the database holds global routes,
+# else with placement estimates. Each clock net's figures follow
+# (flow/clock_nets.tcl), to CLOCK_NETS_FILE when it is set.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set corner $::env(CLOCK_CORNER)
@@ -26,6 +28,9 @@ read_sdc $::env(CLOCK_SDC)
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     set parasitics "extracted"
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set parasitics "global-route estimate"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"
@@ -80,6 +85,13 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 29] {
 }
 puts [format "\nClock transition at %s: %d pins, worst %.1f ps at %s, %d over %.0f ps" \
     $corner $pins $worst $worst_pin $misses $limit]
+
+source [file join [file dirname [info script]] clock_nets.tcl]
+set nets_file ""
+if {[info exists ::env(CLOCK_NETS_FILE)]} {
+    set nets_file $::env(CLOCK_NETS_FILE)
+}
+report_clock_nets $corner $parasitics $limit $nets_file
 
 # With CLOCK_CHECK set, the figure is judged: the requirements ask for 45 ps
 # on clock nets at every corner, which the sign-off command judges at typical
