@@ -53,23 +53,40 @@ route: cts
 	$(ORFS) route
 	$(MAKE) --no-print-directory trunk-repair
 
-# Trunk nets that the whole-design route left with a run below M6 over the
-# trunk report's 2.0 um are routed again over M6 and M7 in a scratch design
-# in which every other net is held as special wiring, and their new wires are
-# put into 5_route.odb (flow/trunk_repair_scratch.tcl); once for each
-# detailed route
+# Trunk nets that the whole-design route left with wire or vias below M6
+# outside their pin windows are routed again over M6 and M7 in a scratch
+# design in which every other net is held as special wiring, and their new
+# wires are put into 5_route.odb (flow/trunk_repair_scratch.tcl); once for
+# each detailed route. Where the scratch route ends with violations, the
+# nets that they name keep their routed wires and the others are routed in
+# a second scratch design. A pin window is the pin's box grown by TRUNK_WINDOW_UM
+# on each side (specification, clock trunks), the figure that the trunk
+# report judges by.
+TRUNK_WINDOW_UM := 0.6
 TRUNK_REPAIR = $(RESULTS)/trunk_repair
 
 trunk-repair:
 	if [ ! $(RESULTS)/5_4_trunks.done -nt $(RESULTS)/5_2_route.odb ]; then \
 	    rm -rf $(TRUNK_REPAIR) && mkdir -p $(TRUNK_REPAIR) && \
 	    cp $(RESULTS)/5_route.odb $(TRUNK_REPAIR)/5_route_input.odb && \
-	    export TRUNK_REPAIR_WORK=$(TRUNK_REPAIR) TRUNK_REPAIR_LIMIT=2.0 \
+	    export TRUNK_REPAIR_WORK=$(TRUNK_REPAIR) TRUNK_WINDOW=$(TRUNK_WINDOW_UM) \
 	        TRUNK_REPAIR_ODB=$(TRUNK_REPAIR)/5_route_input.odb TRUNK_REPAIR_OUT=$(RESULTS)/5_route.odb && \
 	    $(ORFS) run RUN_SCRIPT=flow/trunk_repair_plan.tcl RUN_LOG_NAME_STEM=5_4_trunk_plan && \
 	    if [ -f $(TRUNK_REPAIR)/scratch.def ]; then \
 	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_scratch.tcl RUN_LOG_NAME_STEM=5_4_trunk_scratch && \
-	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_splice.tcl RUN_LOG_NAME_STEM=5_4_trunk_splice; \
+	        if [ -f $(TRUNK_REPAIR)/kept.txt ]; then \
+	            mv $(TRUNK_REPAIR)/kept.txt $(TRUNK_REPAIR)/exclude.txt && \
+	            rm -f $(TRUNK_REPAIR)/scratch.def $(TRUNK_REPAIR)/drc.rpt && \
+	            $(ORFS) run RUN_SCRIPT=flow/trunk_repair_plan.tcl RUN_LOG_NAME_STEM=5_4_trunk_plan_2 && \
+	            if [ -f $(TRUNK_REPAIR)/scratch.def ]; then \
+	                $(ORFS) run RUN_SCRIPT=flow/trunk_repair_scratch.tcl RUN_LOG_NAME_STEM=5_4_trunk_scratch_2; \
+	            fi; \
+	        fi && \
+	        if [ -f $(TRUNK_REPAIR)/routes.tcl ]; then \
+	            $(ORFS) run RUN_SCRIPT=flow/trunk_repair_splice.tcl RUN_LOG_NAME_STEM=5_4_trunk_splice; \
+	        else \
+	            cp $(TRUNK_REPAIR)/5_route_input.odb $(RESULTS)/5_route.odb; \
+	        fi; \
 	    fi && \
 	    touch $(RESULTS)/5_4_trunks.done; \
 	fi
@@ -577,15 +594,17 @@ ROUTED ?= $(RESULTS)/6_final.odb
 
 trunk-report: trunk-report-test
 	mkdir -p $(REPORTS)
-	openroad -python -exit -no_splash flow/trunk_report.py $(abspath $(ROUTED)) $(REPORTS)/trunk_report.txt
+	openroad -python -exit -no_splash flow/trunk_report.py $(abspath $(ROUTED)) $(REPORTS)/trunk_report.txt $(TRUNK_WINDOW_UM)
 
 # The report is first run on a copy of the routed design in which
-# tests/cases/bad_trunk.py draws one trunk on M3, and must fail there
+# tests/cases/bad_trunk.py draws one trunk on M3 and gives another a 0.5 um
+# jog on M5 away from its pins, and must fail on both
 trunk-report-test:
 	mkdir -p $(BUILD)/flow/check-test
 	openroad -python -exit -no_splash tests/cases/bad_trunk.py $(abspath $(ROUTED)) \
 	    $(abspath $(BUILD)/flow/check-test/bad_trunk.odb) > $(BUILD)/flow/check-test/bad_trunk.log 2>&1
 	! openroad -python -exit -no_splash flow/trunk_report.py $(abspath $(BUILD)/flow/check-test/bad_trunk.odb) \
-	    $(BUILD)/flow/check-test/trunk_report_bad.txt >> $(BUILD)/flow/check-test/bad_trunk.log 2>&1
-	grep -q "^FAIL  .*M3" $(BUILD)/flow/check-test/trunk_report_bad.txt
-	@echo "trunk-report fails on a trunk drawn on M3"
+	    $(BUILD)/flow/check-test/trunk_report_bad.txt $(TRUNK_WINDOW_UM) >> $(BUILD)/flow/check-test/bad_trunk.log 2>&1
+	grep -q "^FAIL  .*: M3 10.0;.* outside: M3 10.0" $(BUILD)/flow/check-test/trunk_report_bad.txt
+	grep -q "^FAIL  .*: M5 0.5 M6 10.0;.* outside: M5 0.5" $(BUILD)/flow/check-test/trunk_report_bad.txt
+	@echo "trunk-report fails on a trunk drawn on M3 and on a 0.5 um M5 jog outside the pin windows"

@@ -1,12 +1,15 @@
 # ============================================================================
 # trunk_repair_plan.tcl
-# Trunk nets with runs below M6, and the scratch design that routes them again
+# Trunk nets with wire below M6 outside their pin windows, and the scratch
+# design that routes them again
 # ============================================================================
 
 # First session of the trunk repair (flow/trunk_repair_scratch.tcl has the
-# reasons). It lists each trunk net with a run below M6 longer than the trunk
-# report's 2.0 um, with windows round the net's pins (cell pins and ports),
-# and writes the routed design as DEF for the scratch session.
+# reasons). It lists each trunk net with wire or vias below M6 outside the
+# windows round its pins (cell pins and ports), the trunk report's
+# criterion, with those windows, and writes the routed design as DEF for the
+# scratch session. TRUNK_WINDOW is the windows' margin round each pin's box
+# (um), the same figure that the trunk report reads.
 
 source [file join [file dirname [info script]] straps.tcl]
 source [file join [file dirname [info script]] trunk_runs.tcl]
@@ -17,41 +20,42 @@ read_db $::env(TRUNK_REPAIR_ODB)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set limit        [expr {round($::env(TRUNK_REPAIR_LIMIT) * $dbu)}]
-set pin_margin   [expr {round(0.6 * $dbu)}]
+set margin [expr {round($::env(TRUNK_WINDOW) * $dbu)}]
+
+# Nets that a first scratch route could not route clean (kept.txt of the
+# first round, copied to exclude.txt) keep their wires
+set exclude [dict create]
+if {[file exists $work/exclude.txt]} {
+    set file [open $work/exclude.txt]
+    foreach name [split [string trim [read $file]] \n] {
+        dict set exclude $name 1
+    }
+    close $file
+}
 
 set plan {}
 foreach net [trunk_nets $block] {
-    set runs [trunk_low_runs $net $limit]
+    if {[dict exists $exclude [$net getName]]} {
+        continue
+    }
+    set runs [trunk_outside_shapes $net $margin]
     if {[llength $runs] == 0} {
         continue
     }
-    set windows {}
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getBBox]
-    }
-    foreach box $pins {
-        lappend windows [list [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
-                              [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}]]
-    }
     foreach run $runs {
-        utl::info FLW 991 [format "trunk repair: %s, %s run of %.2f um at (%.2f %.2f)" \
-            [$net getName] [lindex $run 0] \
-            [expr {max([lindex $run 3] - [lindex $run 1], [lindex $run 4] - [lindex $run 2]) / double($dbu)}] \
-            [expr {[lindex $run 1] / double($dbu)}] [expr {[lindex $run 2] / double($dbu)}]]
+        utl::info FLW 991 [format "trunk repair: %s, %s outside its pin windows at (%.2f %.2f), %.2f um" \
+            [$net getName] [lindex $run 0] [expr {[lindex $run 1] / double($dbu)}] \
+            [expr {[lindex $run 2] / double($dbu)}] \
+            [expr {max([lindex $run 3] - [lindex $run 1], [lindex $run 4] - [lindex $run 2]) / double($dbu)}]]
     }
-    lappend plan [list [$net getName] $runs $windows]
+    lappend plan [list [$net getName] $runs [pin_windows $net $margin]]
 }
 
 set out [open $work/plan.tcl w]
 puts $out "# Trunk nets to route again: {net runs windows} (flow/trunk_repair_plan.tcl)"
 puts $out [list set plan $plan]
 close $out
-utl::info FLW 992 "trunk repair: [llength $plan] trunk nets with a run below M6 over $::env(TRUNK_REPAIR_LIMIT) um"
+utl::info FLW 992 "trunk repair: [llength $plan] trunk nets with wire below M6 outside their $::env(TRUNK_WINDOW) um pin windows to route, [dict size $exclude] left as routed"
 if {[llength $plan] > 0} {
     write_def $work/scratch.def
 }

@@ -53,47 +53,57 @@ foreach net [$block getNets] {
 utl::info FLW 993 "trunk repair: $held nets held as special wiring ($shapes shapes), [dict size $repaired] trunk nets to route"
 
 # M2 to M5 closed over the whole die outside the pin windows of the nets to
-# route, in rectangles of the grid that the windows' edges make
+# route. The die is cut into bands at the windows' lower and upper edges;
+# in each band the open stretches are the union of the windows that span
+# it, the rest is closed, and a band whose stretches equal the band below's
+# extends that band's rectangles
 set die [$block getDieArea]
 set windows {}
 foreach entry $plan {
-    lappend windows {*}[lindex $entry 2]
+    foreach window [lindex $entry 2] {
+        lassign $window x0 y0 x1 y1
+        lappend windows [list [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] \
+                              [expr {min($x1, [$die xMax])}] [expr {min($y1, [$die yMax])}]]
+    }
 }
-set xs [list [$die xMin] [$die xMax]]
 set ys [list [$die yMin] [$die yMax]]
 foreach window $windows {
-    lassign $window x0 y0 x1 y1
-    lappend xs [expr {max($x0, [$die xMin])}] [expr {min($x1, [$die xMax])}]
-    lappend ys [expr {max($y0, [$die yMin])}] [expr {min($y1, [$die yMax])}]
+    lappend ys [lindex $window 1] [lindex $window 3]
 }
-set xs [lsort -integer -unique $xs]
 set ys [lsort -integer -unique $ys]
+set windows [lsort -integer -index 0 $windows]
 set closures {}
+set previous ""
+set previous_y0 ""
 for {set row 0} {$row < [llength $ys] - 1} {incr row} {
     set y0 [lindex $ys $row]
     set y1 [lindex $ys [expr {$row + 1}]]
-    set start ""
-    for {set column 0} {$column < [llength $xs]} {incr column} {
-        set open 1
-        if {$column < [llength $xs] - 1} {
-            set x0 [lindex $xs $column]
-            set x1 [lindex $xs [expr {$column + 1}]]
-            set open 0
-            foreach window $windows {
-                lassign $window wx0 wy0 wx1 wy1
-                if {$x0 >= $wx0 && $x1 <= $wx1 && $y0 >= $wy0 && $y1 <= $wy1} {
-                    set open 1
-                    break
-                }
-            }
+    # Closed stretches of this band, from the windows that span it, in x order
+    set closed {}
+    set x [$die xMin]
+    foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$wy0 > $y0 || $wy1 < $y1} {
+            continue
         }
-        if {!$open && $start eq ""} {
-            set start [lindex $xs $column]
-        } elseif {$open && $start ne ""} {
-            lappend closures [list $start $y0 [lindex $xs $column] $y1]
-            set start ""
+        if {$wx0 > $x} {
+            lappend closed [list $x $wx0]
         }
+        set x [expr {max($x, $wx1)}]
     }
+    if {$x < [$die xMax]} {
+        lappend closed [list $x [$die xMax]]
+    }
+    if {$closed ne $previous} {
+        foreach stretch $previous {
+            lappend closures [list [lindex $stretch 0] $previous_y0 [lindex $stretch 1] $y0]
+        }
+        set previous $closed
+        set previous_y0 $y0
+    }
+}
+foreach stretch $previous {
+    lappend closures [list [lindex $stretch 0] $previous_y0 [lindex $stretch 1] [$die yMax]]
 }
 foreach box $closures {
     foreach layer_name {M2 M3 M4 M5} {
@@ -110,25 +120,59 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) {
 pin_access
 global_route -verbose
 source [file join [file dirname [info script]] trunk_guides.tcl]
-detailed_route -output_drc $work/drc.rpt -output_maze $work/maze.log -verbose 1
+# The 3 nets of r16 routed clean in 12 iterations; the 112 nets by pin
+# window (r16's routed database) came down to 14 to 44 violations by
+# iteration 7 and stayed there up to iteration 22, so the route stops at 20
+# and the nets that the violations name are left to the second round
+detailed_route -output_drc $work/drc.rpt -output_maze $work/maze.log -verbose 1 -droute_end_iter 20
 
-# The router's violations, from its report, stop the repair
+# The router's violations, from its report. In the first round the listed
+# nets named in a violation are written to kept.txt and no wire is kept: the
+# plan is made again without them, so that they keep their wires from the
+# whole-design route and are held as special wiring in a second scratch
+# route, and the trunk report lists them. After a violation in the second
+# round no wire is replaced (the trunk report then fails on every listed
+# net), and a violation that names no listed net stops the repair.
 set violations 0
+set kept [dict create]
+set named 1
 if {[file exists $work/drc.rpt]} {
     set report [open $work/drc.rpt]
     foreach line [split [read $report] \n] {
         if {[string match "violation type*" $line]} {
+            if {!$named} {
+                break
+            }
             incr violations
+            set named 0
+        } elseif {[regexp {^\s*srcs:} $line]} {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+                if {[dict exists $repaired $name]} {
+                    dict set kept $name 1
+                    set named 1
+                }
+            }
         }
     }
     close $report
 }
+if {!$named} {
+    utl::error FLW 995 "trunk repair: a violation in the scratch route names no trunk net to route ($work/drc.rpt)"
+}
 if {$violations > 0} {
-    utl::error FLW 995 "trunk repair: $violations violations in the scratch route ($work/drc.rpt)"
+    if {[file exists $work/exclude.txt]} {
+        utl::warn FLW 995 "trunk repair: $violations violations in the second scratch route ($work/drc.rpt); no trunk wire is replaced"
+        return
+    }
+    set out [open $work/kept.txt w]
+    puts $out [join [dict keys $kept] \n]
+    close $out
+    utl::warn FLW 989 "trunk repair: $violations violations in the scratch route ($work/drc.rpt); [dict size $kept] trunk nets keep their routed wires and the others are routed once more: [join [dict keys $kept] {, }]"
+    return
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set limit [expr {round($::env(TRUNK_REPAIR_LIMIT) * $dbu)}]
+set margin [expr {round($::env(TRUNK_WINDOW) * $dbu)}]
 set out [open $work/routes.tcl w]
 puts $out "# New trunk wires: {net operations signature} (flow/trunk_repair_scratch.tcl)"
 set routes {}
@@ -137,8 +181,8 @@ foreach entry $plan {
     if {[$net getWire] eq "NULL"} {
         utl::error FLW 996 "trunk repair: [$net getName] has no wire after the scratch route"
     }
-    set left [llength [trunk_low_runs $net $limit]]
-    utl::info FLW 997 "trunk repair: [$net getName] routed again, $left runs below M6 over the limit"
+    set left [llength [trunk_outside_shapes $net $margin]]
+    utl::info FLW 997 "trunk repair: [$net getName] routed again, $left shapes below M6 outside its pin windows"
     lappend routes [list [$net getName] [wire_names $net] [wire_signature $net]]
 }
 puts $out [list set routes $routes]

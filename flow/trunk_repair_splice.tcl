@@ -21,12 +21,12 @@ foreach route $routes {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set limit [expr {round($::env(TRUNK_REPAIR_LIMIT) * $dbu)}]
+set margin [expr {round($::env(TRUNK_WINDOW) * $dbu)}]
 set failing 0
 foreach net [trunk_nets $block] {
-    if {[llength [trunk_low_runs $net $limit]] > 0} {
+    if {[llength [trunk_outside_shapes $net $margin]] > 0} {
         incr failing
     }
 }
-utl::info FLW 999 "trunk repair: [llength $routes] trunk wires spliced, $failing trunk nets left with a run below M6 over $::env(TRUNK_REPAIR_LIMIT) um"
+utl::info FLW 999 "trunk repair: [llength $routes] trunk wires spliced, $failing trunk nets left with wire below M6 outside their $::env(TRUNK_WINDOW) um pin windows"
 write_db $::env(TRUNK_REPAIR_OUT)

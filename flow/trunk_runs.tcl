@@ -5,27 +5,64 @@
 
 source [file join [file dirname [info script]] wires.tcl]
 
-# Runs below M6 longer than limit (database units) on a net's wire, as
-# {layer xMin yMin xMax yMax}
-proc trunk_low_runs {net limit} {
-    set runs {}
+# Windows round a net's pins (cell pins and ports): each pin's box grown by
+# margin (database units) on every side, as {xMin yMin xMax yMax}
+proc pin_windows {net margin} {
+    set windows {}
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    foreach box $boxes {
+        lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    return $windows
+}
+
+# Wire segments and vias below M6 of a net's wire that lie outside every
+# window of its pins (the trunk report's criterion), as
+# {layer-or-via xMin yMin xMax yMax}
+proc trunk_outside_shapes {net margin} {
+    set shapes {}
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return $runs
+        return $shapes
     }
+    set windows [pin_windows $net $margin]
     foreach_path_shape $wire path_shape {
         set shape [$path_shape cget -shape]
-        if {[$shape isVia] || [$shape getTechLayer] eq "NULL"} {
-            continue
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            if {[[$via getBottomLayer] getRoutingLevel] >= 6} {
+                continue
+            }
+            set name [$via getName]
+        } else {
+            if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getRoutingLevel] >= 6} {
+                continue
+            }
+            set name [[$shape getTechLayer] getName]
         }
-        if {[[$shape getTechLayer] getRoutingLevel] >= 6} {
-            continue
+        set inside 0
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+                set inside 1
+                break
+            }
         }
-        if {max([$shape getDX], [$shape getDY]) > $limit} {
-            lappend runs [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {!$inside} {
+            lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
-    return $runs
+    return $shapes
 }
 
 # A net's wire as operations that name their layers, vias, pins and rules,
