@@ -159,31 +159,30 @@ if {[file exists $work/drc.rpt]} {
 if {!$named} {
     utl::error FLW 995 "trunk repair: a violation in the scratch route names no trunk net to route ($work/drc.rpt)"
 }
-if {$violations > 0} {
-    if {[file exists $work/exclude.txt]} {
-        utl::warn FLW 995 "trunk repair: $violations violations in the second scratch route ($work/drc.rpt); no trunk wire is replaced"
-        return
-    }
+# The script runs at the top level, where it cannot return early, so the
+# wires are written only when the route is clean
+if {$violations > 0 && [file exists $work/exclude.txt]} {
+    utl::warn FLW 995 "trunk repair: $violations violations in the second scratch route ($work/drc.rpt); no trunk wire is replaced"
+} elseif {$violations > 0} {
     set out [open $work/kept.txt w]
     puts $out [join [dict keys $kept] \n]
     close $out
     utl::warn FLW 989 "trunk repair: $violations violations in the scratch route ($work/drc.rpt); [dict size $kept] trunk nets keep their routed wires and the others are routed once more: [join [dict keys $kept] {, }]"
-    return
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr {round($::env(TRUNK_WINDOW) * $dbu)}]
-set out [open $work/routes.tcl w]
-puts $out "# New trunk wires: {net operations signature} (flow/trunk_repair_scratch.tcl)"
-set routes {}
-foreach entry $plan {
-    set net [$block findNet [lindex $entry 0]]
-    if {[$net getWire] eq "NULL"} {
-        utl::error FLW 996 "trunk repair: [$net getName] has no wire after the scratch route"
+} else {
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($::env(TRUNK_WINDOW) * $dbu)}]
+    set out [open $work/routes.tcl w]
+    puts $out "# New trunk wires: {net operations signature} (flow/trunk_repair_scratch.tcl)"
+    set routes {}
+    foreach entry $plan {
+        set net [$block findNet [lindex $entry 0]]
+        if {[$net getWire] eq "NULL"} {
+            utl::error FLW 996 "trunk repair: [$net getName] has no wire after the scratch route"
+        }
+        set left [llength [trunk_outside_shapes $net $margin]]
+        utl::info FLW 997 "trunk repair: [$net getName] routed again, $left shapes below M6 outside its pin windows"
+        lappend routes [list [$net getName] [wire_names $net] [wire_signature $net]]
     }
-    set left [llength [trunk_outside_shapes $net $margin]]
-    utl::info FLW 997 "trunk repair: [$net getName] routed again, $left shapes below M6 outside its pin windows"
-    lappend routes [list [$net getName] [wire_names $net] [wire_signature $net]]
+    puts $out [list set routes $routes]
+    close $out
 }
-puts $out [list set routes $routes]
-close $out
