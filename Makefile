@@ -57,12 +57,13 @@ route: cts
 # outside their pin windows are routed again over M6 and M7 in a scratch
 # design in which every other net is held as special wiring, and their new
 # wires are put into 5_route.odb (flow/trunk_repair_scratch.tcl); once for
-# each detailed route. Where the scratch route ends with violations, the
-# nets that they name keep their routed wires and the others are routed in
-# a second scratch design. A pin window is the pin's box grown by TRUNK_WINDOW_UM
+# each detailed route. Where a scratch route ends with violations, the nets
+# that they name keep their routed wires and the others are routed in a new
+# scratch design, for up to four rounds. A pin window is the pin's box grown by TRUNK_WINDOW_UM
 # on each side (specification, clock trunks), the figure that the trunk
 # report judges by.
 TRUNK_WINDOW_UM := 0.6
+TRUNK_REPAIR_ROUNDS := 1 2 3 4
 TRUNK_REPAIR = $(RESULTS)/trunk_repair
 
 trunk-repair:
@@ -71,22 +72,19 @@ trunk-repair:
 	    cp $(RESULTS)/5_route.odb $(TRUNK_REPAIR)/5_route_input.odb && \
 	    export TRUNK_REPAIR_WORK=$(TRUNK_REPAIR) TRUNK_WINDOW=$(TRUNK_WINDOW_UM) \
 	        TRUNK_REPAIR_ODB=$(TRUNK_REPAIR)/5_route_input.odb TRUNK_REPAIR_OUT=$(RESULTS)/5_route.odb && \
-	    $(ORFS) run RUN_SCRIPT=flow/trunk_repair_plan.tcl RUN_LOG_NAME_STEM=5_4_trunk_plan && \
-	    if [ -f $(TRUNK_REPAIR)/scratch.def ]; then \
-	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_scratch.tcl RUN_LOG_NAME_STEM=5_4_trunk_scratch && \
-	        if [ -f $(TRUNK_REPAIR)/kept.txt ]; then \
-	            mv $(TRUNK_REPAIR)/kept.txt $(TRUNK_REPAIR)/exclude.txt && \
-	            rm -f $(TRUNK_REPAIR)/scratch.def $(TRUNK_REPAIR)/drc.rpt && \
-	            $(ORFS) run RUN_SCRIPT=flow/trunk_repair_plan.tcl RUN_LOG_NAME_STEM=5_4_trunk_plan_2 && \
-	            if [ -f $(TRUNK_REPAIR)/scratch.def ]; then \
-	                $(ORFS) run RUN_SCRIPT=flow/trunk_repair_scratch.tcl RUN_LOG_NAME_STEM=5_4_trunk_scratch_2; \
-	            fi; \
-	        fi && \
-	        if [ -f $(TRUNK_REPAIR)/routes.tcl ]; then \
-	            $(ORFS) run RUN_SCRIPT=flow/trunk_repair_splice.tcl RUN_LOG_NAME_STEM=5_4_trunk_splice; \
-	        else \
-	            cp $(TRUNK_REPAIR)/5_route_input.odb $(RESULTS)/5_route.odb; \
-	        fi; \
+	    for round in $(TRUNK_REPAIR_ROUNDS); do \
+	        rm -f $(TRUNK_REPAIR)/scratch.def $(TRUNK_REPAIR)/drc.rpt && \
+	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_plan.tcl RUN_LOG_NAME_STEM=5_4_trunk_plan_$$round || exit 1; \
+	        [ -f $(TRUNK_REPAIR)/scratch.def ] || break; \
+	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_scratch.tcl RUN_LOG_NAME_STEM=5_4_trunk_scratch_$$round || exit 1; \
+	        [ -f $(TRUNK_REPAIR)/kept.txt ] || break; \
+	        cat $(TRUNK_REPAIR)/kept.txt >> $(TRUNK_REPAIR)/exclude.txt && rm $(TRUNK_REPAIR)/kept.txt; \
+	    done && \
+	    if [ -f $(TRUNK_REPAIR)/routes.tcl ]; then \
+	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_splice.tcl RUN_LOG_NAME_STEM=5_4_trunk_splice; \
+	    else \
+	        echo "trunk repair: no clean scratch route in $(words $(TRUNK_REPAIR_ROUNDS)) rounds, no trunk wire replaced"; \
+	        cp $(TRUNK_REPAIR)/5_route_input.odb $(RESULTS)/5_route.odb; \
 	    fi && \
 	    touch $(RESULTS)/5_4_trunks.done; \
 	fi

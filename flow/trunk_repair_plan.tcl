@@ -22,8 +22,8 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set margin [expr {round($::env(TRUNK_WINDOW) * $dbu)}]
 
-# Nets that a first scratch route could not route clean (kept.txt of the
-# first round, copied to exclude.txt) keep their wires
+# Nets that an earlier scratch route could not route clean (their kept.txt,
+# gathered in exclude.txt) keep their wires
 set exclude [dict create]
 if {[file exists $work/exclude.txt]} {
     set file [open $work/exclude.txt]

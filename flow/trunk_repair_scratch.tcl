@@ -123,16 +123,15 @@ source [file join [file dirname [info script]] trunk_guides.tcl]
 # The 3 nets of r16 routed clean in 12 iterations; the 112 nets by pin
 # window (r16's routed database) came down to 14 to 44 violations by
 # iteration 7 and stayed there up to iteration 22, so the route stops at 20
-# and the nets that the violations name are left to the second round
+# and the nets that the violations name are left out of the next round
 detailed_route -output_drc $work/drc.rpt -output_maze $work/maze.log -verbose 1 -droute_end_iter 20
 
-# The router's violations, from its report. In the first round the listed
-# nets named in a violation are written to kept.txt and no wire is kept: the
-# plan is made again without them, so that they keep their wires from the
-# whole-design route and are held as special wiring in a second scratch
-# route, and the trunk report lists them. After a violation in the second
-# round no wire is replaced (the trunk report then fails on every listed
-# net), and a violation that names no listed net stops the repair.
+# The router's violations, from its report. The listed nets named in a
+# violation are written to kept.txt and no wire is kept: the plan is made
+# again without them, so that they keep their wires from the whole-design
+# route and are held as special wiring in the next scratch route, and the
+# trunk report lists them. A violation that names no listed net stops the
+# repair.
 set violations 0
 set kept [dict create]
 set named 1
@@ -161,9 +160,7 @@ if {!$named} {
 }
 # The script runs at the top level, where it cannot return early, so the
 # wires are written only when the route is clean
-if {$violations > 0 && [file exists $work/exclude.txt]} {
-    utl::warn FLW 995 "trunk repair: $violations violations in the second scratch route ($work/drc.rpt); no trunk wire is replaced"
-} elseif {$violations > 0} {
+if {$violations > 0} {
     set out [open $work/kept.txt w]
     puts $out [join [dict keys $kept] \n]
     close $out
