@@ -17,25 +17,19 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from trunk_report import is_trunk  # noqa: E402
+from trunk_report import is_trunk, wire_shapes  # noqa: E402
 
 
 def signature(wire):
     """The sorted shapes of a wire, vias by name."""
     shapes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                name = "via " + via.getName()
-            else:
-                name = shape.getTechLayer().getName()
-            shapes.append((name, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    for shape in wire_shapes(wire):
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            name = "via " + via.getName()
+        else:
+            name = shape.getTechLayer().getName()
+        shapes.append((name, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     return tuple(sorted(shapes))
 
 

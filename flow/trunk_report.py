@@ -54,41 +54,40 @@ def clock_of(net):
     return "?"
 
 
-def low_shapes(wire, micron):
-    """Yield (name, box, length in um) of each wire segment and via below
-    M6; a via is named by its via and has no length."""
+def wire_shapes(wire):
+    """Yield each shape of a routed wire (dbShape), wire segments and vias."""
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
     path_shape = odb.dbWirePathShape()
     while paths.getNextPath(path):
         while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                if via.getBottomLayer().getRoutingLevel() >= 6:
-                    continue
-                yield via.getName(), shape.getBox(), 0.0
+            yield path_shape.shape
+
+
+def low_shapes(wire, micron):
+    """Yield (name, box, length in um) of each wire segment and via below
+    M6; a via is named by its via and has no length."""
+    for shape in wire_shapes(wire):
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            if via.getBottomLayer().getRoutingLevel() >= 6:
                 continue
-            layer = shape.getTechLayer()
-            if layer is None or layer.getRoutingLevel() >= 6:
-                continue
-            yield layer.getName(), shape.getBox(), max(shape.getDX(), shape.getDY()) / micron
+            yield via.getName(), shape.getBox(), 0.0
+            continue
+        layer = shape.getTechLayer()
+        if layer is None or layer.getRoutingLevel() >= 6:
+            continue
+        yield layer.getName(), shape.getBox(), max(shape.getDX(), shape.getDY()) / micron
 
 
 def layer_lengths(wire, micron):
     """Wire length (um) by layer, vias left out."""
     lengths = defaultdict(float)
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia() or shape.getTechLayer() is None:
-                continue
-            lengths[shape.getTechLayer().getName()] += max(shape.getDX(), shape.getDY()) / micron
+    for shape in wire_shapes(wire):
+        if shape.isVia() or shape.getTechLayer() is None:
+            continue
+        lengths[shape.getTechLayer().getName()] += max(shape.getDX(), shape.getDY()) / micron
     return lengths
 
 

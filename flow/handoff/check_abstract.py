@@ -13,7 +13,9 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(1, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from lef import read_lef  # noqa: E402
+from trunk_report import wire_shapes  # noqa: E402
 
 SUPPLY_LAYER = "M9"
 ROUNDING_UM = 0.0005
@@ -121,16 +123,10 @@ def main(odb_path, lef_path):
         wire = net.getWire()
         if wire is None:
             continue
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        path_shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(path_shape):
-                shape = path_shape.shape
-                if not shape.isVia() and shape.getTechLayer() is not None:
-                    grow(extent, shape.getTechLayer().getName(),
-                         (shape.xMin() / micron, shape.yMin() / micron, shape.xMax() / micron, shape.yMax() / micron))
+        for shape in wire_shapes(wire):
+            if not shape.isVia() and shape.getTechLayer() is not None:
+                grow(extent, shape.getTechLayer().getName(),
+                     (shape.xMin() / micron, shape.yMin() / micron, shape.xMax() / micron, shape.yMax() / micron))
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
