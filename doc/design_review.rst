@@ -143,22 +143,27 @@ to DR-19 came from a later review of the design itself.
        clock slew at typical only).
      - The grade script's clock-path limit. Clock transition at SS and FF
        after clock tree synthesis.
-     - open. The clocks check of the sign-off command passes in r11 to r16
-       (16 of 16 items; 38.2 ps in release run r16), but it judges register
-       clock pins at typical only, and the electrical check holds 75 ps on
-       every pin at each corner (its items read "at most 0.075"), not the
-       grade script's 45 ps on clock paths; up to release 1.1 this row said
-       that the electrical check holds the 45 ps, which its reports do not
-       show. ``make report-clock`` on the final database of release run r16
-       reads 189 of 11,183 clock-net pins over 45 ps at SS (worst 56.4 ps at
-       a buffer input behind a timing-table clock gate, register clock pins
-       up to 52.6 ps) and 20 at FF (50.4 ps) (run record r16, section 3).
-       Since 4928c89 it fails there (``CLOCK_CHECK=1`` in ``make signoff``),
-       seen to fail on r16's database; the leaf split after the tree (29
-       leaves over 30 ps at SS split in two, r11) is not enough. In r10, 8 of
-       8,939 register clock pins read 46.3 ps at TT, and timed with its SPEF
-       at each corner 48.1 ps at SS and 47.1 ps at FF (run record r11,
-       section 4). Listed in ``signoff/pending`` (clock_transition).
+     - met in run r18 (f7d05ca, a run of one commit, not a release): ``make
+       report-clock CLOCK_CHECK=1`` on its final database reads 0 of 11,293
+       clock-net pins over 45 ps at SS (worst 41.7 ps) and at FF (36.5 ps),
+       and sign-off's clocks check 35.2 ps at TT (run record r18, section 3).
+       The tree step of 5ba3250 holds every net of the tree driven by a
+       buffer to 36 ps on placement parasitics at SS and FF, by splitting
+       and sizing, from the ratio of extracted transition to the estimate on
+       r16's clock nets (at most 1.23). Release 1.1 (r16) misses it: 189
+       pins over at SS (worst 56.4 ps), 20 at FF (50.4 ps), on 17 upper nets
+       with one BUFx24 driving 6 to 18 loads (run record r18, section 2).
+       The sign-off command's clocks check judges register clock pins at
+       typical only, and its electrical check applies 0.075 ns to every pin
+       at each corner: on r16 it counted 0 pins over at SS while its own SS
+       timing data put a register clock pin at 52.6 ps (run record r18,
+       section 4); up to release 1.1 this row said that the electrical check
+       holds the 45 ps. ``make report-clock CLOCK_CHECK=1`` therefore stays
+       in ``make signoff`` for SS and FF. No release run covers the tree
+       step yet: r18 fails sign-off on routing, DRC and data slew, misses
+       that come from the trunk repair and the post-route repair, not from
+       the tree. In r10, 8 of 8,939 register clock pins read 46.3 ps at TT
+       (run record r11, section 4).
    * - DR-12
      - With SS clock-to-output (85 ps derated), 84 ps of skew on unbalanced
        gated branches and clock-path derate, a stage has about 910 ps of
@@ -189,7 +194,20 @@ to DR-19 came from a later review of the design itself.
        M7 trunk for clk_safe.
      - The clock trunk wire-length report by layer (``make trunk-report``,
        with its bad input), on the routed database.
-     - open. The trunk report on the final database of r11 fails on 14 of
+     - open. Since 005fe62 the trunk report judges each shape below M6 by
+       the windows of its net's pins (0.6 um round each pin's box,
+       specification, clock structure) and fails on its bad input with a
+       0.5 um M5 jog. By windows, release 1.1's run r16 fails on 112 of 242
+       trunk nets and r17 on 109; run r18 (f7d05ca), whose trunk repair
+       routed every failing net in a scratch design, fails on 70 of 297
+       (94.1% of 9,621.9 um on M6 and M7, 87.2 um below M6 outside the
+       windows), and its spliced wires broke 18 routing rules (run record
+       r18, section 5). Replanning from the spliced database (attempt 2,
+       probed on r16's routed database) went from 65 to 55 failing nets in
+       three rounds. Of the shapes left, 52 of 121 span two windows of their
+       own net and 69 lie in another routed net's window. Under the 2.0 um
+       rule that release 1.1 judged, the trunk report on the final database
+       of r11 fails on 14 of
        242 trunk nets (93.1% of 8,692 um of trunk wire on M6 and M7), against
        53 of 239 (81.3%) in r10, and on the final databases of r13 and of
        release run r14 on 15 (93.1%). With the guide step in the flow, the

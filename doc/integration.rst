@@ -617,19 +617,30 @@ trunk nets (r14: 15; DR-14). The project's clock report also reads clock
 transition over the requirements' 45 ps at SS and FF (DR-11), which the
 sign-off command judges at typical only. The design counts as signed off
 only when one ``make signoff`` gives SIGNOFF PASS and every project script
-passes, so release 1.1 is not signed off. The items below stand, which the
-SoC must allow for or have closed.
+passes, so release 1.1 is not signed off. No release 1.2 has been cut:
+run r18 (f7d05ca, one ``make -k signoff`` from a fresh clone, not a
+release) meets the 45 ps clock transition at SS and FF with the tree held
+net by net (0 of 11,293 clock-net pins over; worst 41.7 ps at SS, 36.5 ps
+at FF; port skew 53.0 ps of 62.5), but gives SIGNOFF FAIL on routing, DRC
+and data slew, which its trunk repair by pin window and its post-route
+repair brought in (run record r18). The items below stand, which the SoC
+must allow for or have closed. They are those of release 1.1, with r18's
+figure where it ran.
 
-.. table:: Open items after run r16
+.. table:: Open items after run r16 (release 1.1) and run r18
 
    =================================  ==========================  =============================================
    item                               figure                      limit
    =================================  ==========================  =============================================
-   clock trunk wire below M6          3 nets in r16 (0 after the  none beyond pin stubs of 2.0 um (DR-14)
-                                      trunk repair that came
-                                      after release 1.1, r17)
-   clock transition at SS and FF      189 pins over at SS (56.4   45 ps on clock nets (DR-11)
-                                      ps), 20 at FF (50.4 ps)
+   clock trunk wire below M6          r16: 3 nets over 2.0 um,    below M6 only inside 0.6 um pin windows
+                                      112 of 242 by window; r18:  (DR-14)
+                                      70 of 297 by window
+   clock transition at SS and FF      r16: 189 pins over at SS    45 ps on clock nets (DR-11)
+                                      (56.4 ps), 20 at FF (50.4
+                                      ps); r18: 0 (41.7, 36.5)
+   routing, DRC and data slew of r18  18 routing violations, 3    none; release 1.1 has none
+                                      DRC markers, 8 pins over
+                                      75 ps at SS
    removal at SS, scan_shift          excepted (section 4.3)      the exception's reason must hold at the top
    =================================  ==========================  =============================================
 

@@ -1068,10 +1068,12 @@ rules and those of the flow are listed below.
      - 45 ps on clock paths (``set_max_transition -clock_path``), judged at
        typical by sign-off's clocks check and at SS and FF by ``make
        report-clock`` (``CLOCK_CHECK=1``); sign-off's electrical check holds
-       75 ps on every pin. Missed at SS and FF in release 1.1 (DR-11)
+       75 ps on every pin. Missed at SS and FF in release 1.1 (r16), met in
+       run r18 (DR-11)
      - grade script
    * - clock trunks
-     - root to the last buffer level on M6 and M7 only
+     - root to the last buffer level on M6 and M7 only; below M6 only inside
+       0.6 um pin windows (section 13)
      - clock script, trunk report
    * - signal layers
      - M1 to M7, with M8 and M9 for power
@@ -1228,13 +1230,29 @@ clk_safe enters on M7 near the east end of the north edge, with its root buffer
 below the pin, and has a separate trunk on M6 and M7 to the fault logic at the
 middle of the east edge.
 
-Only the pin stubs and vias of trunk buffers may touch layers below M6. The
-clock trunk wire-length report (``make trunk-report``) gives the trunk wire of
-each clock by layer on the routed database and fails where a trunk net has a
-segment longer than 2.0 um below M6. The report judged 1 um when it was
-written and 2.0 um since ef2827f, after pin access on M2 to M5 took up to
-1.6 um in the first routed run (r07); this section said 1 um until release
-1.1. On r10 it failed: 53 of 239 trunk nets had wire below M6 (DR-14).
+Only the pin stubs and vias of trunk buffers may touch layers below M6. A
+shape below M6 counts as pin access when it lies inside the window of one
+of its net's pins: the pin's box grown by 0.6 um on each side. The figure
+comes from the trunk cells' pins and the via stack to M6. The pins of
+BUFx24, BUFx12f and ICGx4 are M1 shapes inside the cell row (0.27 um high),
+so a trunk reaches M6 through V1 to V5 from a point on the pin. Each layer
+of the stack may run one track pitch of the layer above to reach that
+layer's track and must meet its minimum area: M2 0.036 + 0.037 um, M3
+0.048 + 0.037, M4 0.048 + 0.083 and M5 0.064 + 0.083 um (pitches and
+minimum areas of the technology LEF over the layers' widths), 0.44 um in
+all, and the M6 track that it lands on may be one further pitch away where
+a strap or a neighbour's stack takes the nearest (0.064 um), with the
+enclosure of the last via: 0.5 to 0.6 um, taken as 0.6 um. The clock trunk
+wire-length report (``make trunk-report``) gives the trunk wire of each
+clock by layer on the routed database, and the wire below M6 inside and
+outside the windows, and fails where any segment or via below M6 of a trunk
+net lies outside its windows, however short. The trunk repair reads the
+same figure (``TRUNK_WINDOW_UM`` in the Makefile). Up to release 1.1 the
+report judged segments over 2.0 um (1 um when it was written, 2.0 um since
+ef2827f); by windows, 112 of 242 trunk nets of r16 and 109 of r17 fail,
+with 121.2 and 109.6 um of wire outside the windows, mostly short M5 jogs
+with their V4 and V5 vias between M6 runs, up to 7.9 um from the nearest
+pin (DR-14).
 
 The flow builds this structure as follows. The tree builder makes the H-tree
 and the leaves, with clusters of at most 16 flip-flops within 30 um and a
@@ -1247,23 +1265,69 @@ ICGx1 clock gates are sized to ICGx4 before the tree.
 
 After global routing, the trunk guides below M6 outside the pin gcells are
 raised to M6 or M7, and M6 and M7 guides in gcells that the strap pairs block
-are moved to gcells with tracks (the guide step). The detailed router may
-still take a lower layer where it costs the same wire without the via stacks
-(3 of 242 trunk nets in r15 and r16). After the detailed route, each such net
-is routed again in a scratch design in which every other net is held as
-special wiring and M2 to M5 are closed outside 0.6 um windows round the net's
-pins, and its new wire is put into the routed database (the trunk repair,
-after release 1.1).
+are moved to gcells with tracks (the guide step). The detailed router still
+takes a lower layer where it costs the same wire without the via stacks.
+After the detailed route, every trunk net with a shape below M6 outside its
+windows is routed again in a scratch design in which every other net is
+held as special wiring and M2 to M5 are closed outside the windows, and its
+new wire is put into the routed database (the trunk repair). The scratch
+route stops at 20 iterations; the nets that its remaining violations name
+keep their routed wires, and the others are routed once more in a new
+scratch design without them, for up to four rounds. A net kept so fails the
+trunk report and is listed.
 
 Extraction raises the transition of the leaves behind the queue entries'
 clock gates by up to 40% over the placement estimate (r10: 36 ps estimated,
 48 ps extracted at SS). Every leaf whose worst register clock pin is over
 30 ps at SS after the tree is therefore split in two, the second half driven
 by a copy of the leaf buffer on the same input net, so that the branch keeps
-its depth and the routed transition stays under the 45 ps limit. It does
-at typical (38.2 ps in r16) but not at SS and FF: on r16's final database
-189 clock-net pins read over 45 ps at SS (worst 56.4 ps) and 20 at FF
-(DR-11).
+its depth.
+
+The tree builder leaves the upper nets wide: in r16 the root net of each
+timing-table clock gate's tree and the last H-tree level of
+``clk_core_regs`` were each driven by one BUFx24 with 14 to 18 BUFx24 loads
+over 40 to 56 um, and 189 clock-net pins read over 45 ps at SS after
+extraction (worst 56.4 ps) and 20 at FF (DR-11). Their driver's own output
+already read 41 to 46 ps at SS, so the remedy is fewer loads and less wire a
+driver. Every net of the tree driven by a buffer is therefore held to 36 ps
+at the tree stage, on placement parasitics at SS and FF: a smaller buffer
+becomes a BUFx24, and a BUFx24's net is split in two like a leaf (down to
+one load a half). Below a clock gate or a port the copy stands beside the
+buffer, because an ICGx4 reads over 50 ps at SS where it drives two buffers
+50 um apart. The step runs before the SRAM taps (section 13.1) and once
+more after them, since a tap adds loads to a net of the tree.
+
+The aims at each stage come from r16's own clock nets, read with ``make
+report-clock`` at the tree (placement parasitics), after global routing
+(global-route parasitics) and on the final database (extracted):
+
+.. table:: Extracted transition at a clock net's worst load over its estimate (r16)
+
+   ==================================  ======  ======  ======  =======  ======
+   nets                                corner  median  lowest  highest  count
+   ==================================  ======  ======  ======  =======  ======
+   upper nets over placement estimate  SS      1.00    0.82    1.17     201
+   upper nets over global-route est.   SS      0.98    0.82    1.51     201
+   leaves over placement estimate      SS      1.04    0.87    1.49     690
+   leaves over global-route estimate   SS      0.96    0.81    1.52     690
+   upper nets over placement estimate  FF      0.98    0.78    1.23     139
+   leaves over placement estimate      FF      1.19    0.83    1.73     154
+   ==================================  ======  ======  ======  =======  ======
+
+Nets whose worst load read under 15 ps at the tree are left out. The upper
+nets run on M6 and M7, whose resistance is lower than the M5 figure of the
+placement estimate, and come out at most 1.23 times the estimate: 36 ps at
+the tree keeps them under 45 ps (36 x 1.23 = 44.3 ps). The leaves, on M2 to
+M5, come out up to 1.49 times the estimate at SS: 30 ps at the tree keeps
+them under 45 ps (44.7 ps). The global-route estimate spreads further from
+extraction than the placement estimate does: of r16's nets over 30 ps at
+global route, upper nets came out up to 1.33 times higher at SS and leaves
+up to 1.16 times. The aim is therefore set at the tree, and at global route
+``make report-clock`` at SS and FF is a check against 45 ps, with the nets
+over 45 / 1.33 = 33.8 ps (upper) and 45 / 1.16 = 38.8 ps (leaves) named as
+the ones to watch. On the final database ``make report-clock
+CLOCK_CHECK=1`` judges 45 ps at SS and FF, and the sign-off command's clocks
+check judges 45 ps at typical.
 
 13.1 SRAM clock arrival
 -----------------------
@@ -1622,10 +1686,20 @@ The following limits of the design are known and accepted.
   queue SRAMs are clocked at or one level above the leaf, so their address
   paths rely on hold buffers from repair.
 - In release run r14, 15 of 242 clock trunk nets have wire below M6 beyond
-  pin stubs, and in release run r16 (release 1.1, with the guide step) 3
-  (r11: 14; section 13, Mullein-DMC design review, DR-14). The trunk repair
-  that came after release 1.1 took r16's routed database to 0 (development
-  run r17); no release run has covered it yet.
+  pin stubs of 2.0 um, and in release run r16 (release 1.1, with the guide
+  step) 3 (r11: 14; section 13, Mullein-DMC design review, DR-14). Judged by
+  pin windows, r16 fails on 112 of 242 and run r18, whose trunk repair
+  routed every failing net, on 70 of 297; that repair's spliced wires broke
+  18 routing rules in r18, so the flow at r18's commit does not pass
+  sign-off.
+- The tree step holds only nets driven by a buffer: a clock gate's output
+  net, which drives its buffer and the copies beside it, is not held (39.1 ps
+  extracted at SS in r18). The step splits without balancing: r18's port
+  skew is 53.0 ps of the 62.5 ps limit (r16: 33.6 ps).
+- The post-route repair has no slew repair after its route: in r18 eight
+  pins stayed over 75 ps at SS where the last swaps found no stronger cell,
+  and the route changed the wires of two trunk nets that reach only clock
+  gates (``make eco-wires`` fails).
 - Up to release 1.0 the post-route repair rerouted the whole block from its
   guides when it changed any cell (45 to 48 minutes on twelve threads in r11
   to r13, 83.6 in r14). From release 1.1 it reroutes only the nets that it

@@ -102,6 +102,14 @@ router's own count of violations at its end.
          on r16's routes        repair
    r17   fb1d513, trunk repair  sign-off,    +8.38     0.0         +8.0       n/a          0      16,255      r17_trunk_repair.rst
          on r16's routes        extracted
+   r18   f7d05ca, one commit,   global       +30.3     -0.0        +10.0      0            n/a    n/a         r18_tree_windows.rst
+         tree by net            route
+   r18   f7d05ca, one commit,   detailed     +2.7      -0.0        -1.1       n/a          0      n/a         r18_tree_windows.rst
+         tree by net            route
+   r18   f7d05ca, one commit,   post-route   +1.7      -0.0        +10.0      n/a          0      n/a         r18_tree_windows.rst
+         tree by net            repair
+   r18   f7d05ca, one commit,   sign-off,    +13.42    0.0         +7.6       n/a          18     16,297      r18_tree_windows.rst
+         tree by net            extracted
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their
@@ -126,3 +134,12 @@ trunk report fails on 3 of 242 nets (run record r16). r17 is a development
 run: r16's routed database through the trunk repair of fb1d513 (0 of 242
 trunk nets failing) and the post-route stages, sign-off and project scripts
 of that commit at three threads (run record r17).
+r18 is one ``make -k signoff`` from a fresh clone of f7d05ca with an empty
+build folder, started as the release run of 1.2: the tree held net by net
+meets 45 ps of clock transition at SS and FF (0 of 11,293 clock-net pins
+over), but the trunk repair by pin window left 70 of 297 trunk nets failing
+and 18 routing violations, and 8 pins stayed over the data slew limit at SS,
+so sign-off fails (routing, drc, electrical) and no release is cut from it;
+its detailed-route row is the extraction before the post-route repair (0
+router violations), and its sign-off row counts the sign-off command's 18
+routing violations (run record r18).

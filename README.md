@@ -38,14 +38,14 @@ run: the clock trunk report, on 3 of 242 trunk nets (release 1.0: 15;
 DR-14), after six attempts with their records (`runs/r12_trunks.rst`,
 `runs/r15_trunks_eco.rst`). The project's clock report also reads clock
 transition over the requirements' 45 ps at SS (189 clock-net pins, worst
-56.4 ps) and FF (20 pins, 50.4 ps), which the sign-off command judges at
-typical only (38.2 ps; DR-11); that gap of the command stands as a
-`tool:` row in `signoff/pending`, and `make report-clock CLOCK_CHECK=1`
-stands in for it at SS and FF (it fails there). The design counts as signed off only when one
-`make signoff` gives SIGNOFF PASS and every project script passes, so
-**release 1.1 is not signed off**, and neither is release 1.0 (commit
-f1429bc, run r14, which stays buildable from its commit). Both misses are
-listed in `signoff/pending`.
+56.4 ps) and FF (20 pins, 50.4 ps) on release 1.1. The sign-off command
+judges clock slew at typical only (its clocks check) and holds 75 ps on
+every pin in its electrical check, so `make report-clock CLOCK_CHECK=1`
+(in `make signoff`) stands in for the requirement at SS and FF. The design
+counts as signed off only when one `make signoff` gives SIGNOFF PASS and
+every project script passes, so **release 1.1 is not signed off**, and
+neither is release 1.0 (commit f1429bc, run r14, which stays buildable from
+its commit). No release 1.2 has been cut (below).
 The RTL is frozen at b69a578. Each figure below names the run and commit
 that made it; r16 repeats development run r15 figure for figure.
 
@@ -61,7 +61,7 @@ that made it; r16 repeats development run r15 figure for figure.
 | sign-off hold, both modes | 0 ps | +7.91 ps at FF (r14: +8.14 ps) | r16 sign-off, ff03c1c |
 | sign-off, data transition and load | 75 ps | electrical passes, 13 of 13 items, at most 72.7 ps (r10: 820 pins over; r12: 7 pins at FF) | r16 sign-off, ff03c1c |
 | clock transition and port skew | 45 ps; 62.5 ps | clocks passes, 16 of 16 items: 38.2 ps of clock transition at TT, port skew 33.6 ps at SS | r16 sign-off, ff03c1c |
-| clock transition at SS and FF | 45 ps on clock nets | **missed**: 189 of 11,183 clock-net pins over at SS (worst 56.4 ps), 20 at FF (50.4 ps) (`make report-clock`, which the sign-off command does not replace there; DR-11) | r16 final, ff03c1c |
+| clock transition at SS and FF | 45 ps on clock nets | **missed** in release 1.1: 189 of 11,183 clock-net pins over at SS (worst 56.4 ps), 20 at FF (50.4 ps) (`make report-clock`, which the sign-off command does not replace there; DR-11); **met** in run r18: 0 of 11,293 over (41.7 ps SS, 36.5 ps FF), not released | r16 final, ff03c1c; r18 final, f7d05ca |
 | static IR drop | 2.5% per rail | 1.65% VDD, 2.09% VSS, 14.6 mV (estimate: SRAM power) (r10: 5.93%, 7.15%) | r16 sign-off, ff03c1c |
 | power | | 47.08 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r16 sign-off, ff03c1c |
 | DRC, LVS, routing, equivalence, RTL match | pass | all pass | r16 sign-off, ff03c1c |
@@ -81,37 +81,39 @@ that made it; r16 repeats development run r15 figure for figure.
 | scan shift simulation | every chain shifts | 8 of 8 chains pass on the final netlist (1,273 and 1,274 flip-flops, 22 in chain 7), and it fails on its bad input | r16 final, ff03c1c |
 | four-state cold start | no control output unknown | pass (and fails on its bad input) | r16, ff03c1c |
 | SLVT share | at most 35% | 12.0% of final cells (10.9% of area), 44 cells swapped to SLVT after routing (9 before the repair's route, 35 after); 22.1% of synthesized cells | r16 final, ff03c1c |
-| clock trunks on M6 and M7 | trunk report: no segment below M6 over 2.0 um | **missed**: 94.3% of 8,699.1 um of trunk wire on M6 and M7; 3 of 242 trunk nets have wire below M6 beyond pin stubs (r10: 53 of 239, 81.3%; r14: 15, 93.1%) | r16 final, ff03c1c |
+| clock trunks on M6 and M7 | trunk report: below M6 only pin access (release 1.1: no segment over 2.0 um; since 005fe62: only inside 0.6 um pin windows) | **missed**: 94.3% of 8,699.1 um of trunk wire on M6 and M7; 3 of 242 trunk nets over 2.0 um (r10: 53 of 239, 81.3%; r14: 15, 93.1%), 112 of 242 by window; r18: 70 of 297 by window, 94.1% of 9,621.9 um | r16 final, ff03c1c; r18 final, f7d05ca |
 | hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff` in `make signoff`): GDS, LEF, the SS, TT and FF models, both netlists, SPEF with each SDC, the SDCs' sources, pin order; the SS model within 11.5 ps of flat timing; the SDCs stand alone, with the budget reference flip-flops of the final netlist; the trunk report is read by no tool; the GDS has no SRAM layout | r16 final, ff03c1c |
 
 **After release 1.1** (flow at the head of this checkout, not released):
-the trunk repair (fb1d513; `make trunk-repair`, run by `make route`) routes
-the trunk nets that the whole route leaves below M6 again in a scratch
-design in which every other net is held as special wiring, and puts their
-wires into the routed database. Development run r17 took r16's routed
-database through it and through the post-route stages and sign-off of
-fb1d513 (run record `runs/r17_trunk_repair.rst`; not a run of one commit):
-0 of 242 trunk nets failing (94.4% of 8,737.3 um on M6 and M7), SIGNOFF
-PASS (setup +8.38 ps, hold +7.98 ps), and every project script of that
-commit passing (`make -k signoff` ended with rc 0). The clock transition at
-SS and FF, which r17 also misses (194 and 23 clock-net pins over 45 ps), has
-been judged by `make signoff` since 4928c89 (`make report-clock
-CLOCK_CHECK=1`, seen to fail on r16's final database), so a release run of
-the head would fail on it. CI took 889 s on the landing of ff03c1c, within
-its 1,200 s aim.
+run r18 is one `make -k signoff NUM_CORES=12` from a fresh clone of f7d05ca
+with an empty build folder (3 h 0 min; run record `runs/r18_tree_windows.rst`,
+pictures `runs/mullein_dmc_route_r18(_small).png` and
+`runs/mullein_dmc_units_r18.png`). Its tree step (5ba3250) holds every net
+of the clock tree driven by a buffer to 36 ps on placement parasitics at SS
+and FF, and r18 **meets the 45 ps clock transition at SS and FF**: 0 of
+11,293 clock-net pins over (worst 41.7 ps at SS, 36.5 ps at FF; sign-off's
+35.2 ps at TT; DR-11), with setup +13.42 ps at SS and hold +7.63 ps at FF at
+sign-off. Its trunk report judges by pin window (005fe62: a shape below M6
+passes only inside 0.6 um round one of its net's pins), and its trunk
+repair routed every failing net again: 70 of 297 trunk nets still fail
+(release 1.1's run r16 by the same report: 112 of 242), and the spliced
+wires broke 18 routing rules. r18 gives **SIGNOFF FAIL** (routing and drc
+at those wires, electrical on 8 pins over 75 ps at SS that the post-route
+repair left), and `make eco-wires` fails on 2 trunk wires that the repair's
+route changed. No release is cut from r18. CI took 959 s on the landing of
+a22b0f6.
 
-Closed in the design, in releases 1.0 and 1.1: every sign-off miss of r10,
-that is routed setup, test mode, data transition, clock transition at
-typical and IR drop; in release 1.1 the post-route repair's drift (11.0 ps,
-against 39.2 ps with the whole reroute of release 1.0). Open: clock trunk
-wire below M6 in release 1.1 (DR-14; 3 of 242 nets, 0 with the trunk repair
-in r17, which no release run covers yet); clock transition over 45 ps at SS
-and FF (DR-11, which the sign-off command judges at typical only and the
-project's clock report at SS and FF); the GDS without SRAM layout and the
-figures that rest on the SRAMs' typical-only views (estimates). Each keeps
-the block from being signed off, the last as a limit of the views. The open
-items with their figures are listed in `signoff/pending` and in the
-integration notes, section 14.
+Closed in the design: in releases 1.0 and 1.1 every sign-off miss of r10
+(routed setup, test mode, data transition, clock transition at typical, IR
+drop) and, in release 1.1, the post-route repair's drift; in run r18, not
+yet in a release, the clock transition at SS and FF (DR-11). Open: clock
+trunk wire below M6 outside pin windows (DR-14; 70 of 297 nets in r18, two
+attempts by window); the routing, DRC and data-slew misses and the changed
+trunk wires of r18, which the trunk repair by window and the post-route
+repair brought in; no release run that covers the clock tree step; the GDS
+without SRAM layout and the figures that rest on the SRAMs' typical-only
+views (estimates). The open items with their figures are listed in
+`signoff/pending` and in the integration notes, section 14.
 
 ## Building and testing
 
@@ -155,10 +157,12 @@ cut and another one flip-flop short.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make report-timing` (`TIMING_PROPAGATED=1` after the tree),
 `make report-clock` (latency, skew and clock transition, one corner a
-session; with `CLOCK_CHECK=1`, as `make signoff` runs it on the final
-database, it fails where a clock-net pin is over 45 ps), `make trunk-report` (clock trunk wire by layer on a routed
-database, with its bad input), `make trunk-repair` (the trunk repair on
-`5_route.odb`, once for each detailed route), `make cell-count` (instances, area and
+session, with each clock net's driver, loads, capacitance, wire and
+transition; with `CLOCK_CHECK=1`, as `make signoff` runs it on the final
+database, it fails where a clock-net pin is over 45 ps), `make trunk-report`
+(clock trunk wire by clock and layer on a routed database, judged by pin
+window, with its bad input), `make trunk-repair` (the trunk repair on
+`5_route.odb`, once for each detailed route, in up to four rounds), `make cell-count` (instances, area and
 threshold-voltage shares by stage), `make picture`, `make picture-units`
 (placed cells coloured by unit), `make model`, and `make eco` (one more
 post-route repair round on a variant's filled database). `make final` runs
