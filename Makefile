@@ -92,9 +92,12 @@ trunk-repair:
 # The post-route repair runs between the fill and the final report, once for
 # each routed database: extraction in a session of its own, the repair, its
 # detailed route, and threshold swaps on its final wires; with nothing to
-# repair they leave the fill as it is
+# repair they leave the fill as it is. Where the swaps leave a setup or slew
+# miss, the stages run once more on the repaired wires (6_eco_again.todo),
+# and make eco-wires still compares the final wires with those before the
+# first round
 ECO_STAGES = \
-	rm -f $(RESULTS)/6_eco_route.todo $(RESULTS)/6_eco_unreached.txt && \
+	rm -f $(RESULTS)/6_eco_route.todo $(RESULTS)/6_eco_unreached.txt $(RESULTS)/6_eco_again.todo && \
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract && \
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	$(MAKE) --no-print-directory eco-route && \
@@ -106,6 +109,9 @@ final: route
 	if [ ! $(RESULTS)/6_eco.done -nt $(RESULTS)/5_route.odb ]; then \
 	    cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_eco_input.odb && \
 	    $(ECO_STAGES) && \
+	    if [ -f $(RESULTS)/6_eco_again.todo ]; then \
+	        cat $(RESULTS)/6_eco_again.todo && $(ECO_STAGES); \
+	    fi && \
 	    touch $(RESULTS)/6_eco.done; \
 	fi
 	$(ORFS) finish

@@ -37,3 +37,15 @@ if {[sta::endpoint_violation_count max] + [sta::max_slew_violation_count] == 0} 
 
 set swaps [routed_vt_swap $swap_list]
 report_swap "After the threshold swaps ($swaps cells, listed for flow/apply_swaps.tcl)"
+
+# Misses that the swaps leave (a slew pin whose driver has no stronger
+# threshold left: 15 pins over the target in run r18, 8 of them over the
+# sign-off limit) ask for one more round of the repair on these wires, in
+# which they get new or resized cells; make final reads the marker
+set left [expr {[sta::endpoint_violation_count max] + [sta::max_slew_violation_count]}]
+if {$left > 0} {
+    set marker [open $::env(RESULTS_DIR)/6_eco_again.todo w]
+    puts $marker "[sta::endpoint_violation_count max] setup and [sta::max_slew_violation_count] slew misses after the swaps"
+    close $marker
+    utl::warn FLW 948 "[sta::endpoint_violation_count max] setup and [sta::max_slew_violation_count] slew misses left after the swaps: one more repair round"
+}
