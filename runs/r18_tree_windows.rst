@@ -368,8 +368,37 @@ stands for release 1.1.
                                read by no tool, is recorded as FAIL
    ==========================  =============================================================
 
-9 Attempts and what stands
-==========================
+9 One more post-route repair round (r19)
+========================================
+
+Development run r19 took r18's build folder (copied with its dates) through
+``make eco NUM_CORES=8`` in a clone of f7d05ca, one more round of the
+post-route repair on r18's final wires, and then ``make -k signoff``
+(01:00 to about 01:50 UTC). The round added or changed 93 cells for the
+pins that the swaps had left, routed 251 nets again with every one of the
+297 trunk wires held, and found no setup or slew miss on its final wires:
+
+.. code-block:: text
+
+   [INFO FLW-0940] 93 new or changed instances, 132680 held in place
+   [INFO FLW-0941] 265 nets touched, wires of 251 destroyed
+   [INFO FLW-0974] 297 trunk wires held for the detailed route
+   [INFO FLW-0947] no setup or slew miss on the final wires, the routed database stands
+   PASS  electrical   13 of 13 items passed, 379 s
+   FAIL  drc          3 of 5 items passed, 608 s
+   FAIL  routing      5 of 10 items passed, 897 s
+   SIGNOFF FAIL mullein_dmc (not signed off): 26 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at sign-off fell to +0.23 ps at SS (r18: +13.42 ps) and hold stood at
++10.0 ps; the routing check reads 17 violations and the DRC check the same
+3 markers, all at the trunk repair's wires. A second round clears the data
+slew miss, and the flow after r18 runs it when the swaps leave a miss
+(``6_eco_again.todo``); that trigger has not run in a flow run. r19's
+``make eco`` copied r18's final database as the repair's input, so its
+``make eco-wires`` compares the second round alone.
+
+10 Attempts and what stands
+===========================
 
 - Clock transition at SS and FF: met in r18 at the first attempt (the tree
   held net by net). It rests on one run; the port skew it left (53.0 ps of
@@ -381,11 +410,12 @@ stands for release 1.1.
   (planning again from the spliced database), probed on r16's routed
   database only, went from 65 to 55 in three rounds. No third attempt ran.
 - Sign-off: the electrical miss (8 pins at SS) comes from slew that the
-  post-route route raised where the swaps have no stronger cell; the flow
-  has no step for it after the route. The routing and DRC misses come from
-  the trunk repair (section 5).
+  post-route route raised where the swaps have no stronger cell; one more
+  repair round cleared it in r19 (section 9), at the cost of setup
+  (+0.23 ps). The routing and DRC misses come from the trunk repair
+  (section 5) and stand in r19.
 
-10 Not run or not checked
+11 Not run or not checked
 =========================
 
 - No ``signoff run --release`` ran: r18 is not signed off.

@@ -110,6 +110,8 @@ router's own count of violations at its end.
          tree by net            repair
    r18   f7d05ca, one commit,   sign-off,    +13.42    0.0         +7.6       n/a          18     16,297      r18_tree_windows.rst
          tree by net            extracted
+   r19   f7d05ca, make eco on   sign-off,    +0.23     0.0         +10.0      n/a          17     16,299      r18_tree_windows.rst
+         r18's final wires      extracted
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their
@@ -142,4 +144,7 @@ and 18 routing violations, and 8 pins stayed over the data slew limit at SS,
 so sign-off fails (routing, drc, electrical) and no release is cut from it;
 its detailed-route row is the extraction before the post-route repair (0
 router violations), and its sign-off row counts the sign-off command's 18
-routing violations (run record r18).
+routing violations (run record r18). r19 is r18's build folder through one
+more post-route repair round (``make eco``) and ``make -k signoff`` of the
+same commit: the data slew miss cleared, routing and DRC at the trunk
+repair's wires stand (run record r18, section 9).

@@ -100,8 +100,12 @@ repair routed every failing net again: 70 of 297 trunk nets still fail
 wires broke 18 routing rules. r18 gives **SIGNOFF FAIL** (routing and drc
 at those wires, electrical on 8 pins over 75 ps at SS that the post-route
 repair left), and `make eco-wires` fails on 2 trunk wires that the repair's
-route changed. No release is cut from r18. CI took 959 s on the landing of
-a22b0f6.
+route changed. One more post-route repair round on r18's wires
+(development run r19, in the same record) cleared the slew miss (setup
++0.23 ps), and the flow now runs that round when the swaps leave a miss,
+which no flow run has covered yet; r19's routing and DRC misses, at the
+trunk repair's wires, stand. No release is cut from r18. CI took 959 s on
+the landing of a22b0f6.
 
 Closed in the design: in releases 1.0 and 1.1 every sign-off miss of r10
 (routed setup, test mode, data transition, clock transition at typical, IR
