@@ -419,6 +419,9 @@ slew miss, and the flow after r18 runs it when the swaps leave a miss
 =========================
 
 - No ``signoff run --release`` ran: r18 is not signed off.
+- r19's project scripts after its sign-off (scan, trunk report, eco-wires,
+  clock report, hand-off) were still running when this record was written
+  and are not read here.
 - The trunk repair's attempt 2 ran on r16's routed database only, not in a
   flow run; its rounds are not in the flow.
 - The aims of the specification's clock section rest on r16's clock nets
