@@ -25,7 +25,7 @@ ORFS = $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan place cts route trunk-repair final eco eco-route eco-wires gds views signoff signoff-run scan-sim-final report-clock-final trunk-report trunk-report-test report-clock model ci ci-function ci-layout ci-flow ci-check-flow ci-check-targets ci-early \
+.PHONY: all synth floorplan place cts route trunk-repair trunk-mend final eco eco-route eco-wires gds views signoff signoff-run scan-sim-final report-clock-final trunk-report trunk-report-test report-clock model ci ci-function ci-layout ci-flow ci-check-flow ci-check-targets ci-early \
         check-flow check-flow-test check-flow-run check-targets check-targets-test check-targets-run cell-count report-timing picture picture-units \
         fourstate fourstate-test scan-netlist scan-sim scan-sim-test
 
@@ -55,15 +55,20 @@ route: cts
 
 # Trunk nets that the whole-design route left with wire or vias below M6
 # outside their pin windows are routed again over M6 and M7 in a scratch
-# design in which every other net is held as special wiring, and their new
-# wires are put into 5_route.odb (flow/trunk_repair_scratch.tcl); once for
-# each detailed route. Where a scratch route ends with violations, the nets
-# that they name keep their routed wires and the others are routed in a new
-# scratch design, for up to four rounds. A pin window is the pin's box grown by TRUNK_WINDOW_UM
-# on each side (specification, clock trunks), the figure that the trunk
-# report judges by.
+# design in which every other net is held as special wiring and M2 to M5
+# are open only in the windows, parted where two meet
+# (flow/trunk_repair_plan.tcl, flow/trunk_repair_scratch.tcl). A net whose
+# scratch route ends in a violation keeps its routed wire. The new wires are
+# put into 5_route.odb (flow/trunk_repair_splice.tcl). The router's rule
+# check then runs strip by strip over the die (flow/trunk_repair_check.tcl):
+# after its first pass the neighbours that it names are routed again round
+# the new trunk wires (flow/trunk_repair_mend.tcl), and in up to four more
+# passes each spliced net that it names gets its old wire back; once for
+# each detailed route. A pin window is the pin's box grown by
+# TRUNK_WINDOW_UM on each side (specification, clock trunks), the figure
+# that the trunk report judges by.
 TRUNK_WINDOW_UM := 0.6
-TRUNK_REPAIR_ROUNDS := 1 2 3 4
+TRUNK_CHECK_STRIPS := 1 2 3 4
 TRUNK_REPAIR = $(RESULTS)/trunk_repair
 
 trunk-repair:
@@ -72,22 +77,42 @@ trunk-repair:
 	    cp $(RESULTS)/5_route.odb $(TRUNK_REPAIR)/5_route_input.odb && \
 	    export TRUNK_REPAIR_WORK=$(TRUNK_REPAIR) TRUNK_WINDOW=$(TRUNK_WINDOW_UM) \
 	        TRUNK_REPAIR_ODB=$(TRUNK_REPAIR)/5_route_input.odb TRUNK_REPAIR_OUT=$(RESULTS)/5_route.odb && \
-	    for round in $(TRUNK_REPAIR_ROUNDS); do \
-	        rm -f $(TRUNK_REPAIR)/scratch.def $(TRUNK_REPAIR)/drc.rpt && \
-	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_plan.tcl RUN_LOG_NAME_STEM=5_4_trunk_plan_$$round || exit 1; \
-	        [ -f $(TRUNK_REPAIR)/scratch.def ] || break; \
-	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_scratch.tcl RUN_LOG_NAME_STEM=5_4_trunk_scratch_$$round || exit 1; \
-	        [ -f $(TRUNK_REPAIR)/kept.txt ] || break; \
-	        cat $(TRUNK_REPAIR)/kept.txt >> $(TRUNK_REPAIR)/exclude.txt && rm $(TRUNK_REPAIR)/kept.txt; \
-	    done && \
-	    if [ -f $(TRUNK_REPAIR)/routes.tcl ]; then \
-	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_splice.tcl RUN_LOG_NAME_STEM=5_4_trunk_splice; \
+	    $(ORFS) run RUN_SCRIPT=flow/trunk_repair_plan.tcl RUN_LOG_NAME_STEM=5_4_trunk_plan && \
+	    if [ -f $(TRUNK_REPAIR)/scratch.def ]; then \
+	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_scratch.tcl RUN_LOG_NAME_STEM=5_4_trunk_scratch && \
+	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_splice.tcl RUN_LOG_NAME_STEM=5_4_trunk_splice && \
+	        for check in 1 2 3 4 5; do \
+	            mode=$$([ $$check = 1 ] && echo list || echo revert); \
+	            for strip in $(TRUNK_CHECK_STRIPS); do \
+	                TRUNK_REPAIR_CHECK=$$check TRUNK_REPAIR_STRIP=$$strip TRUNK_REPAIR_STRIPS=$(words $(TRUNK_CHECK_STRIPS)) \
+	                    TRUNK_REPAIR_MODE=$$mode $(ORFS) run RUN_SCRIPT=flow/trunk_repair_check.tcl \
+	                    RUN_LOG_NAME_STEM=5_4_trunk_check_$${check}_$$strip || exit 1; \
+	            done; \
+	            if [ $$check = 1 ]; then \
+	                [ ! -f $(TRUNK_REPAIR)/marks.txt ] || $(MAKE) --no-print-directory trunk-mend || exit 1; \
+	            elif [ ! -f $(TRUNK_REPAIR)/check_$${check}_named ]; then \
+	                touch $(TRUNK_REPAIR)/check_clean; break; \
+	            fi; \
+	        done && \
+	        [ -f $(TRUNK_REPAIR)/check_clean ]; \
 	    else \
-	        echo "trunk repair: no clean scratch route in $(words $(TRUNK_REPAIR_ROUNDS)) rounds, no trunk wire replaced"; \
+	        echo "trunk repair: no trunk net outside its pin windows, no trunk wire replaced"; \
 	        cp $(TRUNK_REPAIR)/5_route_input.odb $(RESULTS)/5_route.odb; \
 	    fi && \
 	    touch $(RESULTS)/5_4_trunks.done; \
 	fi
+
+# The neighbours that the first pass of the trunk repair's check names are
+# routed again; an attempt that stops with DRT-1231 lists the pins for the
+# next, as make eco-route does
+trunk-mend:
+	for attempt in 1 2 3 4; do \
+	    if $(ORFS) run RUN_SCRIPT=flow/trunk_repair_mend.tcl RUN_LOG_NAME_STEM=5_4_trunk_mend_$$attempt; then exit 0; fi; \
+	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_4_trunk_mend_$$attempt.log); \
+	    test -n "$$pins" || exit 1; \
+	    echo "$$pins" >> $(TRUNK_REPAIR)/mend_unreached.txt; \
+	done; \
+	exit 1
 
 # The post-route repair runs between the fill and the final report, once for
 # each routed database: extraction in a session of its own, the repair, its

@@ -1270,11 +1270,20 @@ takes a lower layer where it costs the same wire without the via stacks.
 After the detailed route, every trunk net with a shape below M6 outside its
 windows is routed again in a scratch design in which every other net is
 held as special wiring and M2 to M5 are closed outside the windows, and its
-new wire is put into the routed database (the trunk repair). The scratch
-route stops at 20 iterations; the nets that its remaining violations name
-keep their routed wires, and the others are routed once more in a new
-scratch design without them, for up to four rounds. A net kept so fails the
-trunk report and is listed.
+new wire is put into the routed database (the trunk repair). Two windows
+that meet are parted first: each is cut back to its own side of the middle
+of the gap between the two pins' boxes, along the axis on which they lie
+further apart, 0.01 um short of it (pins less than 0.3 um apart are not
+parted), so that no open stretch of M2 to M5 joins two windows. The scratch
+route stops at 20 iterations; a net that its remaining violations name
+keeps its routed wire. Special wiring does not carry every spacing rule of
+a routed wire, so after the splice the detailed router's rule check runs
+over the die in four strips: the signal nets that its markers name beside a
+spliced trunk net lose their wires and are routed again round the held
+trunk wires, a spliced net that a marker names beside another trunk net
+gets its routed wire back, and further passes of the check give every
+spliced net that they still name its routed wire back, until a pass names
+none. A net kept so fails the trunk report and is listed.
 
 Extraction raises the transition of the leaves behind the queue entries'
 clock gates by up to 40% over the placement estimate (r10: 36 ps estimated,

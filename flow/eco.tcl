@@ -168,20 +168,37 @@ check_placement -verbose
 # Rerouting
 # ============================================================================
 
-# Every net on a new, resized, moved or rewired instance, and every net that
-# a removed instance was on, loses its wires and is routed again
+# Every net on a new, resized or moved instance, and every net that a
+# removed instance was on, loses its wires and is routed again. Of an
+# instance that only had a pin rewired (same cell, place and orientation),
+# only that pin's nets before and after are: in r18 a hold buffer on a clock
+# gate's enable took the wires of the gate's clock input and output, two
+# trunk nets, with it
 set touched [dict create]
 foreach name $changed {
     set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        foreach {pin net} [lindex [instance_signature $inst] 3] {
-            dict set touched $net 1
+    set now [expr {$inst eq "NULL" ? "" : [instance_signature $inst]}]
+    set was [expr {[dict exists $before $name] ? [dict get $before $name] : ""}]
+    if {$now ne "" && $was ne "" && [lrange $now 0 2] eq [lrange $was 0 2]} {
+        set now_pins [lindex $now 3]
+        set was_pins [lindex $was 3]
+        foreach {pin net} $now_pins {
+            if {![dict exists $was_pins $pin] || [dict get $was_pins $pin] ne $net} {
+                dict set touched $net 1
+            }
         }
+        foreach {pin net} $was_pins {
+            if {![dict exists $now_pins $pin] || [dict get $now_pins $pin] ne $net} {
+                dict set touched $net 1
+            }
+        }
+        continue
     }
-    if {[dict exists $before $name]} {
-        foreach {pin net} [lindex [dict get $before $name] 3] {
-            dict set touched $net 1
-        }
+    foreach {pin net} [lindex $now 3] {
+        dict set touched $net 1
+    }
+    foreach {pin net} [lindex $was 3] {
+        dict set touched $net 1
     }
 }
 dict for {before_name unused} $before {

@@ -25,38 +25,7 @@ set reports $::env(REPORTS_DIR)
 # Pins that the router could not reach
 # ============================================================================
 
-set unreached 0
-if {[file exists $results/6_eco_unreached.txt]} {
-    set file [open $results/6_eco_unreached.txt]
-    set names [lsort -unique [split [string trim [read $file]] \n]]
-    close $file
-    foreach name $names {
-        set cut [string last / $name]
-        set inst_name [string range $name 0 [expr {$cut - 1}]]
-        set term_name [string range $name [expr {$cut + 1}] end]
-        if {$inst_name eq "PIN"} {
-            set bterm [$block findBTerm $term_name]
-            set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-        } else {
-            set inst [$block findInst $inst_name]
-            set net "NULL"
-            if {$inst ne "NULL"} {
-                set iterm [$inst findITerm $term_name]
-                if {$iterm ne "NULL"} {
-                    set net [$iterm getNet]
-                }
-            }
-        }
-        if {$net eq "NULL"} {
-            utl::error FLW 975 "pin $name of the router's DRT-1231 is not in the database"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr unreached
-            utl::info FLW 976 "[$net getName]: wire destroyed, its pin $name had no access point"
-        }
-    }
-}
+set unreached [destroy_unreached $block $results/6_eco_unreached.txt]
 
 # ============================================================================
 # Route

@@ -22,22 +22,8 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set margin [expr {round($::env(TRUNK_WINDOW) * $dbu)}]
 
-# Nets that an earlier scratch route could not route clean (their kept.txt,
-# gathered in exclude.txt) keep their wires
-set exclude [dict create]
-if {[file exists $work/exclude.txt]} {
-    set file [open $work/exclude.txt]
-    foreach name [split [string trim [read $file]] \n] {
-        dict set exclude $name 1
-    }
-    close $file
-}
-
 set plan {}
 foreach net [trunk_nets $block] {
-    if {[dict exists $exclude [$net getName]]} {
-        continue
-    }
     set runs [trunk_outside_shapes $net $margin]
     if {[llength $runs] == 0} {
         continue
@@ -55,7 +41,7 @@ set out [open $work/plan.tcl w]
 puts $out "# Trunk nets to route again: {net runs windows} (flow/trunk_repair_plan.tcl)"
 puts $out [list set plan $plan]
 close $out
-utl::info FLW 992 "trunk repair: [llength $plan] trunk nets with wire below M6 outside their $::env(TRUNK_WINDOW) um pin windows to route, [dict size $exclude] left as routed"
+utl::info FLW 992 "trunk repair: [llength $plan] trunk nets with wire below M6 outside their $::env(TRUNK_WINDOW) um pin windows to route"
 if {[llength $plan] > 0} {
     write_def $work/scratch.def
 }

@@ -185,3 +185,31 @@ proc hold_special {net} {
     odb::dbWire_destroy $wire
     return $count
 }
+
+# Files that carry the trunk repair's results between its sessions: a Tcl
+# file that sets one variable, under a comment, and a file of names, one a
+# line
+proc write_setting {path comment name value} {
+    set out [open $path w]
+    puts $out "# $comment"
+    puts $out [list set $name $value]
+    close $out
+}
+
+proc write_names {path names} {
+    set out [open $path w]
+    puts $out [join $names \n]
+    close $out
+}
+
+proc read_names {path} {
+    set file [open $path]
+    set names {}
+    foreach name [split [string trim [read $file]] \n] {
+        if {$name ne ""} {
+            lappend names $name
+        }
+    }
+    close $file
+    return $names
+}

@@ -226,3 +226,45 @@ proc foreach_path_shape {wire var body} {
         }
     }
 }
+
+# Pins that the detailed router stopped on with DRT-1231 (no access point),
+# one inst/term or PIN/port a line in file, as the make rules gather them
+# from the router's log: each one's net loses its wire, so that the next
+# attempt routes it again from its guide. Returns the number of wires
+# destroyed; no file, none.
+proc destroy_unreached {block file} {
+    set destroyed 0
+    if {![file exists $file]} {
+        return 0
+    }
+    set handle [open $file]
+    set names [lsort -unique [split [string trim [read $handle]] \n]]
+    close $handle
+    foreach name $names {
+        set cut [string last / $name]
+        set inst_name [string range $name 0 [expr {$cut - 1}]]
+        set term_name [string range $name [expr {$cut + 1}] end]
+        if {$inst_name eq "PIN"} {
+            set bterm [$block findBTerm $term_name]
+            set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+        } else {
+            set inst [$block findInst $inst_name]
+            set net "NULL"
+            if {$inst ne "NULL"} {
+                set iterm [$inst findITerm $term_name]
+                if {$iterm ne "NULL"} {
+                    set net [$iterm getNet]
+                }
+            }
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 975 "pin $name of the router's DRT-1231 is not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+            utl::info FLW 976 "[$net getName]: wire destroyed, its pin $name had no access point"
+        }
+    }
+    return $destroyed
+}

@@ -1,0 +1,132 @@
+# ============================================================================
+# trunk_repair_check.tcl
+# The router's rule check on the spliced trunk wires
+# ============================================================================
+
+# The scratch session sees every other net as special wiring, which does not
+# carry every spacing rule of a routed wire: in r18 its clean routes broke
+# 18 routing rules once spliced in (corner spacing on M3 to M5 and
+# end-of-line spacing on M4, each between a spliced trunk net and a
+# neighbour). Here the detailed router's own rule check runs over one
+# vertical strip of the die (TRUNK_REPAIR_STRIP of TRUNK_REPAIR_STRIPS, each
+# 1 um wider on both sides), and each spliced net that one of its markers
+# names gets its wire from the whole-design route back. Over the whole die
+# at once the check took 31 GB and was stopped for want of memory, and a
+# second check in the same session, after 24 nets had their old wires back,
+# wrote a report of the same size as the first, so each strip is a session
+# of its own, and the make rule runs the strips again until a whole pass names
+# no spliced net. A net given its old wire back can meet another spliced
+# net's new wire, which the next pass finds. This decides which new wires
+# the design keeps; it is not the sign-off check, which runs on the final
+# database as always. The check also marks shapes that no spliced net is
+# part of; the routed database had those before the splice, and they are
+# counted, not acted on.
+
+source [file join [file dirname [info script]] straps.tcl]
+source [file join [file dirname [info script]] trunk_runs.tcl]
+
+set work   $::env(TRUNK_REPAIR_WORK)
+set check  $::env(TRUNK_REPAIR_CHECK)
+set strip  $::env(TRUNK_REPAIR_STRIP)
+set strips $::env(TRUNK_REPAIR_STRIPS)
+source $work/old_wires.tcl
+set spliced [dict create]
+foreach name [read_names $work/spliced.txt] {
+    dict set spliced $name 1
+}
+read_db $::env(TRUNK_REPAIR_OUT)
+set block [ord::get_db_block]
+
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {([$die dx] + $strips - 1) / $strips}]
+set x0 [expr {[$die xMin] + ($strip - 1) * $width - $dbu}]
+set x1 [expr {[$die xMin] + $strip * $width + $dbu}]
+set report $work/check_${check}_$strip.rpt
+file delete -force $report
+drt::check_drc -box [list $x0 [$die yMin] $x1 [$die yMax]] -output_file $report -marker_name trunk_check
+if {![file exists $report]} {
+    utl::error FLW 984 "trunk repair: the router's check wrote no report ($report)"
+}
+
+# Nets that each marker names
+set markers {}
+set file [open $report]
+set current ""
+set open 0
+foreach line [split [read $file] \n] {
+    if {[string match "violation type*" $line]} {
+        if {$open} {
+            lappend markers $current
+        }
+        set current {}
+        set open 1
+    } elseif {[regexp {^\s*srcs:} $line]} {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            lappend current $name
+        }
+    }
+}
+if {$open} {
+    lappend markers $current
+}
+close $file
+
+set named [dict create]
+set other 0
+foreach marker $markers {
+    set hit 0
+    foreach name $marker {
+        if {[dict exists $spliced $name]} {
+            dict set named $name 1
+            set hit 1
+        }
+    }
+    if {!$hit} {
+        incr other
+    }
+}
+utl::info FLW 985 "trunk repair: check $check, strip $strip of $strips, [llength $markers] markers, [dict size $named] spliced nets named, $other markers that name no spliced net"
+
+# In the first pass (TRUNK_REPAIR_MODE list) the markers that name a
+# spliced net are only written down, for flow/trunk_repair_mend.tcl, which
+# routes the neighbours again; in the later passes the nets named get their
+# old wires back
+set mode [expr {[info exists ::env(TRUNK_REPAIR_MODE)] ? $::env(TRUNK_REPAIR_MODE) : "revert"}]
+if {$mode eq "list"} {
+    set out [open $work/marks.txt a]
+    foreach marker $markers {
+        foreach name $marker {
+            if {[dict exists $spliced $name]} {
+                puts $out [list $marker]
+                break
+            }
+        }
+    }
+    close $out
+    set named [dict create]
+}
+dict for {name unused} $named {
+    wire_from_names $block [$block findNet $name] [dict get $old_wires $name]
+    dict unset spliced $name
+    utl::info FLW 986 "trunk repair: $name gets its routed wire back"
+}
+write_names $work/spliced.txt [dict keys $spliced]
+set out [open $work/reverted.txt a]
+foreach name [dict keys $named] {
+    puts $out $name
+}
+close $out
+
+set margin [expr {round($::env(TRUNK_WINDOW) * $dbu)}]
+set failing 0
+foreach net [trunk_nets $block] {
+    if {[llength [trunk_outside_shapes $net $margin]] > 0} {
+        incr failing
+    }
+}
+utl::info FLW 987 "trunk repair: check $check, strip $strip, [dict size $spliced] spliced trunk wires stand, $failing trunk nets with wire below M6 outside their $::env(TRUNK_WINDOW) um pin windows"
+if {[dict size $named] > 0} {
+    write_db $::env(TRUNK_REPAIR_OUT)
+    close [open $work/check_${check}_named w]
+}

@@ -166,7 +166,7 @@ transition; with `CLOCK_CHECK=1`, as `make signoff` runs it on the final
 database, it fails where a clock-net pin is over 45 ps), `make trunk-report`
 (clock trunk wire by clock and layer on a routed database, judged by pin
 window, with its bad input), `make trunk-repair` (the trunk repair on
-`5_route.odb`, once for each detailed route, in up to four rounds), `make cell-count` (instances, area and
+`5_route.odb`, once for each detailed route: windows that meet parted, and the router's rule check after the splice), `make cell-count` (instances, area and
 threshold-voltage shares by stage), `make picture`, `make picture-units`
 (placed cells coloured by unit), `make model`, and `make eco` (one more
 post-route repair round on a variant's filled database). `make final` runs
