@@ -60,13 +60,14 @@ route: cts
 # (flow/trunk_repair_plan.tcl, flow/trunk_repair_scratch.tcl). A net whose
 # scratch route ends in a violation keeps its routed wire. The new wires are
 # put into 5_route.odb (flow/trunk_repair_splice.tcl). The router's rule
-# check then runs strip by strip over the die (flow/trunk_repair_check.tcl):
-# after its first pass the neighbours that it names are routed again round
-# the new trunk wires (flow/trunk_repair_mend.tcl), and in up to four more
-# passes each spliced net that it names gets its old wire back; once for
-# each detailed route. A pin window is the pin's box grown by
-# TRUNK_WINDOW_UM on each side (specification, clock trunks), the figure
-# that the trunk report judges by.
+# check then runs strip by strip over the die (flow/trunk_repair_check.tcl),
+# and the nets that it marks beside a changed net are routed again round
+# the held trunk wires (flow/trunk_repair_mend.tcl), in up to four passes
+# of the check; where the fourth still marks a changed net, the routed
+# database stands without the repair; once for each detailed route. A pin
+# window is the pin's box grown by TRUNK_WINDOW_UM on each side
+# (specification, clock trunks), the figure that the trunk report judges
+# by.
 TRUNK_WINDOW_UM := 0.6
 TRUNK_CHECK_STRIPS := 1 2 3 4
 TRUNK_REPAIR = $(RESULTS)/trunk_repair
@@ -81,20 +82,20 @@ trunk-repair:
 	    if [ -f $(TRUNK_REPAIR)/scratch.def ]; then \
 	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_scratch.tcl RUN_LOG_NAME_STEM=5_4_trunk_scratch && \
 	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_splice.tcl RUN_LOG_NAME_STEM=5_4_trunk_splice && \
-	        for check in 1 2 3 4 5; do \
-	            mode=$$([ $$check = 1 ] && echo list || echo revert); \
+	        for check in 1 2 3 4; do \
 	            for strip in $(TRUNK_CHECK_STRIPS); do \
 	                TRUNK_REPAIR_CHECK=$$check TRUNK_REPAIR_STRIP=$$strip TRUNK_REPAIR_STRIPS=$(words $(TRUNK_CHECK_STRIPS)) \
-	                    TRUNK_REPAIR_MODE=$$mode $(ORFS) run RUN_SCRIPT=flow/trunk_repair_check.tcl \
+	                    $(ORFS) run RUN_SCRIPT=flow/trunk_repair_check.tcl \
 	                    RUN_LOG_NAME_STEM=5_4_trunk_check_$${check}_$$strip || exit 1; \
 	            done; \
-	            if [ $$check = 1 ]; then \
-	                [ ! -f $(TRUNK_REPAIR)/marks.txt ] || $(MAKE) --no-print-directory trunk-mend || exit 1; \
-	            elif [ ! -f $(TRUNK_REPAIR)/check_$${check}_named ]; then \
-	                touch $(TRUNK_REPAIR)/check_clean; break; \
-	            fi; \
+	            if [ ! -f $(TRUNK_REPAIR)/marks_$$check.txt ]; then touch $(TRUNK_REPAIR)/check_clean; break; fi; \
+	            [ $$check = 4 ] || TRUNK_REPAIR_CHECK=$$check $(MAKE) --no-print-directory trunk-mend || exit 1; \
 	        done && \
-	        [ -f $(TRUNK_REPAIR)/check_clean ]; \
+	        if [ ! -f $(TRUNK_REPAIR)/check_clean ]; then \
+	            echo "trunk repair: the router's check still marks changed nets after 3 mends, the routed database stands without the repair" | \
+	                tee $(TRUNK_REPAIR)/abandoned.txt; \
+	            cp $(TRUNK_REPAIR)/5_route_input.odb $(RESULTS)/5_route.odb; \
+	        fi; \
 	    else \
 	        echo "trunk repair: no trunk net outside its pin windows, no trunk wire replaced"; \
 	        cp $(TRUNK_REPAIR)/5_route_input.odb $(RESULTS)/5_route.odb; \
@@ -102,13 +103,14 @@ trunk-repair:
 	    touch $(RESULTS)/5_4_trunks.done; \
 	fi
 
-# The neighbours that the first pass of the trunk repair's check names are
-# routed again; an attempt that stops with DRT-1231 lists the pins for the
-# next, as make eco-route does
+# The nets that a pass of the trunk repair's check marks are routed again
+# (TRUNK_REPAIR_CHECK names the pass); an attempt that stops with DRT-1231
+# lists the pins for the next, as make eco-route does
 trunk-mend:
 	for attempt in 1 2 3 4; do \
-	    if $(ORFS) run RUN_SCRIPT=flow/trunk_repair_mend.tcl RUN_LOG_NAME_STEM=5_4_trunk_mend_$$attempt; then exit 0; fi; \
-	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_4_trunk_mend_$$attempt.log); \
+	    log=5_4_trunk_mend_$${TRUNK_REPAIR_CHECK}_$$attempt; \
+	    if $(ORFS) run RUN_SCRIPT=flow/trunk_repair_mend.tcl RUN_LOG_NAME_STEM=$$log; then exit 0; fi; \
+	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/$$log.log); \
 	    test -n "$$pins" || exit 1; \
 	    echo "$$pins" >> $(TRUNK_REPAIR)/mend_unreached.txt; \
 	done; \

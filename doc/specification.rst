@@ -1278,12 +1278,15 @@ parted), so that no open stretch of M2 to M5 joins two windows. The scratch
 route stops at 20 iterations; a net that its remaining violations name
 keeps its routed wire. Special wiring does not carry every spacing rule of
 a routed wire, so after the splice the detailed router's rule check runs
-over the die in four strips: the signal nets that its markers name beside a
-spliced trunk net lose their wires and are routed again round the held
-trunk wires, a spliced net that a marker names beside another trunk net
-gets its routed wire back, and further passes of the check give every
-spliced net that they still name its routed wire back, until a pass names
-none. A net kept so fails the trunk report and is listed.
+over the die in four strips, and every net that one of its markers names
+beside a net that the repair changed is routed again round the held trunk
+wires: a signal net always, and of the trunk nets in a marker between trunk
+nets, those that were not spliced (or all but one). No old wire is put
+back, since the scratch route may have laid new wires where it ran. The
+check runs again after each such mend, up to four passes; where the fourth
+still marks a changed net, the routed database stands without the repair.
+A trunk net that keeps its routed wire, or that is routed again in the
+routed database, is judged by the trunk report as any other and listed.
 
 Extraction raises the transition of the leaves behind the queue entries'
 clock gates by up to 40% over the placement estimate (r10: 36 ps estimated,

@@ -9,18 +9,18 @@
 # end-of-line spacing on M4, each between a spliced trunk net and a
 # neighbour). Here the detailed router's own rule check runs over one
 # vertical strip of the die (TRUNK_REPAIR_STRIP of TRUNK_REPAIR_STRIPS, each
-# 1 um wider on both sides), and each spliced net that one of its markers
-# names gets its wire from the whole-design route back. Over the whole die
-# at once the check took 31 GB and was stopped for want of memory, and a
-# second check in the same session, after 24 nets had their old wires back,
-# wrote a report of the same size as the first, so each strip is a session
-# of its own, and the make rule runs the strips again until a whole pass names
-# no spliced net. A net given its old wire back can meet another spliced
-# net's new wire, which the next pass finds. This decides which new wires
-# the design keeps; it is not the sign-off check, which runs on the final
-# database as always. The check also marks shapes that no spliced net is
-# part of; the routed database had those before the splice, and they are
-# counted, not acted on.
+# 1 um wider on both sides) and writes down each marker that names a net
+# that the trunk repair changed (changed.txt: the spliced nets, and the nets
+# that flow/trunk_repair_mend.tcl routed again), for the mend that follows.
+# Over the whole die at once the check took 31 GB and was stopped for want
+# of memory, and a second check in the same session, after 24 nets had
+# their old wires back, wrote a report of the same size as the first, so
+# each strip is a session of its own. This decides what the trunk repair
+# mends; it is not the sign-off check, which runs on the final database as
+# always. The check also marks shapes of nets that the repair did not
+# change: on r18's routed database before the splice it marked 189, 269 and
+# 160 in the first three strips, and after it 189, 268 and 155 that named
+# no spliced net. Those are counted, not acted on.
 
 source [file join [file dirname [info script]] straps.tcl]
 source [file join [file dirname [info script]] trunk_runs.tcl]
@@ -29,10 +29,9 @@ set work   $::env(TRUNK_REPAIR_WORK)
 set check  $::env(TRUNK_REPAIR_CHECK)
 set strip  $::env(TRUNK_REPAIR_STRIP)
 set strips $::env(TRUNK_REPAIR_STRIPS)
-source $work/old_wires.tcl
-set spliced [dict create]
-foreach name [read_names $work/spliced.txt] {
-    dict set spliced $name 1
+set changed [dict create]
+foreach name [read_names $work/changed.txt] {
+    dict set changed $name 1
 }
 read_db $::env(TRUNK_REPAIR_OUT)
 set block [ord::get_db_block]
@@ -73,50 +72,25 @@ if {$open} {
 close $file
 
 set named [dict create]
-set other 0
+set marked {}
 foreach marker $markers {
     set hit 0
     foreach name $marker {
-        if {[dict exists $spliced $name]} {
+        if {[dict exists $changed $name]} {
             dict set named $name 1
             set hit 1
         }
     }
-    if {!$hit} {
-        incr other
+    if {$hit} {
+        lappend marked [list $marker]
     }
 }
-utl::info FLW 985 "trunk repair: check $check, strip $strip of $strips, [llength $markers] markers, [dict size $named] spliced nets named, $other markers that name no spliced net"
-
-# In the first pass (TRUNK_REPAIR_MODE list) the markers that name a
-# spliced net are only written down, for flow/trunk_repair_mend.tcl, which
-# routes the neighbours again; in the later passes the nets named get their
-# old wires back
-set mode [expr {[info exists ::env(TRUNK_REPAIR_MODE)] ? $::env(TRUNK_REPAIR_MODE) : "revert"}]
-if {$mode eq "list"} {
-    set out [open $work/marks.txt a]
-    foreach marker $markers {
-        foreach name $marker {
-            if {[dict exists $spliced $name]} {
-                puts $out [list $marker]
-                break
-            }
-        }
-    }
+utl::info FLW 985 "trunk repair: check $check, strip $strip of $strips, [llength $markers] markers, [llength $marked] of them on [dict size $named] changed nets"
+if {[llength $marked] > 0} {
+    set out [open $work/marks_$check.txt a]
+    puts $out [join $marked \n]
     close $out
-    set named [dict create]
 }
-dict for {name unused} $named {
-    wire_from_names $block [$block findNet $name] [dict get $old_wires $name]
-    dict unset spliced $name
-    utl::info FLW 986 "trunk repair: $name gets its routed wire back"
-}
-write_names $work/spliced.txt [dict keys $spliced]
-set out [open $work/reverted.txt a]
-foreach name [dict keys $named] {
-    puts $out $name
-}
-close $out
 
 set margin [expr {round($::env(TRUNK_WINDOW) * $dbu)}]
 set failing 0
@@ -125,8 +99,4 @@ foreach net [trunk_nets $block] {
         incr failing
     }
 }
-utl::info FLW 987 "trunk repair: check $check, strip $strip, [dict size $spliced] spliced trunk wires stand, $failing trunk nets with wire below M6 outside their $::env(TRUNK_WINDOW) um pin windows"
-if {[dict size $named] > 0} {
-    write_db $::env(TRUNK_REPAIR_OUT)
-    close [open $work/check_${check}_named w]
-}
+utl::info FLW 987 "trunk repair: check $check, strip $strip, [llength [read_names $work/spliced.txt]] spliced trunk wires stand, $failing trunk nets with wire below M6 outside their $::env(TRUNK_WINDOW) um pin windows"

@@ -1,27 +1,32 @@
 # ============================================================================
 # trunk_repair_mend.tcl
-# Neighbours of the spliced trunk wires routed again where the router's
-# check marks them
+# Nets that the router's check marks beside the trunk repair's wires routed
+# again
 # ============================================================================
 
-# The first pass of the router's check (flow/trunk_repair_check.tcl) lists
-# the markers that name a spliced trunk net (marks.txt). Giving each named
-# trunk net its old wire back met the other spliced nets' new wires: on
-# r18's routed database the first pass named 30 spliced nets, the second 23
-# more. Here the neighbour in each marker, a net that is not a trunk net,
-# loses its wire instead, every trunk wire is held (FIXED), and the detailed
-# router routes the neighbours again round the new trunk wires from their
-# guides, as the post-route repair does (flow/eco_route.tcl), in up to four
-# attempts of the make rule where the router stops with DRT-1231. A marker
-# between two trunk nets gives its spliced ones their old wires back. The
-# later passes of the check find what this leaves.
+# Each pass of the router's check (flow/trunk_repair_check.tcl) lists the
+# markers that name a net that the trunk repair changed (marks_N.txt, N =
+# TRUNK_REPAIR_CHECK). Giving a marked trunk net its old wire back met the
+# wires that the scratch route had laid where that old wire ran: on r18's
+# routed database the first pass named 30 spliced nets, the second 23 more,
+# and later passes found shorts on M6 and M7 between old and new trunk
+# wires and new markers beside rerouted neighbours. So no old wire comes
+# back. In each marker the nets that are not trunk nets lose their wires;
+# a marker between trunk nets only takes the wires of those that are not
+# spliced, or of all but one where all are spliced. Every other trunk wire
+# is held (FIXED), and the detailed router routes the nets without wires
+# from their guides, as the post-route repair does (flow/eco_route.tcl), in
+# up to four attempts of the make rule where the router stops with
+# DRT-1231. A trunk net routed so is a trunk net of the whole-design kind:
+# it may take M2 to M5 again, and the trunk report judges it as any other.
+# The nets routed again join changed.txt, for the next pass of the check.
 
 source [file join [file dirname [info script]] wires.tcl]
 source [file join [file dirname [info script]] straps.tcl]
 source [file join [file dirname [info script]] trunk_runs.tcl]
 
-set work $::env(TRUNK_REPAIR_WORK)
-source $work/old_wires.tcl
+set work  $::env(TRUNK_REPAIR_WORK)
+set check $::env(TRUNK_REPAIR_CHECK)
 read_db $::env(TRUNK_REPAIR_OUT)
 set block [ord::get_db_block]
 
@@ -29,44 +34,51 @@ set spliced [dict create]
 foreach name [read_names $work/spliced.txt] {
     dict set spliced $name 1
 }
+set changed [dict create]
+foreach name [read_names $work/changed.txt] {
+    dict set changed $name 1
+}
 set trunk_names [dict create]
 foreach net [trunk_nets $block] {
     dict set trunk_names [$net getName] 1
 }
 
-set neighbours [dict create]
-set reverted [dict create]
-if {[file exists $work/marks.txt]} {
-    set file [open $work/marks.txt]
-    foreach line [split [string trim [read $file]] \n] {
-        set marker [lindex $line 0]
-        set others {}
-        foreach name $marker {
-            if {![dict exists $trunk_names $name]} {
-                lappend others $name
-            }
-        }
-        if {[llength $others] == 0} {
-            foreach name $marker {
-                if {[dict exists $spliced $name]} {
-                    dict set reverted $name 1
-                }
-            }
+set reroute [dict create]
+foreach line [read_names $work/marks_$check.txt] {
+    set marker [lindex $line 0]
+    set others {}
+    set trunks {}
+    foreach name $marker {
+        if {[dict exists $trunk_names $name]} {
+            lappend trunks $name
         } else {
-            foreach name $others {
-                dict set neighbours $name 1
-            }
+            lappend others $name
         }
     }
-    close $file
+    if {[llength $others] > 0} {
+        foreach name $others {
+            dict set reroute $name 1
+        }
+        continue
+    }
+    set trunks [lsort -unique $trunks]
+    set plain {}
+    foreach name $trunks {
+        if {![dict exists $spliced $name]} {
+            lappend plain $name
+        }
+    }
+    if {[llength $plain] == 0} {
+        set plain [lrange $trunks 1 end]
+    }
+    foreach name $plain {
+        dict set reroute $name 1
+    }
 }
-dict for {name unused} $reverted {
-    wire_from_names $block [$block findNet $name] [dict get $old_wires $name]
-    dict unset spliced $name
-    utl::info FLW 986 "trunk repair: $name gets its routed wire back (a marker between two trunk nets)"
-}
+
 set destroyed 0
-dict for {name unused} $neighbours {
+set trunks_rerouted 0
+dict for {name unused} $reroute {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} {
         utl::error FLW 988 "trunk repair: $name of the router's check is not a routed net of the database"
@@ -75,6 +87,11 @@ dict for {name unused} $neighbours {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
+    if {[dict exists $trunk_names $name]} {
+        incr trunks_rerouted
+        dict unset spliced $name
+    }
+    dict set changed $name 1
 }
 # A pin that an earlier attempt stopped on (DRT-1231) has its net routed
 # again too, as in the post-route repair; on r18's routed database the
@@ -85,15 +102,17 @@ set held 0
 foreach net [trunk_nets $block] {
     incr held [set_wire_type $net FIXED]
 }
-utl::info FLW 978 "trunk repair: wires of $destroyed neighbours destroyed, [dict size $reverted] spliced nets given their old wires, $held trunk wires held"
+utl::info FLW 978 "trunk repair: check $check, wires of $destroyed nets destroyed ($trunks_rerouted trunk nets), $held trunk wires held"
 
-if {$destroyed > 0} {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    detailed_route -output_drc $work/mend_drc.rpt -output_maze $work/mend_maze.log -verbose 1
-}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $work/mend_drc_$check.rpt -output_maze $work/mend_maze.log -verbose 1
 foreach net [trunk_nets $block] {
     set_wire_type $net ROUTED
 }
+if {![design_is_routed]} {
+    utl::error FLW 979 "trunk repair: the mend left unrouted nets"
+}
 write_names $work/spliced.txt [dict keys $spliced]
+write_names $work/changed.txt [dict keys $changed]
 write_db $::env(TRUNK_REPAIR_OUT)

@@ -4,8 +4,9 @@
 # ============================================================================
 
 # The new wires replace the whole-design route's; the old ones are written
-# to old_wires.tcl and the spliced nets to spliced.txt, for the router's
-# rule check that follows (flow/trunk_repair_check.tcl).
+# to old_wires.tcl, for the record, and the spliced nets to spliced.txt and
+# changed.txt, for the router's rule check that follows
+# (flow/trunk_repair_check.tcl).
 
 source [file join [file dirname [info script]] straps.tcl]
 source [file join [file dirname [info script]] trunk_runs.tcl]
@@ -28,5 +29,6 @@ foreach route $routes {
 write_setting $work/old_wires.tcl "Wires of the spliced trunk nets from the whole-design route (flow/trunk_repair_splice.tcl)" \
     old_wires $old_wires
 write_names $work/spliced.txt [dict keys $old_wires]
+write_names $work/changed.txt [dict keys $old_wires]
 utl::info FLW 999 "trunk repair: [dict size $old_wires] trunk wires spliced"
 write_db $::env(TRUNK_REPAIR_OUT)
