@@ -143,10 +143,13 @@ to DR-19 came from a later review of the design itself.
        clock slew at typical only).
      - The grade script's clock-path limit. Clock transition at SS and FF
        after clock tree synthesis.
-     - met in run r18 (f7d05ca, a run of one commit, not a release): ``make
+     - met in release run r22 (3aca9cf, release 1.2, SIGNOFF PASS): ``make
        report-clock CLOCK_CHECK=1`` on its final database reads 0 of 11,293
-       clock-net pins over 45 ps at SS (worst 41.7 ps) and at FF (36.5 ps),
-       and sign-off's clocks check 35.2 ps at TT (run record r18, section 3).
+       clock-net pins over 45 ps at SS (worst 43.9 ps, on a trunk net that
+       the trunk repair's mend routed again) and at FF (38.7 ps), and
+       sign-off's clocks check 35.1 ps at TT (run record r22, section 2);
+       first met in run r18 (f7d05ca, not a release: 41.7 ps at SS, 36.5 ps
+       at FF, 35.2 ps at TT; run record r18, section 3).
        The tree step of 5ba3250 holds every net of the tree driven by a
        buffer to 36 ps on placement parasitics at SS and FF, by splitting
        and sizing, from the ratio of extracted transition to the estimate on
@@ -159,10 +162,7 @@ to DR-19 came from a later review of the design itself.
        timing data put a register clock pin at 52.6 ps (run record r18,
        section 4); up to release 1.1 this row said that the electrical check
        holds the 45 ps. ``make report-clock CLOCK_CHECK=1`` therefore stays
-       in ``make signoff`` for SS and FF. No release run covers the tree
-       step yet: r18 fails sign-off on routing, DRC and data slew, misses
-       that come from the trunk repair and the post-route repair, not from
-       the tree. In r10, 8 of 8,939 register clock pins read 46.3 ps at TT
+       in ``make signoff`` for SS and FF. In r10, 8 of 8,939 register clock pins read 46.3 ps at TT
        (run record r11, section 4).
    * - DR-12
      - With SS clock-to-output (85 ps derated), 84 ps of skew on unbalanced
@@ -205,7 +205,17 @@ to DR-19 came from a later review of the design itself.
        r18, section 5). Replanning from the spliced database (attempt 2,
        probed on r16's routed database) went from 65 to 55 failing nets in
        three rounds. Of the shapes left, 52 of 121 span two windows of their
-       own net and 69 lie in another routed net's window. Under the 2.0 um
+       own net and 69 lie in another routed net's window. Attempt 3
+       (f5aa34e, 3aca9cf) parts every two windows that meet before the
+       scratch route and, after the splice, runs the detailed router's rule
+       check in four strips and routes again the nets that it marks beside a
+       changed net: on r18's routed database (development run r20) and in
+       release run r22 (release 1.2, SIGNOFF PASS, run record r22) it leaves
+       48 of 297 nets failing (43.0 um below M6 outside
+       the windows, 94.6% of trunk wire on M6 and M7) with no marker on a
+       changed net; of the 258 shapes left, 195 lie only in other trunk
+       nets' windows, mostly M6 to M5 to M6 drops (run record r20). After
+       three attempts the 48 nets stay listed in ``signoff/pending``. Under the 2.0 um
        rule that release 1.1 judged, the trunk report on the final database
        of r11 fails on 14 of
        242 trunk nets (93.1% of 8,692 um of trunk wire on M6 and M7), against
@@ -220,8 +230,8 @@ to DR-19 came from a later review of the design itself.
        M2 to M5 closed outside their pin windows), took r16's routed
        database to 0 failing nets (94.4% of 8,737.3 um on M6 and M7), and
        development run r17 passed the trunk report, sign-off and every
-       project script of that commit after it (run record r17). No release
-       run covers the trunk repair yet, so the row stays open.
+       project script of that commit after it (run record r17); that was by
+       the 2.0 um rule, which the report no longer judges.
        The global router lowers a whole trunk net below M6 once one edge finds
        no M6 or M7 track, and pins under the power straps gave such edges. The
        tree hook moves trunk buffers and clock gates clear of the straps, and

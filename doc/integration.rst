@@ -22,7 +22,11 @@ database of release run r14 (release 1.0), which gives SIGNOFF PASS, differs
 from r11's mainly in the cells of the post-route repair and the routing
 after it, and equals r13's in every figure of these notes. That of release
 run r16 (release 1.1) differs from r14's in the trunk guides, the 340 cells
-of its post-route repair and the 850 nets that it rerouted (section 14).
+of its post-route repair and the 850 nets that it rerouted. Release run r22
+(release 1.2) has the clock tree held net by net (2,674 hold buffers), the
+trunk repair by pin window and two post-route repair rounds; its hand-off
+figures are given beside r16's where they were read (sections 5.2, 5.3 and
+14).
 
 .. table:: Connections
 
@@ -289,11 +293,13 @@ chose for each clock, and writes each mode's SDC with
 "budget reference of CLOCK not found" where its reference pin is not in
 the netlist that it constrains. The hand-off SDCs therefore belong to the
 netlist of the same hand-off, and a new netlist needs SDCs written from it.
-The reference flip-flops of release run r16 are listed below (r14 chose
+The reference flip-flops of release run r22 are listed below (r16 chose
+``u_bank_state.precharge_count[222]$_DFF_P_/CLK`` and
+``u_checker.bank[4].precharge_to_act[0]$_DFF_P_/CLK`` for clk_core, r14
 ``u_checker.bank[4].auto_tppd[5]$_DFFE_PP_/CLK`` and
-``u_checker.bank[23].precharge_to_act[4]$_DFF_P_/CLK`` for clk_core).
+``u_checker.bank[23].precharge_to_act[4]$_DFF_P_/CLK``).
 
-.. list-table:: Budget reference flip-flops of run r16 at SS
+.. list-table:: Budget reference flip-flops of run r22 at SS
    :header-rows: 1
    :widths: 16 42 42
 
@@ -301,8 +307,8 @@ The reference flip-flops of release run r16 are listed below (r14 chose
      - func
      - scan_shift
    * - ``clk_core``
-     - ``u_bank_state.precharge_count[222]$_DFF_P_/CLK``
-     - ``u_checker.bank[4].precharge_to_act[0]$_DFF_P_/CLK``
+     - ``u_checker.bank[9].precharge_to_act[7]$_DFF_P_/CLK``
+     - ``u_checker.bank[15].act_to_column[3]$_DFF_P_/CLK``
    * - ``clk_safe``
      - ``u_fault.sync_to_safe.first_stage[2]$_DFF_P_/CLK``
      - ``u_fault.sync_to_safe.first_stage[2]$_DFF_P_/CLK``
@@ -317,16 +323,16 @@ into every arc. The SS model was compared with flat timing of the netlist and
 SPEF under the same zero budgets. The results are listed below, and the model
 must be used with the margins that they give.
 
-.. table:: SS model against flat timing, runs r11, r13, r14 and r16
+.. table:: SS model against flat timing, runs r11, r13, r14, r16 and r22
 
-   ==========================  ===========  ===========  ===========  ===========  ==============================================
-   arc                         r11          r13          r14          r16          use at the top
-   ==========================  ===========  ===========  ===========  ===========  ==============================================
-   input setup and hold        0.01 ps      0.01 ps      0.01 ps      0.01 ps      as written
-   clock to output, late       11.5 ps      11.5 ps      11.5 ps      11.5 ps      as written (the model is late, so pessimistic)
-   clock to output, early      35.3 ps      35.4 ps      35.4 ps      35.3 ps      output hold judged flat, or with this margin
-   reset pins                  315.6 ps     315.9 ps     315.9 ps     316.4 ps     reset timing judged flat
-   ==========================  ===========  ===========  ===========  ===========  ==============================================
+   ==========================  ===========  ===========  ===========  ===========  ===========  ==============================================
+   arc                         r11          r13          r14          r16          r22          use at the top
+   ==========================  ===========  ===========  ===========  ===========  ===========  ==============================================
+   input setup and hold        0.01 ps      0.01 ps      0.01 ps      0.01 ps      0.01 ps      as written
+   clock to output, late       11.5 ps      11.5 ps      11.5 ps      11.5 ps      11.5 ps      as written (the model is late, so pessimistic)
+   clock to output, early      35.3 ps      35.4 ps      35.4 ps      35.3 ps      34.4 ps      output hold judged flat, or with this margin
+   reset pins                  315.6 ps     315.9 ps     315.9 ps     316.4 ps     314.7 ps     reset timing judged flat
+   ==========================  ===========  ===========  ===========  ===========  ===========  ==============================================
 
 
 The model's clock-to-output arcs carry the late arrival only, so the model
@@ -605,42 +611,34 @@ Liberty view is typical-only.
 14 Open items
 =============
 
-Release 1.1 is cut from commit ff03c1c, whose run r16 (one ``make -k
+Release 1.2 is cut from commit 3aca9cf, whose run r22 (one ``make -k
 signoff NUM_CORES=12`` from a fresh clone with an empty build folder) gives
-SIGNOFF PASS on the final database: setup +9.29 ps at SS, hold +7.91 ps at
-FF, 38.2 ps of clock transition at TT, port skew 33.6 ps, 1.65% and 2.09%
-of static drop (estimates) and 47.08 mW on the workload at TT (estimate),
-and SIGNOFF PASS at the release bars (``signoff run --release``, run record
-r16). Release 1.0 (f1429bc, run r14) stays buildable from its commit. One of
-the project's own scripts fails in r16: the clock trunk report, on 3 of 242
-trunk nets (r14: 15; DR-14). The project's clock report also reads clock
-transition over the requirements' 45 ps at SS and FF (DR-11), which the
-sign-off command judges at typical only. The design counts as signed off
-only when one ``make signoff`` gives SIGNOFF PASS and every project script
-passes, so release 1.1 is not signed off. No release 1.2 has been cut:
-run r18 (f7d05ca, one ``make -k signoff`` from a fresh clone, not a
-release) meets the 45 ps clock transition at SS and FF with the tree held
-net by net (0 of 11,293 clock-net pins over; worst 41.7 ps at SS, 36.5 ps
-at FF; port skew 53.0 ps of 62.5), but gives SIGNOFF FAIL on routing, DRC
-and data slew, which its trunk repair by pin window and its post-route
-repair brought in (run record r18). The items below stand, which the SoC
-must allow for or have closed. They are those of release 1.1, with r18's
-figure where it ran.
+SIGNOFF PASS on the final database: setup +1.11 ps at SS, hold +10.0 ps at
+FF, 35.1 ps of clock transition at TT, port skew 55.0 ps of 62.5 at SS,
+1.65% and 2.09% of static drop (estimates) and 47.28 mW on the workload at
+TT (estimate), and SIGNOFF PASS at the release bars (``signoff run
+--release``, run record r22). Its clock tree meets the requirements' 45 ps
+of clock transition at SS and FF (0 of 11,293 clock-net pins over; worst
+43.9 ps at SS, 38.7 ps at FF; DR-11). One of the project's own scripts
+fails in r22: the clock trunk report by pin window, on 48 of 297 trunk
+nets, after three attempts (DR-14). The design counts as signed off only
+when one ``make signoff`` gives SIGNOFF PASS and every project script
+passes, so release 1.2 is not signed off. Releases 1.1 (ff03c1c, run r16)
+and 1.0 (f1429bc, run r14) stay buildable from their commits; the views of
+this document's earlier sections were read on r16 where they name it. The
+items below stand, which the SoC must allow for or have closed.
 
-.. table:: Open items after run r16 (release 1.1) and run r18
+.. table:: Open items after run r22 (release 1.2)
 
    =================================  ==========================  =============================================
    item                               figure                      limit
    =================================  ==========================  =============================================
-   clock trunk wire below M6          r16: 3 nets over 2.0 um,    below M6 only inside 0.6 um pin windows
-                                      112 of 242 by window; r18:  (DR-14)
-                                      70 of 297 by window
-   clock transition at SS and FF      r16: 189 pins over at SS    45 ps on clock nets (DR-11)
-                                      (56.4 ps), 20 at FF (50.4
-                                      ps); r18: 0 (41.7, 36.5)
-   routing, DRC and data slew of r18  18 routing violations, 3    none; release 1.1 has none
-                                      DRC markers, 8 pins over
-                                      75 ps at SS
+   clock trunk wire below M6          r22: 48 of 297 nets by      below M6 only inside 0.6 um pin windows
+                                      window, 43.0 um outside,    (DR-14)
+                                      94.6% on M6 and M7
+   setup at SS                        r22: +1.11 ps               0 ps; little room for a change of the design
+   port skew, clk_core at SS          r22: 55.0 ps                62.5 ps
+   clock transition at SS             r22: 43.9 ps worst          45 ps on clock nets (DR-11)
    removal at SS, scan_shift          excepted (section 4.3)      the exception's reason must hold at the top
    =================================  ==========================  =============================================
 

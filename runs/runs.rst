@@ -112,6 +112,16 @@ router's own count of violations at its end.
          tree by net            extracted
    r19   f7d05ca, make eco on   sign-off,    +0.23     0.0         +10.0      n/a          17     16,299      r18_tree_windows.rst
          r18's final wires      extracted
+   r20   3aca9cf, trunk repair  trunk        n/a       n/a         n/a        n/a          0      n/a         r20_trunk_parted.rst
+         on r18's routes        repair
+   r21   f5aa34e, make eco on   post-route   +13.47    n/a         +10.0      n/a          0      n/a         r20_trunk_parted.rst
+         r18's final wires      repair
+   r22   3aca9cf, release       global       +29.7     n/a         +10.0      0            n/a    n/a         r22_release.rst
+         1.2                    route
+   r22   3aca9cf, release       post-route   +1.1      n/a         +10.0      n/a          0      n/a         r22_release.rst
+         1.2                    repair
+   r22   3aca9cf, release       sign-off,    +1.11     0.0         +10.0      n/a          0      16,300      r22_release.rst
+         1.2                    extracted
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their
@@ -148,3 +158,18 @@ routing violations (run record r18). r19 is r18's build folder through one
 more post-route repair round (``make eco``) and ``make -k signoff`` of the
 same commit: the data slew miss cleared, routing and DRC at the trunk
 repair's wires stand (run record r18, section 9).
+r20 is r18's routed database before its trunk repair taken through the
+trunk repair of 3aca9cf by hand (parted windows, the router's check in
+strips, the mend): 48 of 297 trunk nets fail by window (r18: 70), and the
+router's check marks no net that the repair changed; its DRC column is
+that check, not the router's end count. r21 is r18's final wires through
+one more post-route repair round of f5aa34e (``make eco``): every trunk
+wire unchanged; its WNS and hold are the flow's own after the swaps (run
+record r20 and r21).
+r22 is one ``make -k signoff`` from a fresh clone of 3aca9cf with an empty
+build folder, the release run of 1.2: up to the detailed route it repeats
+r18 (global-route metrics equal; its WNS and hold there are the stage
+log's, which reads +29.7 and +10.0 ps in r18 as well), its trunk repair repeats r20 (48 of 297
+trunk nets failing by window), its post-route repair ran two rounds (the
+row gives the flow's own figures after the second), and it gives SIGNOFF
+PASS, and SIGNOFF PASS at the release bars (run record r22).

@@ -13,110 +13,102 @@ payload, tag and scoreboard words carry parity. The block is one flat ASAP7
 level, `mullein_dmc`, with six 32x46 register-file macros, to be closed at
 800 MHz at SS (0.63 V, 100 C) under a 15-year automotive grade.
 
-![Routed design](runs/mullein_dmc_route_r16_small.png)
+![Routed design](runs/mullein_dmc_route_r22_small.png)
 
-Routed design of release run r16 (frozen RTL of commit b69a578): the payload
-SRAMs against the west edge, the tag SRAMs at the south edge between the tag
-and DFI pins, the wide interfaces on the south edge, faults on the east, and
-clocks and scan on the north. The placement with the units in colour is
-`runs/mullein_dmc_units_r16.png`, and a larger routed picture
-`runs/mullein_dmc_route_r16.png` (both written by `make picture` and
-`make picture-units` on r16's databases; the two routed pictures are that
-picture reduced with ImageMagick).
+Routed design of release run r22 (release 1.2, frozen RTL of commit
+b69a578): the payload SRAMs against the west edge, the tag SRAMs at the
+south edge between the tag and DFI pins, the wide interfaces on the south
+edge, faults on the east, and clocks and scan on the north. The placement
+with the units in colour is `runs/mullein_dmc_units_r22.png`, and a larger
+routed picture `runs/mullein_dmc_route_r22.png` (both written by
+`make picture` and `make picture-units` on r22's databases; the two routed
+pictures are that picture reduced with ImageMagick).
 
 ## Status
 
-**Release 1.1** is cut from commit ff03c1c, and its run is r16: one
-`make -k signoff NUM_CORES=12` from a fresh clone of ff03c1c with an empty
-build folder and no change to the clone while it ran (2 h 48 min; run record
-`runs/r16_release.rst`). The sign-off command gives **SIGNOFF PASS** on
-r16's final database (28 checks passing, six not applicable; figures in
-`runs/signoff.csv`, commit 9e0ea16), and `signoff run --release` on the same
-database gives SIGNOFF PASS at the release bars (29 checks passing, the
-record check among them). One of the project's own scripts fails in that
-run: the clock trunk report, on 3 of 242 trunk nets (release 1.0: 15;
-DR-14), after six attempts with their records (`runs/r12_trunks.rst`,
-`runs/r15_trunks_eco.rst`). The project's clock report also reads clock
-transition over the requirements' 45 ps at SS (189 clock-net pins, worst
-56.4 ps) and FF (20 pins, 50.4 ps) on release 1.1. The sign-off command
-judges clock slew at typical only (its clocks check) and holds 75 ps on
-every pin in its electrical check, so `make report-clock CLOCK_CHECK=1`
-(in `make signoff`) stands in for the requirement at SS and FF. The design
-counts as signed off only when one `make signoff` gives SIGNOFF PASS and
-every project script passes, so **release 1.1 is not signed off**, and
-neither is release 1.0 (commit f1429bc, run r14, which stays buildable from
-its commit). No release 1.2 has been cut (below).
-The RTL is frozen at b69a578. Each figure below names the run and commit
-that made it; r16 repeats development run r15 figure for figure.
+**Release 1.2** is cut from commit 3aca9cf, and its run is r22: one
+`make -k signoff NUM_CORES=12` from a fresh clone of 3aca9cf with an empty
+build folder and no change to the clone while it ran (run record
+`runs/r22_release.rst`; pictures `runs/mullein_dmc_route_r22(_small).png`
+and `runs/mullein_dmc_units_r22.png`). The sign-off command gives
+**SIGNOFF PASS** on r22's final database (28 checks passing, six not
+applicable; figures in `runs/signoff.csv`, commit a939b71), and
+`signoff run --release` on the same database gives SIGNOFF PASS at the
+release bars (29 checks passing, the record check among them). The
+clock tree held net by net meets the requirements' 45 ps of clock
+transition at SS and FF (DR-11). One of the project's own scripts fails in
+that run: the clock trunk report by pin window, on 48 of 297 trunk nets,
+after three attempts with their records (`runs/r18_tree_windows.rst`,
+`runs/r20_trunk_parted.rst`; DR-14). The design counts as signed off only
+when one `make signoff` gives SIGNOFF PASS and every project script passes,
+so **release 1.2 is not signed off**, and neither are releases 1.1
+(ff03c1c, run r16) and 1.0 (f1429bc, run r14), which stay buildable from
+their commits. The sign-off command judges clock slew at typical only (its
+clocks check) and holds 75 ps on every pin in its electrical check, so
+`make report-clock CLOCK_CHECK=1` (in `make signoff`) stands in for the
+45 ps at SS and FF. The RTL is frozen at b69a578. Each figure below names
+the run and commit that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup and hold after the tree | 0 ps slack at sign-off | setup +30.6 ps (aim of the 30 ps margin), hold +10.0 ps after 2,877 hold buffers (placement parasitics); r14 and r16 inserted the same 2,877 | r12, 6cdff07; r16, ff03c1c |
-| setup and hold after global-route repair | 0 ps slack at sign-off | setup +30.0 ps, hold +10.0 ps, no slew or capacitance violation (global-route parasitics) | r16, ff03c1c (r12, r14 the same) |
-| global route overflow | none before detailed routing | 0 | r16, ff03c1c |
-| detailed routing | no violation | 0 (39.0 min, 12 threads, 20.6 GB); 0 again after the post-route repair's route of the nets it changed (12.3 min, after one DRT-1231 retry); r14: 80.5 min and a whole reroute of 83.6 min on a slower machine | r16, ff03c1c |
-| post-route repair | scripted stage of `make signoff` | extracted before: setup +7.6 ps, 12 pins over; 9 driver swaps, 340 cells changed, 850 nets rerouted and 131,483 wires kept, every trunk wire unchanged (`make eco-wires`); drift 11.0 ps (estimate +10.3, extracted -0.7 ps on 1 endpoint), met by 35 threshold swaps (r14: whole reroute, drift 39.2 ps, 106 swaps) | r16, ff03c1c |
-| sign-off setup, func | 0 ps at SS, TT, FF | +9.29 ps at SS (+312.1 TT, +377.3 FF) (r10: -31.2 ps on 88 endpoints; r14: +5.30 ps) | r16 sign-off, ff03c1c |
-| sign-off, scan_shift | 0 ps | slack passes in both modes at every corner (+1,025.9 ps setup at SS), with the reasoned removal exception at the reset synchronizers (c508c7b) | r16 sign-off, ff03c1c |
-| sign-off hold, both modes | 0 ps | +7.91 ps at FF (r14: +8.14 ps) | r16 sign-off, ff03c1c |
-| sign-off, data transition and load | 75 ps | electrical passes, 13 of 13 items, at most 72.7 ps (r10: 820 pins over; r12: 7 pins at FF) | r16 sign-off, ff03c1c |
-| clock transition and port skew | 45 ps; 62.5 ps | clocks passes, 16 of 16 items: 38.2 ps of clock transition at TT, port skew 33.6 ps at SS | r16 sign-off, ff03c1c |
-| clock transition at SS and FF | 45 ps on clock nets | **missed** in release 1.1: 189 of 11,183 clock-net pins over at SS (worst 56.4 ps), 20 at FF (50.4 ps) (`make report-clock`, which the sign-off command does not replace there; DR-11); **met** in run r18: 0 of 11,293 over (41.7 ps SS, 36.5 ps FF), not released | r16 final, ff03c1c; r18 final, f7d05ca |
-| static IR drop | 2.5% per rail | 1.65% VDD, 2.09% VSS, 14.6 mV (estimate: SRAM power) (r10: 5.93%, 7.15%) | r16 sign-off, ff03c1c |
-| power | | 47.08 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r16 sign-off, ff03c1c |
-| DRC, LVS, routing, equivalence, RTL match | pass | all pass | r16 sign-off, ff03c1c |
-| gate-level simulation | bench passes on both netlists | 24 of 24 | r16 sign-off, ff03c1c |
+| setup and hold after the tree | 0 ps slack at sign-off | setup +30.6 ps (aim of the 30 ps margin), hold +10.0 ps after 2,877 hold buffers (placement parasitics; r16); with the tree held net by net, 2,674 hold buffers in r18 and r22 | r12, 6cdff07; r16, ff03c1c; r22, 3aca9cf |
+| setup and hold after global-route repair | 0 ps slack at sign-off | setup +29.7 ps, hold +10.0 ps in the stage's log (global-route parasitics), the same as r18's (r18 by `make report-timing`: +30.3 ps) | r22, 3aca9cf; r18, f7d05ca |
+| global route overflow | none before detailed routing | 0 | r22, 3aca9cf |
+| detailed routing | no violation | 0 (42.8 min, 12 threads, 20.7 GB); after the trunk repair, no marker of the router's check on a net that it changed; 0 again after each of the two post-route repair routes | r22, 3aca9cf |
+| post-route repair | scripted stage of `make signoff` | round 1: 555 cells new or changed, 580 nets touched, 405 wires destroyed, 297 of 297 trunk wires held; 102 threshold swaps after its route left 20 pins over 73 ps, so a second round ran (74 cells, 16 wires) and left no setup or slew miss; every trunk wire unchanged (`make eco-wires`; r18: 2 changed) | r22, 3aca9cf |
+| sign-off setup, func | 0 ps at SS, TT, FF | +1.11 ps at SS (+271.7 TT, +363.0 FF) (r16: +9.29 ps; r10: -31.2 ps on 88 endpoints) | r22 sign-off, 3aca9cf |
+| sign-off, scan_shift | 0 ps | slack passes in both modes at every corner (+1,024.4 ps setup at SS), with the reasoned removal exception at the reset synchronizers (c508c7b) | r22 sign-off, 3aca9cf |
+| sign-off hold, both modes | 0 ps | +10.0 ps at FF (r16: +7.91 ps) | r22 sign-off, 3aca9cf |
+| sign-off, data transition and load | 75 ps | electrical passes, 13 of 13 items, at most 70.4 ps (r18: 8 pins over; r10: 820 pins over) | r22 sign-off, 3aca9cf |
+| clock transition and port skew | 45 ps; 62.5 ps | clocks passes, 16 of 16 items: 35.1 ps of clock transition at TT, port skew 55.0 ps at SS (r16: 33.6 ps) | r22 sign-off, 3aca9cf |
+| clock transition at SS and FF | 45 ps on clock nets | **met**: 0 of 11,293 clock-net pins over, worst 43.9 ps at SS and 38.7 ps at FF (`make report-clock CLOCK_CHECK=1`, which the sign-off command does not replace there; DR-11); release 1.1 missed it (189 pins over at SS, worst 56.4 ps) | r22 final, 3aca9cf; r16 final, ff03c1c |
+| static IR drop | 2.5% per rail | 1.65% VDD, 2.09% VSS, 14.6 mV (estimate: SRAM power) (r10: 5.93%, 7.15%) | r22 sign-off, 3aca9cf |
+| power | | 47.28 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r22 sign-off, 3aca9cf |
+| DRC, LVS, routing, equivalence, RTL match | pass | all pass (r18: routing and DRC failed at the trunk repair's wires) | r22 sign-off, 3aca9cf |
+| gate-level simulation | bench passes on both netlists | 24 of 24 | r22 sign-off, 3aca9cf |
 | read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload, b69a578 |
 | idle_read_activate_cycles | at most 8 | 6 | bench +test=idle_read, b69a578 |
-| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16) | r16 sign-off |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | r16 sign-off |
-| mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | r16 sign-off |
-| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed (109,887 synthesized); r16 126,234 placed and 132,533 final (`make cell-count`; r14: 132,534); first estimate about 50,000 | r10, b69a578; r16, ff03c1c |
+| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16) | r22 sign-off |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | r22 sign-off |
+| mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | r22 sign-off |
+| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed (109,887 synthesized); r22 126,234 placed and 132,793 final (`make cell-count`; r16: 132,533); first estimate about 50,000 | r10, b69a578; r22, 3aca9cf |
 | queue depth | 24 to 48, nearest the plan | 24 | r01, r02 |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 109,881 (sign-off's count) | r16 sign-off, ff03c1c |
-| area | | 12,886.6 um2 synthesized, 15,402.8 placed, 16,255.5 final, and six SRAMs of 102.1 um2 (LEF) | r16, ff03c1c |
-| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | die 233.25 x 116.63 um (27,204 um2), core 228.91 x 114.21 um; goals pass | r16 sign-off |
-| floorplan and scan targets | every target of `make check-targets` | all met: 54.2% starting and 61.3% placed utilization, SRAM keep-outs 2% filled, 8 chains of 1,273 to 1,274 and 22 flip-flops | r16, ff03c1c |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 109,881 (sign-off's count) | r22 sign-off, 3aca9cf |
+| area | | 12,886.6 um2 synthesized, 15,402.8 placed, 16,299.8 final, and six SRAMs of 102.1 um2 (LEF) | r22, 3aca9cf |
+| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | die 233.25 x 116.63 um (27,204 um2), core 228.91 x 114.21 um; goals pass | r22 sign-off |
+| floorplan and scan targets | every target of `make check-targets` | all met: 54.2% starting and 61.3% placed utilization, SRAM keep-outs 2% filled, 8 chains of 1,273 to 1,274 and 22 flip-flops | r22, 3aca9cf |
 | early sign-off of the placed design | SIGNOFF PARTIAL, nothing failed | PARTIAL: lock, placement, constrained, exceptions, sdc pass | CI placement from a fresh clone, 611582e |
-| scan shift simulation | every chain shifts | 8 of 8 chains pass on the final netlist (1,273 and 1,274 flip-flops, 22 in chain 7), and it fails on its bad input | r16 final, ff03c1c |
-| four-state cold start | no control output unknown | pass (and fails on its bad input) | r16, ff03c1c |
-| SLVT share | at most 35% | 12.0% of final cells (10.9% of area), 44 cells swapped to SLVT after routing (9 before the repair's route, 35 after); 22.1% of synthesized cells | r16 final, ff03c1c |
-| clock trunks on M6 and M7 | trunk report: below M6 only pin access (release 1.1: no segment over 2.0 um; since 005fe62: only inside 0.6 um pin windows) | **missed**: 94.3% of 8,699.1 um of trunk wire on M6 and M7; 3 of 242 trunk nets over 2.0 um (r10: 53 of 239, 81.3%; r14: 15, 93.1%), 112 of 242 by window; r18: 70 of 297 by window, 94.1% of 9,621.9 um | r16 final, ff03c1c; r18 final, f7d05ca |
-| hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff` in `make signoff`): GDS, LEF, the SS, TT and FF models, both netlists, SPEF with each SDC, the SDCs' sources, pin order; the SS model within 11.5 ps of flat timing; the SDCs stand alone, with the budget reference flip-flops of the final netlist; the trunk report is read by no tool; the GDS has no SRAM layout | r16 final, ff03c1c |
+| scan shift simulation | every chain shifts | SCAN PASS on the final netlist, 8 chains (1,273 and 1,274 flip-flops, 22 in chain 7), and it fails on its bad input | r22 final, 3aca9cf |
+| four-state cold start | no control output unknown | pass (and fails on its bad input) | r22, 3aca9cf |
+| SLVT share | at most 35% | 12.0% of final cells (10.9% of area); 22.1% of synthesized cells | r22 final, 3aca9cf |
+| clock trunks on M6 and M7 | trunk report: below M6 only inside 0.6 um pin windows (since 005fe62; release 1.1 judged a 2.0 um rule) | **missed**: 48 of 297 trunk nets with shapes outside their windows, 43.0 um below M6 outside windows, 94.6% of 9,671.0 um of trunk wire on M6 and M7, after three attempts (r16 by the same report: 112 of 242; r18: 70 of 297) | r22 final, 3aca9cf |
+| hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff` in `make signoff`): GDS, LEF, the SS, TT and FF models, both netlists, SPEF with each SDC, the SDCs' sources, pin order; the SS model within 11.5 ps of flat timing on judged arcs (12.5 ps allowed); the SDCs stand alone, with the budget reference flip-flops of the final netlist; the trunk report is read by no tool; the GDS has no SRAM layout | r22 final, 3aca9cf |
 
-**After release 1.1** (flow at the head of this checkout, not released):
-run r18 is one `make -k signoff NUM_CORES=12` from a fresh clone of f7d05ca
-with an empty build folder (3 h 0 min; run record `runs/r18_tree_windows.rst`,
-pictures `runs/mullein_dmc_route_r18(_small).png` and
-`runs/mullein_dmc_units_r18.png`). Its tree step (5ba3250) holds every net
-of the clock tree driven by a buffer to 36 ps on placement parasitics at SS
-and FF, and r18 **meets the 45 ps clock transition at SS and FF**: 0 of
-11,293 clock-net pins over (worst 41.7 ps at SS, 36.5 ps at FF; sign-off's
-35.2 ps at TT; DR-11), with setup +13.42 ps at SS and hold +7.63 ps at FF at
-sign-off. Its trunk report judges by pin window (005fe62: a shape below M6
-passes only inside 0.6 um round one of its net's pins), and its trunk
-repair routed every failing net again: 70 of 297 trunk nets still fail
-(release 1.1's run r16 by the same report: 112 of 242), and the spliced
-wires broke 18 routing rules. r18 gives **SIGNOFF FAIL** (routing and drc
-at those wires, electrical on 8 pins over 75 ps at SS that the post-route
-repair left), and `make eco-wires` fails on 2 trunk wires that the repair's
-route changed. One more post-route repair round on r18's wires
-(development run r19, in the same record) cleared the slew miss (setup
-+0.23 ps), and the flow now runs that round when the swaps leave a miss,
-which no flow run has covered yet; r19's routing and DRC misses, at the
-trunk repair's wires, stand. No release is cut from r18. CI took 959 s on
-the landing of a22b0f6.
+**Runs after release 1.1**: run r18 (f7d05ca, one `make -k signoff` from a
+fresh clone, run record `runs/r18_tree_windows.rst`) first met the 45 ps
+clock transition at SS and FF with the tree held net by net, but gave
+SIGNOFF FAIL (routing and DRC at the wires of its trunk repair by pin
+window, data slew after its post-route repair) and changed 2 trunk wires;
+development run r19 took its wires through one more repair round.
+Development runs r20 and r21 (run record `runs/r20_trunk_parted.rst`) took
+r18's databases through the trunk repair of 3aca9cf (windows that meet
+parted, the router's rule check in strips and a mend of the nets it marks:
+48 of 297 nets failing, no marker on a changed net) and through the
+post-route repair of f5aa34e (a clock gate keeps its wires when only its
+enable is rewired: every trunk wire unchanged). Run r22 is the release run
+of 1.2, above; its post-route repair ran a second round, the trigger of
+983b6a1 in a flow run for the first time.
 
 Closed in the design: in releases 1.0 and 1.1 every sign-off miss of r10
 (routed setup, test mode, data transition, clock transition at typical, IR
-drop) and, in release 1.1, the post-route repair's drift; in run r18, not
-yet in a release, the clock transition at SS and FF (DR-11). Open: clock
-trunk wire below M6 outside pin windows (DR-14; 70 of 297 nets in r18, two
-attempts by window); the routing, DRC and data-slew misses and the changed
-trunk wires of r18, which the trunk repair by window and the post-route
-repair brought in; no release run that covers the clock tree step; the GDS
-without SRAM layout and the figures that rest on the SRAMs' typical-only
-views (estimates). The open items with their figures are listed in
+drop) and the post-route repair's drift; in release 1.2 the clock
+transition at SS and FF (DR-11), the routing, DRC and data-slew misses of
+r18, and the trunk wires that r18's post-route repair changed. Open: clock
+trunk wire below M6 outside pin windows (DR-14; 48 of 297 nets in r22 after
+three attempts); setup at SS of +1.11 ps and port skew of 55.0 ps of 62.5,
+little room; one clock-net pin 1.1 ps under 45 ps at SS; the GDS without
+SRAM layout and the figures that rest on the SRAMs' typical-only views
+(estimates). The open items with their figures are listed in
 `signoff/pending` and in the integration notes, section 14.
 
 ## Building and testing
