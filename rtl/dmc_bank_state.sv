@@ -97,6 +97,25 @@ module dmc_bank_state
     return (current <= 12'd1) & ~(load & (load_value.value != 12'd0));
   endfunction
 
+  // The DRAM is not reset with the block, so a REFab's tRFCab runs on through
+  // a core reset: in reset the rank counter counts down to the reset set's
+  // load and stays there. Every other distance of any set ends within the
+  // wait for that load, before the start-up PREab. A power-up count reaches
+  // the load while the power-up reset lasts (interface, section 7.1). The
+  // residue is taken from the value, as the load's is.
+  localparam logic [11:0] RESET_REFRESH_LOAD = RESET_VALUE[P_TRFCAB] - 12'd2;
+
+  function automatic load_t reset_refresh(logic [8:0] count);
+    load_t result;
+    if (12'(count) > RESET_REFRESH_LOAD) begin
+      result.value = 12'(count) - 12'd1;
+    end else begin
+      result.value = RESET_REFRESH_LOAD;
+    end
+    result.residue = residue_of(result.value);
+    return result;
+  endfunction
+
   function automatic load_t widen(logic [11:0] value, logic [1:0] residue);
     load_t result;
     result.value   = value;
@@ -434,7 +453,7 @@ module dmc_bank_state
         rrd_next[r]               = load_rrd;
         faw_pointer_next[r]       = 2'd0;
         ppd_next[r]               = full_ppd;
-        rfc_next[r]               = load_activate_refresh;
+        rfc_next[r]               = reset_refresh(rfc_count[r]);
         interval_next[r]          = load_interval;
         owed_next[r]              = widen(12'd8, 2'd2);
         precharge_pending_next[r] = 1'b1;

@@ -582,8 +582,14 @@ module dmc_checker
       refresh_next         = count_down(refresh);
       refresh_residue_next = residue_down(refresh, refresh_residue);
       if (reset) begin
-        refresh_next         = RESET_REFRESH;
-        refresh_residue_next = residue_of(RESET_REFRESH);
+        // tRFCab of a REFab runs on through a core reset, down to the reset
+        // load, since the DRAM is not reset with the block
+        if (refresh > RESET_REFRESH) begin
+          refresh_next = refresh - 9'd1;
+        end else begin
+          refresh_next = RESET_REFRESH;
+        end
+        refresh_residue_next = residue_of(12'(refresh_next));
       end else if (selected & is_refresh) begin
         refresh_next         = timing.trfcab;
         refresh_residue_next = timing_residue.trfcab;

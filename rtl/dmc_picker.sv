@@ -96,7 +96,7 @@ module dmc_picker
   logic [5:0] write_outstanding;
   logic [31:0] hit_any;
   logic [31:0] hit_multiple;
-  logic        starved_waits;
+  logic [1:0]  column_hold;
 
   // ==========================================================================
   // Masks from the command in the pick register
@@ -229,7 +229,7 @@ module dmc_picker
         bank = entry_bank[q][i];
 
         if (entry_hit[q][i]) begin
-          allowed = column_allowed[q][bank] & (~starved_waits | entry_starved[q][i]);
+          allowed = column_allowed[q][bank] & (~column_hold[q] | entry_starved[q][i]);
         end else if (entry_starved[q][i]) begin
           allowed = other_starved_allowed[bank];
         end else begin
@@ -513,11 +513,24 @@ module dmc_picker
   // Control state
   // ==========================================================================
 
+  // Column commands of the other entries are held back while a burst that
+  // must go next waits on its bank: a starved entry whose bank is open (for
+  // its PREpb, or for its own column command, whose data-bus distance from
+  // the last column command, T12 to T15, elapses only while no other column
+  // command leaves), and a ready row-hit write while writes are preferred by
+  // a drain or a read that waits on a write (T13 then elapses). A write that
+  // waits on a read of its block is not ready and holds nothing.
+  logic starved_open;
+  logic write_waits;
+
+  assign starved_open = |((read_entry_starved & read_entry_ready & read_entry_open)
+                        | (write_entry_starved & write_entry_ready & write_entry_open));
+  assign write_waits  = (drain | read_dependency_wait) & |(write_entry_ready & write_entry_hit);
+
   always_ff @(posedge clk) begin
     hit_any       <= read_bank_hit_any | write_bank_hit_any;
     hit_multiple  <= read_bank_hit_multiple | write_bank_hit_multiple | (read_bank_hit_any & write_bank_hit_any);
-    starved_waits <= |((read_entry_starved & read_entry_ready & read_entry_open & ~read_entry_hit)
-                     | (write_entry_starved & write_entry_ready & write_entry_open & ~write_entry_hit));
+    column_hold   <= {starved_open, starved_open | write_waits};
   end
 
   always_ff @(posedge clk) begin

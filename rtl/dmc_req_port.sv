@@ -68,10 +68,12 @@ module dmc_req_port
   // Flow control
   // ==========================================================================
 
-  // The packet in the pin registers is not yet in its queue's free count.
-  // A threshold of 12 covers it with room for the two packets that can be
-  // accepted before a low req_ready reaches the pin.
-  localparam logic [6:0] READY_THRESHOLD = 7'd12;
+  // The packet in the pin registers is not yet in its queue's free count,
+  // so its bursts are counted on top of the threshold. The value set at an
+  // edge governs acceptance from the next edge, so two more packets, at most
+  // eight bursts, can be accepted before it: a threshold of 8 lets four-burst
+  // requests fill every entry.
+  localparam logic [6:0] READY_THRESHOLD = 7'd8;
 
   logic [6:0] pending_bursts;
   logic       read_room;
