@@ -518,14 +518,17 @@ module dmc_picker
   // its PREpb, or for its own column command, whose data-bus distance from
   // the last column command, T12 to T15, elapses only while no other column
   // command leaves), and a ready row-hit write while writes are preferred by
-  // a drain or a read that waits on a write (T13 then elapses). A write that
-  // waits on a read of its block is not ready and holds nothing.
+  // a drain or a read that waits on a write (T13 then elapses). A row hit
+  // without a credit holds nothing, and a write that waits on a read of its
+  // block is not ready.
   logic starved_open;
   logic write_waits;
 
-  assign starved_open = |((read_entry_starved & read_entry_ready & read_entry_open)
-                        | (write_entry_starved & write_entry_ready & write_entry_open));
-  assign write_waits  = (drain | read_dependency_wait) & |(write_entry_ready & write_entry_hit);
+  assign starved_open = |((read_entry_starved & read_entry_ready & read_entry_open & ~read_entry_hit)
+                        | (write_entry_starved & write_entry_ready & write_entry_open & ~write_entry_hit))
+                      | (|(read_entry_starved & read_entry_ready & read_entry_hit) & credit[0])
+                      | (|(write_entry_starved & write_entry_ready & write_entry_hit) & credit[1]);
+  assign write_waits  = (drain | read_dependency_wait) & |(write_entry_ready & write_entry_hit) & credit[1];
 
   always_ff @(posedge clk) begin
     hit_any       <= read_bank_hit_any | write_bank_hit_any;
