@@ -165,7 +165,9 @@ passes through a synchronizer and takes effect at the third edge of its clock
 after the fall, and normal operation starts at the fifth edge after the
 release (Mullein-DMC interface, section 7.1). Each reset must be held for at
 least four cycles of its clock, with that clock running, because the
-flip-flops behind it reset synchronously.
+flip-flops behind it reset synchronously. At power-up ``rst_core_n`` must be
+held for at least 300 cycles of ``clk_core`` with the clock running, so that
+the tRFCab counters, which start at random values, reach their reset load.
 
 At power-up both resets are asserted while the clocks start, and they may be
 released in either order. The DRAM must be initialised, with its mode
@@ -227,9 +229,10 @@ The order of the resets is summarized below.
    ====================  ==========================================================
    sequence              order
    ====================  ==========================================================
-   power-up              both asserted while the clocks start, each held at least
-                         four cycles of its running clock, released in either order
-                         once the DRAM is initialised
+   power-up              both asserted while the clocks start, ``rst_core_n`` held
+                         at least 300 cycles of ``clk_core`` and ``rst_safe_n`` at
+                         least four of ``clk_safe``, with the clocks running,
+                         released in either order once the DRAM is initialised
    fault clear           ``rst_core_n`` asserted and released, then ``rst_safe_n``
    entry into test mode  ``test_mode`` and ``scan_en`` to 1 before the first shift
                          clock, resets then driven by the tester
@@ -346,10 +349,11 @@ and 143 ps at FF).
 6 Front-end and data-path block
 ===============================
 
-Each queue of the block holds 24 bursts. ``req_ready`` is registered and is
-high while each queue has at least 12 free entries, so the front-end may send
-one packet in every cycle while it is high. The channel's front-end and
-data-path block must meet the following obligations.
+Each queue of the block holds 24 bursts. Requests of four bursts can fill
+every entry, and a stream of single-burst requests at most 18 of each queue
+(Mullein-DMC interface, section 3.3). ``req_ready`` is registered, and the
+front-end may send one packet in every cycle while it is high. The channel's
+front-end and data-path block must meet the following obligations.
 
 - Burst *k* of a write takes its data from write-buffer slot (``req_wptr`` +
   *k*) modulo 64, which must hold the data when ``dp_wr_valid`` shows that

@@ -113,13 +113,21 @@ BL16 command and one tag. Burst *k* of a write uses write-data buffer slot
 ----------------
 
 ``req_ready`` is registered. It depends on queue occupancy, on reset and on a
-timing-set switch in progress, and never combinationally on ``req_valid``. It
-is high while each of the read and write queues has at least 12 free entries,
-counting the entries of every packet already accepted, so a packet can be
-accepted in every cycle while it stays high. Configuration packets take no
-entry but are accepted under the same rule. An accepted apply packet holds
-``req_ready`` low from the next cycle until its switch is complete (section
-5.3). The queue depth is 24 entries per direction.
+timing-set switch in progress, and never combinationally on ``req_valid``.
+At each edge it is set high if, in the cycle before, each of the read and
+write queues had at least 8 free entries beyond the bursts of the packet
+accepted at the start of that cycle, which that cycle's free count does not
+yet hold. The value governs acceptance at the next edge, so the packets
+accepted at the edge that sets it and at the edge after, at most 8 bursts,
+are not in the count that it judged. A packet can be accepted in every cycle
+while ``req_ready`` stays high. Configuration packets take no entry but are
+accepted under the same rule. An accepted apply packet holds ``req_ready``
+low from the next cycle until its switch is complete (section 5.3).
+
+The queue depth is 24 entries per direction. Requests of four bursts can fill
+all 24 entries of a queue. A stream of single-burst requests fills at most 18,
+because only two of the 8 entries kept for the packets in flight are then
+taken.
 
 The entry of a burst is free again at the latest in the cycle after its RD16
 or WR16 is on the DFI. The entry of the first burst of a request holds the
@@ -237,7 +245,9 @@ column command or PREpb before its REFab. When eight are owed, no new activate
 goes to that rank until its refresh has been issued. Between two REFab
 commands to one rank there are never more than 9 x tREFI + 128 cycles, not
 counting cycles in core reset or in a timing-set switch (from the accepting
-edge of the apply to its marker). A core reset restarts the count at eight
+edge of the apply to its marker). The refresh interval keeps its phase through
+a switch, so an interval that contains a marker is bounded with the larger
+tREFI of the two sets. A core reset restarts the count at eight
 owed, so a REFab to each rank follows the start-up sequence of section 7.1 at
 once.
 
@@ -268,16 +278,39 @@ over other bursts and older over younger. Reads go before writes, except that
 writes are drained from the high watermark down to the low watermark, writes
 are issued whenever no read is eligible, and writes are drained at once, in
 their usual order, while a read waits on a write of the same block that
-arrived before it. A column command carries auto-precharge when no other
-queued burst hits its row, no timing-set marker left in the two cycles before
-it, and the auto-precharge meets rules T4 and T9 at the cycle in which it takes
-effect. It never carries it while another queued
-burst hits the same row. Because the scheduler sends a read as early as
-tRCD allows, a read to a freshly opened row (RD16 earlier than ACT-2 + tRAS -
-tRTP) carries no auto-precharge, and its row stays open until a burst to
-another row of the bank or a refresh closes it. Every burst reaches the DFI
-within 8,192 cycles of its acceptance, while no fault is set, not counting
-cycles in a timing-set switch.
+arrived before it. A drain starts when the entries in use in the write queue
+reach the high watermark and stops when they are at or below the low
+watermark. The entry of the first burst of a multi-burst write counts while
+it is held (section 3.3).
+
+A burst is starved once it has waited past the threshold of the Mullein-DMC
+specification, section 5.4, and then goes first. Column commands of other
+bursts are held back in two cases, so that a stream of row hits cannot hold
+back the burst that must go next.
+
+- While a starved burst that waits on no earlier request of its block has
+  its bank open, the column commands of bursts that are not starved wait
+  until its PREpb or its own column command can leave.
+- While writes are drained in either way and a write hits its open row, the
+  RD16 commands of reads that are not starved wait until rule T13 lets the
+  WR16 leave.
+
+A row hit of a direction that has 32 bursts outstanding (section 6) holds
+nothing back, and neither does a write that waits on a read of its block.
+
+A column command carries auto-precharge when no other queued burst hits its
+row, no timing-set marker left in the two cycles before it, and the
+auto-precharge, at the cycle in which it takes effect, meets rules T4, T7, T8
+and T9 and keeps all precharges of the rank, explicit and automatic, in issue
+order. It never carries it while another queued burst hits the same row.
+Because the scheduler sends a read as early as tRCD allows, a read to a
+freshly opened row (RD16 earlier than ACT-2 + tRAS - tRTP) carries no
+auto-precharge, and its row stays open until a burst to another row of the
+bank or a refresh closes it.
+
+Every burst reaches the DFI within 8,192 cycles of its acceptance, whatever
+the other traffic, while no fault is set and the timing set is one of those
+allowed in section 5.2, not counting cycles in a timing-set switch.
 
 The block meets two performance figures.
 
@@ -364,6 +397,12 @@ and active, and makes FSP 0 active. Values are in CK cycles.
    15     tREFI    12     3125     average refresh interval
    =====  =======  =====  =======  ================================================
 
+Only the timing sets of an LPDDR5 device are allowed, that is the device's
+values at the clock in use, in CK cycles and within the widths above. In
+particular every parameter but tRTRS is at least 1 and tRAS is at least tRCD.
+Other sets are forbidden, and the wait bound of section 4.5 is given for the
+allowed sets.
+
 5.3 Switching the timing set
 ----------------------------
 
@@ -389,7 +428,8 @@ accepts the apply.
                                                and the ACT-2 of their activates (by cycle 6)
    marker                                      in cycle 8, or in cycle t(X) + D + 4 for the earlier
                                                command X and distance D of section 4.3 that end last,
-                                               whichever is later
+                                               whichever is later, where an activate counts at its
+                                               ACT-1 for T5 and T6
    refresh                                     waits until after the marker
    ==========================================  ==========================================================
 
@@ -423,7 +463,9 @@ DFI before the edge at which it takes effect.
 
 ``rst_core_n`` passes through a synchronizer and takes effect at a clock edge.
 It must stay asserted for at least 4 cycles of ``clk_core`` with the clock
-running. Its timing is given below in edges of ``clk_core``.
+running, and at power-up for at least 300 cycles, because the counters that
+carry tRFCab through a reset start at random values and must reach their
+reset load. Its timing is given below in edges of ``clk_core``.
 
 .. table:: Core reset timing
 
@@ -449,13 +491,21 @@ reach the DFI. A core reset alone does the following from edge *k* + 3.
   again. The watermarks return to one half and one eighth of the queue depth
   (12 and 3), and every armed error injection is cleared.
 - Every bank state is unknown. After the release, each rank receives PREab,
-  then CAS, then REFab, in that order, before any other command. Every timing
-  counter starts at the largest distance that any command could load into it
-  (tRFCab for the rank counters), as if each command had just been issued to
-  every bank.
+  then CAS, then REFab, in that order, before any other command. Each
+  distance of section 4.3 is counted as if every command had been issued to
+  every bank in the last reset cycle with the reset values, except that the
+  tRFCab of a REFab before the reset runs on through it, with the set that
+  was in force when the REFab left (rule T16). The first PREab to a rank
+  therefore follows the release by about 222 cycles, or follows that REFab by
+  its tRFCab if this ends later.
 - A fault flag already set in the clk_core domain stays set until the clk_safe
   output stage has acknowledged it (section 8.1), so a fault that led to the
   reset is never lost.
+
+At power-up the clk_core outputs are undefined up to edge *k* + 4, because
+the flip-flops hold random values until the reset has acted and an ACT-2 can
+still leave in the first two reset cycles with no ACT-1 before it. The PHY
+must therefore ignore the DFI until the release.
 
 7.2 Safe reset
 --------------
@@ -497,6 +547,9 @@ reset once the output has acknowledged it through a synchronizer.
    fault_handshake   a done pulse with nothing outstanding
    ================  ================================================================================
 
+The checker judges T5 and T6 at the ACT-1, so an activate whose ACT-2 would
+break either rule is blocked at its ACT-1 and no ACT-2 is owed for it.
+
 After the first illegal command the checker drives only deselects, and
 ``dp_*`` and ``tag_*`` stay low, until a core reset. The one exception
 completes an activate whose ACT-1 the checker passed and whose ACT-2 is still
@@ -536,6 +589,7 @@ the next event of its kind and then disarms itself.
                                                                        fault_illegal
    3     0     residue of one checker bank counter                     fault_residue
    3     1     parity of the checker's active tRCD                     fault_parity
+   3     2-7   nothing, the bits are ignored                           none
    ====  ====  ======================================================  =====================================
 
 9 Scan

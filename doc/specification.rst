@@ -146,9 +146,18 @@ interface, section 7. Inside the block a core reset does the following.
 - The watermarks return to one half and one eighth of QUEUE_DEPTH (12 and 3),
   and every armed error injection is cleared.
 - The scheduler and the checker mark all bank states unknown and load each
-  timing counter with the largest value that any command could load (for
-  example 224, 54 and 39), as if each command had been issued to each bank in
-  the last reset cycle.
+  other timing counter with the largest value that any command could load
+  (for example 224, 54 and 39), as if each command had been issued to each
+  bank in the last reset cycle. The loads come from the reset set, which the
+  same reset puts back.
+- The tRFCab counters of the ranks, in both copies, are not reloaded. In each
+  reset cycle each counts down by one to the reset set's load (222 in the
+  scheduler, which loads the distance less two, and 224 in the checker) and
+  then stays there. The tRFCab of a REFab before the reset therefore runs on
+  through it, by the set in force when the REFab left (rule T16). Every other
+  distance of an allowed set (Mullein-DMC interface, section 5.2) is at most
+  96 cycles, and every command of either rank waits for that load after the
+  release, so only tRFCab needs it.
 - The refresh bookkeeping restarts at eight refreshes owed, so a REFab to
   each rank follows the start-up PREab and CAS at once.
 - The ACT-2 of an ACT-1 already on the DFI keeps moving through the reset in
@@ -157,7 +166,13 @@ interface, section 7. Inside the block a core reset does the following.
   acknowledged it (section 8).
 
 Because the counters start as if a REFab had just been issued, the first PREab
-of a rank leaves about 222 cycles after the internal reset falls. With the reset values its
+of a rank leaves about 222 cycles after the internal reset falls, or at the end
+of a tRFCab that ran on through the reset if that is later. At power-up the
+tRFCab counters hold random values of up to 511 and reach the reset load
+while the core reset is in effect for at least 300 cycles of ``clk_core`` with
+the clock running, which the Mullein-DMC interface, section 7.1, requires of
+the power-up reset. The first PREab after a power-up therefore also follows
+the release by about 222 cycles. With the reset values its
 REFab follows tRPab (17 cycles) later, and its first activate a further tRFCab
 later, so the first activate comes about 470 cycles after the release. The
 other seven owed refreshes then go while the rank has no queued work.
@@ -431,8 +446,9 @@ conflicting entry and waits until that entry has issued. Within one queue,
 equal addresses have equal eligibility and the age order settles them, so
 waiting on the youngest conflicting entry is enough. While a read waits on a
 write, the writes are drained at once, whatever the watermarks, in their usual
-order (section 5.1). Issuing the awaited write ahead of older writes to the
-same block would break the write order.
+order, and read column commands are held back for them (section 5.1).
+Issuing the awaited write ahead of older writes to the same block would break
+the write order.
 
 A burst allocated in the same cycle as the pick of the entry that it depends
 on is a case that the protocol models do not reach (section 15.3). A directed
@@ -496,15 +512,19 @@ pop, so no more than 32 bursts of a direction are outstanding.
 4.6 Flow control
 ----------------
 
-``req_ready`` is registered. It is high while each queue has at least 12 free
-entries after the bursts of the packet in the pin registers, which the
-registered free count does not yet hold (Mullein-DMC interface, section 3.3).
-The threshold covers the packets that the registered ``req_ready`` lets in
-before it falls, which are at most two packets of four bursts.
+``req_ready`` is registered. At each edge it is set high if, in the cycle
+before, each of the read and write queues had at least 8 free entries beyond
+the bursts of the packet accepted at the start of that cycle, which that
+cycle's free count does not yet hold. The value governs acceptance at the next
+edge, so the packets accepted at the edge that sets it and at the edge after,
+at most 8 bursts, are not in the count that it judged. The packet accepted at
+the start of the cycle is the one in the pin registers, and its bursts are
+added to the threshold of 8 in ``dmc_req_port``.
 
-With single-burst requests a queue of 24 entries stops filling at about 13
-entries, just above the reset high watermark of 12, so a stream of writes
-starts a drain by the watermark.
+Requests of four bursts can therefore fill all QUEUE_DEPTH entries of a
+queue. A stream of single-burst requests fills at most QUEUE_DEPTH - 6 (18
+at the depth of 24), above the reset high watermark of 12, so a stream of
+single-burst writes starts a drain by the watermark.
 
 5 Picker
 ========
@@ -521,7 +541,10 @@ masked by the bypass of section 3.4 or held back by its dependency.
 In each queue the oldest eligible entry wins, and row hits go before other
 entries. Reads go before writes, with these exceptions:
 
-- Writes are drained from the high watermark down to the low watermark. The
+- Writes are drained from the high watermark down to the low watermark. A
+  drain starts when the entries in use in the write queue reach the high
+  watermark and stops when they are at or below the low watermark. The head
+  entry of a multi-burst request counts while it is held (section 4.3). The
   watermarks are 12 and 3 after a core reset and are set by a scheduler packet
   (Mullein-DMC interface, section 5.1). The block does not check that the high
   watermark is above the low one.
@@ -529,6 +552,15 @@ entries. Reads go before writes, with these exceptions:
 - While a read waits on an older write of the same block, writes are drained
   at once in their usual order.
 - A starved write goes first (section 5.4).
+
+A preference for writes alone would not let a WR16 leave behind a read
+stream, because each RD16 starts rule T13 again. In a drain of either kind,
+the picker therefore holds back the column commands of the read queue while
+a ready write hits its open row and the write queue has a column credit.
+Rule T13 then elapses and the write goes. A write that waits on a read of
+its block is not ready and holds nothing, and a starved read is never held.
+The hold is a register, so it acts from the cycle after the condition. The
+picker's other hold, for a starved entry, is given in section 5.4.
 
 The picker stops column commands of a direction that has 32 bursts
 outstanding. Its credits count from the pick of a RD16 or WR16 to the pop of
@@ -581,9 +613,18 @@ while a timing-set switch quiesces the pipeline (section 6).
 An entry is starved once its age passes a threshold between 512 and 767
 cycles. One starved entry is served at a time, and its class (read or write)
 masks the other, because an urgent read and an urgent write can otherwise
-hold each other back without end. While a starved entry waits for a PREpb,
-the column commands of all other entries are held. Each burst thus reaches
-the DFI within 8,192 cycles of its acceptance while no fault is set. The
+hold each other back without end.
+
+While a ready starved entry's bank is open, the column commands of all
+entries that are not starved are held back. The starved entry then waits
+either for the PREpb of a conflicting row or, as a row hit, for its own
+column command, whose data-bus distance from the last column command (rules
+T12 to T15) elapses only while no other column command leaves. A starved row
+hit whose queue has no column credit holds nothing, since its own command
+cannot leave before a tag returns. Starved entries themselves are never
+held. The hold is a register, so it acts from the cycle after the condition.
+Each burst thus reaches the DFI within 8,192 cycles of its acceptance while
+no fault is set, also behind a stream of row hits. The
 reference model's worst case, for 24 reads and 24 writes to different rows of
 one bank, is 1,619 cycles at the queue depth of 24. It was 2,676 cycles at a
 depth of 32, so the bound was set at 8,192 cycles and not at the 2,048 cycles
@@ -1550,8 +1591,9 @@ simulation runs on the plain Verilog that Yosys writes after elaborating it.
 In four-state simulation the clk_core fault flags start unknown and clear
 only when the acknowledgement reaches clk_core while the clear request is
 known, so ``rst_core_n`` must stay low for at least 16 clk_core cycles after
-both resets are asserted. With a shorter core reset the flags stay unknown,
-although the silicon clears them (section 8).
+both resets are asserted, which the power-up reset of section 2.3 covers.
+With a shorter core reset the flags stay unknown, although the silicon clears
+them (section 8).
 
 15.2 Protocol models
 --------------------
@@ -1682,9 +1724,9 @@ The following limits of the design are known and accepted.
   until a core reset, as the blocking state does once the queues fill.
 - The staged timing sets have no parity check of their own (section 6).
 - The watermarks are not checked for a high value above the low one.
-- A queue never holds more than 20 bursts, because ``req_ready`` keeps room
-  for the packets in flight (section 4.6), so entries 20 to 23 of each queue
-  are never used.
+- A stream of single-burst requests fills at most QUEUE_DEPTH - 6 entries of
+  a queue, because ``req_ready`` keeps room for two packets of four bursts
+  (section 4.6). Four-burst requests fill every entry.
 - The picker's copy of each entry's bank is not covered by the scoreboard
   parity (section 4.1). A flip in it is caught only as an illegal command by
   the checker.
