@@ -165,9 +165,11 @@ passes through a synchronizer and takes effect at the third edge of its clock
 after the fall, and normal operation starts at the fifth edge after the
 release (Mullein-DMC interface, section 7.1). Each reset must be held for at
 least four cycles of its clock, with that clock running, because the
-flip-flops behind it reset synchronously. At power-up ``rst_core_n`` must be
-held for at least 300 cycles of ``clk_core`` with the clock running, so that
-the tRFCab counters, which start at random values, reach their reset load.
+flip-flops behind it reset synchronously. At power-up, and whenever
+``rst_safe_n`` is asserted during a core reset, ``rst_core_n`` must be held
+for at least 300 cycles of ``clk_core`` with the clock running. The safe
+reset then loads the tRFCab counters, which start at random values at
+power-up, and the 300 cycles cover a refresh that was running.
 
 At power-up both resets are asserted while the clocks start, and they may be
 released in either order. The DRAM must be initialised, with its mode

@@ -155,9 +155,12 @@ interface, section 7. Inside the block a core reset does the following.
   scheduler, which loads the distance less two, and 224 in the checker) and
   then stays there. The tRFCab of a REFab before the reset therefore runs on
   through it, by the set in force when the REFab left (rule T16). Every other
-  distance of an allowed set (Mullein-DMC interface, section 5.2) is at most
-  96 cycles, and every command of either rank waits for that load after the
-  release, so only tRFCab needs it.
+  distance fits in fewer than 200 cycles, and every command of either rank
+  waits for that load after the release, so only tRFCab needs it. While the
+  safe reset is in effect during the core reset, as at power-up, both
+  counters take the reset load at once instead (``safe_in_reset``, the safe
+  reset's fourth synchronizer stage through a two-stage synchronizer into
+  clk_core).
 - The refresh bookkeeping restarts at eight refreshes owed, so a REFab to
   each rank follows the start-up PREab and CAS at once.
 - The ACT-2 of an ACT-1 already on the DFI keeps moving through the reset in
@@ -168,11 +171,13 @@ interface, section 7. Inside the block a core reset does the following.
 Because the counters start as if a REFab had just been issued, the first PREab
 of a rank leaves about 222 cycles after the internal reset falls, or at the end
 of a tRFCab that ran on through the reset if that is later. At power-up the
-tRFCab counters hold random values of up to 511 and reach the reset load
-while the core reset is in effect for at least 300 cycles of ``clk_core`` with
-the clock running, which the Mullein-DMC interface, section 7.1, requires of
-the power-up reset. The first PREab after a power-up therefore also follows
-the release by about 222 cycles. With the reset values its
+tRFCab counters hold random values of up to 511, and the safe reset, which
+is asserted with the core reset, replaces them by the reset load, so the
+first PREab after a power-up also follows the release by about 222 cycles.
+A safe reset inside a core reset drops a running tRFCab in the same way, so
+such a core reset must last at least 300 cycles of ``clk_core``, which ends
+a tRFCab of up to 511 cycles from a REFab before it by the start-up PREab
+(Mullein-DMC interface, section 7.1). With the reset values its
 REFab follows tRPab (17 cycles) later, and its first activate a further tRFCab
 later, so the first activate comes about 470 cycles after the release. The
 other seven owed refreshes then go while the rank has no queued work.
@@ -207,6 +212,7 @@ alone, so no crossing carries a multi-bit value.
    ======================  ==============  ========  =======================================
    fault flags (5)         clk_core        clk_safe  sticky level, two-stage synchronizer
    acknowledgements (5)    clk_safe        clk_core  level, two-stage synchronizer
+   safe reset (1)          clk_safe        clk_core  level, two-stage synchronizer
    ``rst_core_n``          pin             clk_core  reset synchronizer
    ``rst_safe_n``          pin             clk_safe  reset synchronizer
    ======================  ==============  ========  =======================================

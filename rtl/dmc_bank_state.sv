@@ -8,6 +8,7 @@ module dmc_bank_state
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              safe_reset,
   input  pick_t             pick,
   input  timing_t           timing,
   input  residue_t          timing_residue,
@@ -100,14 +101,16 @@ module dmc_bank_state
   // The DRAM is not reset with the block, so a REFab's tRFCab runs on through
   // a core reset: in reset the rank counter counts down to the reset set's
   // load and stays there. Every other distance of any set ends within the
-  // wait for that load, before the start-up PREab. A power-up count reaches
-  // the load while the power-up reset lasts (interface, section 7.1). The
-  // residue is taken from the value, as the load's is.
+  // wait for that load, before the start-up PREab. A safe reset in the core
+  // reset, as at power-up, loads it outright, so that no random count of a
+  // power-up is kept. The residue is taken from the value, as the load's is.
   localparam logic [11:0] RESET_REFRESH_LOAD = RESET_VALUE[P_TRFCAB] - 12'd2;
 
-  function automatic load_t reset_refresh(logic [8:0] count);
+  function automatic load_t reset_refresh(logic [8:0] count, logic reload);
     load_t result;
-    if (12'(count) > RESET_REFRESH_LOAD) begin
+    if (reload) begin
+      result.value = RESET_REFRESH_LOAD;
+    end else if (12'(count) > RESET_REFRESH_LOAD) begin
       result.value = 12'(count) - 12'd1;
     end else begin
       result.value = RESET_REFRESH_LOAD;
@@ -453,7 +456,7 @@ module dmc_bank_state
         rrd_next[r]               = load_rrd;
         faw_pointer_next[r]       = 2'd0;
         ppd_next[r]               = full_ppd;
-        rfc_next[r]               = reset_refresh(rfc_count[r]);
+        rfc_next[r]               = reset_refresh(rfc_count[r], safe_reset);
         interval_next[r]          = load_interval;
         owed_next[r]              = widen(12'd8, 2'd2);
         precharge_pending_next[r] = 1'b1;

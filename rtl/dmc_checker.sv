@@ -8,6 +8,7 @@ module dmc_checker
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        safe_reset,
   // The scheduler's decoded flags of the command and the raw parameters
   // behind the precomputed spacings are deliberately left unused.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -583,8 +584,11 @@ module dmc_checker
       refresh_residue_next = residue_down(refresh, refresh_residue);
       if (reset) begin
         // tRFCab of a REFab runs on through a core reset, down to the reset
-        // load, since the DRAM is not reset with the block
-        if (refresh > RESET_REFRESH) begin
+        // load, since the DRAM is not reset with the block. A safe reset in
+        // the core reset, as at power-up, loads it outright.
+        if (safe_reset) begin
+          refresh_next = RESET_REFRESH;
+        end else if (refresh > RESET_REFRESH) begin
           refresh_next = refresh - 9'd1;
         end else begin
           refresh_next = RESET_REFRESH;

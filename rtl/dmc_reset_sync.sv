@@ -7,7 +7,8 @@ module dmc_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_level
 );
 
   logic first_stage;
@@ -35,6 +36,7 @@ module dmc_reset_sync (
   end
 
   // Test bypass
-  assign reset = test_mode ? !rst_n : fourth_stage;
+  assign reset       = test_mode ? !rst_n : fourth_stage;
+  assign reset_level = fourth_stage;
 
 endmodule

@@ -52,19 +52,31 @@ module mullein_dmc
 
   logic reset_core;
   logic reset_safe;
+  logic reset_safe_level;
+  logic safe_in_reset;
 
   dmc_reset_sync u_reset_core (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .test_mode (test_mode),
-    .reset     (reset_core)
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .test_mode   (test_mode),
+    .reset       (reset_core),
+    .reset_level ()
   );
 
   dmc_reset_sync u_reset_safe (
-    .clk       (clk_safe),
-    .rst_n     (rst_safe_n),
-    .test_mode (test_mode),
-    .reset     (reset_safe)
+    .clk         (clk_safe),
+    .rst_n       (rst_safe_n),
+    .test_mode   (test_mode),
+    .reset       (reset_safe),
+    .reset_level (reset_safe_level)
+  );
+
+  // A safe reset inside a core reset, as at power-up, reloads the tRFCab
+  // counters that otherwise run on through a core reset
+  dmc_sync u_safe_reset_sync (
+    .clk      (clk_core),
+    .data_in  (reset_safe_level),
+    .data_out (safe_in_reset)
   );
 
   // Chains are stitched after synthesis
@@ -409,6 +421,7 @@ module mullein_dmc
   dmc_bank_state u_bank_state (
     .clk                      (clk_core),
     .reset                    (reset_core),
+    .safe_reset               (safe_in_reset),
     .pick                     (pick),
     .timing                   (sched_timing),
     .timing_residue           (sched_timing_residue),
@@ -497,6 +510,7 @@ module mullein_dmc
   dmc_checker u_checker (
     .clk            (clk_core),
     .reset          (reset_core),
+    .safe_reset     (safe_in_reset),
     .command        (command),
     .timing         (check_timing),
     .timing_residue (check_timing_residue),

@@ -36,12 +36,12 @@ model = ["sim/fakeregfile_32x46.v"]
 # Crossings
 # ============================================================================
 
-# Each fault flag crosses alone as a level, and its acknowledgement returns
-# the same way (specification, section 2.4)
+# Each fault flag crosses alone as a level, and its acknowledgement and the
+# safe reset reach clk_core the same way (specification, section 2.4)
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fault.core_flag", "u_fault.safe_acknowledge"]
-reason = "one-bit fault levels and their acknowledgements, two stages each way"
+from   = ["u_fault.core_flag", "u_fault.safe_acknowledge", "u_reset_safe.fourth_stage"]
+reason = "one-bit fault levels and their acknowledgements, two stages each way, and the safe reset into clk_core"
 
 # Each reset is asserted asynchronously and released through its own
 # synchronizer (specification, section 2.3)
