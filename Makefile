@@ -27,7 +27,7 @@ export FLOW_HOME
 
 .PHONY: all synth floorplan place cts route trunk-repair trunk-mend final eco eco-route eco-wires gds views signoff signoff-run scan-sim-final report-clock-final trunk-report trunk-report-test report-clock model ci ci-function ci-layout ci-flow ci-check-flow ci-check-targets ci-early \
         check-flow check-flow-test check-flow-run check-targets check-targets-test check-targets-run cell-count report-timing picture picture-units \
-        fourstate fourstate-test scan-netlist scan-sim scan-sim-test
+        fourstate fourstate-test depth48 scan-netlist scan-sim scan-sim-test
 
 all: final
 
@@ -536,6 +536,14 @@ fourstate-test:
 	grep -q "^FAIL: dfi_cs unknown" $(FOURSTATE_BAD)/run.log
 	grep -q "^FAIL: fault_illegal is x" $(FOURSTATE_BAD)/run.log
 	@echo "fourstate fails on the RTL without the reset of the block flag"
+
+# The config and ordering runs of the bench at QUEUE_DEPTH 48, the largest
+# depth of the requirement, on copies of the RTL and testbench, since the
+# bench may not override parameters. DEPTH48_RTL names another RTL folder.
+DEPTH48_RTL ?= rtl
+
+depth48:
+	bash tests/depth48/run.sh $(DEPTH48_RTL) $(BUILD)/depth48
 
 # Scan shift through the chains of a placed or final database, e.g.
 # make scan-sim ODB=build/flow/results/asap7/mullein_dmc/base/6_final.odb

@@ -190,14 +190,15 @@ package dmc_monitor_pkg;
     // the release. The release is placed one cycle before the first sample
     // out of reset, at least two cycles ahead of the synchronizer's release.
     // Auto-precharges already under way are the DRAM's own and keep only
-    // the bounds of real commands.
+    // the bounds of real commands. A REFab before the reset keeps its
+    // tRFCab (T16), which may end later and delay the start-up.
     function void end_reset(int now);
       release_base    = now - 1;
       in_reset        = 1'b0;
       uncounted_until = now + 4;
       for (int r = 0; r < 2; r++) begin
         restart[r]          = '{at: release_base + active[P_TRFCAB], from: release_base};
-        startup_deadline[r] = now + active[P_TRFCAB] + active[P_TRPAB] + 64;
+        startup_deadline[r] = max2(now + active[P_TRFCAB], t16[r].at) + active[P_TRPAB] + 64;
       end
     endfunction
 

@@ -65,7 +65,7 @@ package dmc_tb_pkg;
   localparam int OP_WATERMARKS = 4;
 
   localparam int QUEUE_DEPTH   = 24;
-  localparam int READY_FREE    = 12;
+  localparam int READY_FREE    = 8;
   localparam int READY_LAG     = 8;
   localparam int OUTSTANDING   = 32;
   localparam int ISSUE_BOUND   = 8192;

@@ -515,11 +515,15 @@ module mullein_dmc_tb;
       report_error(cycle, "request port", "no request accepted in the first ready cycle after the core reset");
   endtask
 
+  // A refresh counter that starts from any value at power-up needs about
+  // 290 cycles of core reset to reach its reset load
+  localparam int POWER_UP_CYCLES = 300;
+
   // Core reset first, so standing faults are acknowledged, then a safe reset
-  task automatic clean_resets();
+  task automatic clean_resets(int core_cycles = 40);
     rst_core_n = 1'b0;
     req_valid  = 1'b0;
-    tick(40);
+    tick(core_cycles);
     assert_safe_reset();
     tick(24);
     release_safe_reset();
@@ -726,7 +730,7 @@ module mullein_dmc_tb;
         fault_checking = 1'b1;
       end
     join_none
-    clean_resets();
+    clean_resets(POWER_UP_CYCLES);
 
     case (test_name)
       "workload":   test_workload();
@@ -750,7 +754,7 @@ module mullein_dmc_tb;
       $display("missed %0d times: %s", miss_count[check], check);
     $display("test %s: %0d cycles, %0d read and %0d write tags checked, %0d core resets, %0d markers",
              test_name, cycle, memory.read_tags_checked, memory.write_tags_checked, resets_done, monitor.markers);
-    $display("longest req_ready lag behind 12 free entries: %0d cycles", port.longest_ready_lag);
+    $display("longest req_ready lag behind %0d free entries: %0d cycles", READY_FREE, port.longest_ready_lag);
     if (error_count == 0 && memory.read_tags_checked + memory.write_tags_checked == 0)
       report_error(cycle, "bench", "no tag was checked");
     if (error_count == 0)
@@ -1534,7 +1538,7 @@ module mullein_dmc_tb;
         packet_t packets [$];
         int      refreshes;
         quiet_block();
-        for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        for (int j = 0; j < QUEUE_DEPTH && j < 32; j++) begin
           int bank;
           bank = (batch + j) % 32;
           if (monitor.bank_closed(bank / 16, bank % 16))
@@ -2239,6 +2243,54 @@ module mullein_dmc_tb;
 
     // A write latency above RL + tRTRS
     write_latency_spacing(20);
+
+    // Every entry of each queue in use
+    queue_fill(KIND_READ);
+    queue_fill(KIND_WRITE);
+  endtask
+
+  // Four-burst requests, one in every cycle in which req_ready is high, go
+  // to a queue that cannot drain. Reads are held by read credits in use, and
+  // writes wait behind a read of their blocks that is held so. No column
+  // command of the queue leaves during the fill, so the bursts accepted and
+  // not issued are the entries in use. The memory model checks every burst
+  // once the credits return.
+  task automatic queue_fill(int kind);
+    logic [33:0] base;
+    string       name;
+    int          issued;
+    int          in_use;
+    int          accepted_at;
+    int          start;
+    name = (kind == KIND_READ) ? "read" : "write";
+    base = make_address(0, 0, 2, 'h6c1, 8);
+    drain();
+    use_credits(KIND_READ, 'h6c0);
+    tick(4);
+    if (kind == KIND_WRITE)
+      send(request(KIND_READ, base, 3, 0), accepted_at);
+    issued = (kind == KIND_READ) ? memory.read_issued : memory.write_issued;
+
+    // Fill until nothing is accepted for 40 cycles
+    for (int i = 0; i < QUEUE_DEPTH / 4 + 4; i++)
+      port.push(request(kind, (kind == KIND_READ) ? base + 34'(128 * i) : base, 3, 0));
+    start = cycle;
+    while ((cycle < start + 40 || cycle < port.last_accept + 40) && cycle < start + 1000)
+      tick();
+    if (kind == KIND_READ)
+      in_use = port.reads_accepted - memory.read_issued;
+    else
+      in_use = port.writes_accepted - memory.write_issued;
+    $display("%s queue: %0d of %0d entries in use after four-burst requests", name, in_use, QUEUE_DEPTH);
+    if (((kind == KIND_READ) ? memory.read_issued : memory.write_issued) != issued)
+      report_error(cycle, "bench", $sformatf("%s queue fill: a column command of the queue left during the fill", name));
+    else if (in_use != QUEUE_DEPTH)
+      report_error(cycle, "request port", $sformatf("%s queue: four-burst requests stop at %0d of %0d entries in use",
+                                                    name, in_use, QUEUE_DEPTH));
+
+    port.backlog.delete();
+    data_path.stall(cycle, 0);
+    drain();
   endtask
 
   // Both copies switch to a set in which tPPD exceeds tRTP + 1 and WL + 2 +
@@ -2404,7 +2456,7 @@ module mullein_dmc_tb;
 
   task automatic test_reset_core();
     profile_t moving;
-    cycle_limit = 30000;
+    cycle_limit = 45000;
     data_path.set_delay(1, 10);
     moving = '{read_percent: 60, rank_mask: 3, row_base: 'ha00, rows: 32, bank_mask: 'hffff,
                columns: 64, longest: 3, gap_percent: 20};
@@ -2461,6 +2513,11 @@ module mullein_dmc_tb;
     drain();
 
     startup_after_switch();
+
+    // Core resets inside tRFCab and outside it
+    refresh_across_core_reset();
+    startup_without_refresh();
+    checker_refresh_across_core_reset();
   endtask
 
   // Cycles from ACT-2 to RD16 of a read to a closed bank, which the
@@ -2566,6 +2623,147 @@ module mullein_dmc_tb;
     if (spacing != reset_set[P_TRCD])
       report_error(cycle, "start-up", $sformatf("set point 1 applied after the core reset: RD16 %0d after ACT-2, reset tRCD %0d",
                                                 spacing, reset_set[P_TRCD]));
+  endtask
+
+  // The DRAM is not reset with the block, so tRFCab of a REFab runs on
+  // through a core reset. A 24 Gb die needs 304 cycles at 800 MHz.
+  localparam int LONG_TRFCAB = 317;
+
+  // Set point 0 of each copy with its own tRFCab, and tREFI 2600
+  task automatic refresh_sets(int scheduler_trfcab, int checker_trfcab);
+    configure(KIND_SCHEDULER, OP_WRITE, 0, P_TRFCAB, scheduler_trfcab);
+    configure(KIND_CHECKER,   OP_WRITE, 0, P_TRFCAB, checker_trfcab);
+    configure(KIND_SCHEDULER, OP_WRITE, 0, P_TREFI, 2600);
+    configure(KIND_CHECKER,   OP_WRITE, 0, P_TREFI, 2600);
+    configure(KIND_CHECKER,   OP_SELECT, 0, 0, 0);
+    configure(KIND_SCHEDULER, OP_SELECT, 0, 0, 0);
+    configure(KIND_SCHEDULER, OP_APPLY, 0, 0, 0);
+    wait_markers();
+  endtask
+
+  // Sample of the next REFab of rank 0, or -1
+  task automatic next_refresh(output int refreshed);
+    int refreshes;
+    int start;
+    refreshes = monitor.refresh_total[0];
+    start     = cycle;
+    while (monitor.refresh_total[0] == refreshes && cycle < start + 6000)
+      tick();
+    refreshed = (monitor.refresh_total[0] == refreshes) ? -1 : monitor.last_refresh[0];
+    if (refreshed < 0)
+      report_error(cycle, "bench", "no REFab of rank 0 within 6000 cycles");
+  endtask
+
+  // rst_core_n falls after edge REF + 2 and rises after edge REF + 6, with a
+  // read of rank 0 queued at the release
+  task automatic reset_after_refresh(int refreshed);
+    while (cycle < refreshed + 2)
+      tick();
+    core_reset(4);
+    port.push(request(KIND_READ, make_address(0, 1, 3, 'h6b0, 5), 0, 0));
+  endtask
+
+  // Both copies hold tRFCab 317: nothing may reach rank 0 before it has run,
+  // and the checker blocks nothing
+  task automatic refresh_across_core_reset();
+    int refreshed;
+    int illegal;
+    int first;
+    settle_refresh();
+    refresh_sets(LONG_TRFCAB, LONG_TRFCAB);
+    next_refresh(refreshed);
+    if (refreshed < 0)
+      return;
+    illegal = fault_rises[F_ILLEGAL];
+    command_log.delete();
+    command_logging = 1'b1;
+    reset_after_refresh(refreshed);
+    wait_startup();
+    while (cycle < refreshed + LONG_TRFCAB + 40)
+      tick();
+    command_logging = 1'b0;
+
+    first = -1;
+    foreach (command_log[i])
+      if (command_log[i].command.rank == 0 && first < 0)
+        first = i;
+    if (first < 0) begin
+      report_error(cycle, "start-up", "no command to rank 0 after a core reset inside tRFCab");
+    end else begin
+      $display("REFab to rank 0 in cycle %0d with tRFCab %0d, core reset, %s %0d cycles after the REFab", refreshed,
+               LONG_TRFCAB, describe(command_log[first].command), command_log[first].cycle - refreshed);
+      if (command_log[first].cycle < refreshed + LONG_TRFCAB)
+        report_error(command_log[first].cycle, "start-up",
+                     $sformatf("%s %0d cycles after a REFab of rank 0 with tRFCab %0d, a core reset between them",
+                               describe(command_log[first].command), command_log[first].cycle - refreshed, LONG_TRFCAB));
+    end
+    if (fault_rises[F_ILLEGAL] != illegal)
+      report_error(cycle, "checker", $sformatf("command blocked after a core reset inside tRFCab, both copies with tRFCab %0d",
+                                               LONG_TRFCAB));
+    drain();
+  endtask
+
+  // A core reset with no REFab running: the start-up PREab of rank 0 comes
+  // START_PRECHARGE cycles after the sample at which rst_core_n rises, and
+  // that of rank 1 at most a cycle later
+  localparam int START_PRECHARGE = 229;
+
+  task automatic startup_without_refresh();
+    int rose;
+    int precharged [2];
+    settle_refresh();
+    command_log.delete();
+    command_logging = 1'b1;
+    rose = cycle + 8;
+    core_reset(8);
+    wait_startup();
+    command_logging = 1'b0;
+    precharged = '{-1, -1};
+    foreach (command_log[i])
+      if (command_log[i].command.kind == CMD_PREAB && precharged[command_log[i].command.rank] < 0)
+        precharged[command_log[i].command.rank] = command_log[i].cycle;
+    for (int r = 0; r < 2; r++) begin
+      $display("core reset with no REFab running: rank %0d PREab %0d cycles after the release", r, precharged[r] - rose);
+      if (precharged[r] < 0 || precharged[r] - rose > START_PRECHARGE + 1 || precharged[r] - rose < START_PRECHARGE)
+        report_error(cycle, "start-up", $sformatf("core reset with no REFab running: rank %0d PREab %0d cycles after the release, expected %0d",
+                                                  r, precharged[r] - rose, START_PRECHARGE));
+    end
+    drain();
+  endtask
+
+  // The checker alone holds tRFCab 317, so the scheduler's start-up PREab
+  // after the core reset comes inside the checker's tRFCab and is blocked
+  task automatic checker_refresh_across_core_reset();
+    int refreshed;
+    int passed;
+    settle_refresh();
+    refresh_sets(reset_set[P_TRFCAB], LONG_TRFCAB);
+    next_refresh(refreshed);
+    if (refreshed < 0)
+      return;
+    fault_allowed[F_ILLEGAL] = 1'b1;
+    command_log.delete();
+    command_logging = 1'b1;
+    reset_after_refresh(refreshed);
+    while (!fault_illegal && cycle < refreshed + LONG_TRFCAB + 40)
+      tick();
+    command_logging = 1'b0;
+
+    passed = -1;
+    foreach (command_log[i])
+      if (command_log[i].command.rank == 0 && command_log[i].cycle < refreshed + LONG_TRFCAB && passed < 0)
+        passed = i;
+    if (passed >= 0)
+      report_error(cycle, "checker", $sformatf("%s passed %0d cycles after a REFab of rank 0 with the checker's tRFCab %0d, a core reset between them",
+                                               describe(command_log[passed].command), command_log[passed].cycle - refreshed,
+                                               LONG_TRFCAB));
+    else if (!fault_illegal)
+      report_error(cycle, "checker", "no command blocked after a core reset inside the checker's tRFCab");
+    else
+      $display("checker tRFCab %0d: command blocked after a core reset inside it, fault_illegal %0d cycles after the REFab",
+               LONG_TRFCAB, cycle - refreshed);
+    dfi_quiet_from = cycle;
+    close_sample(1'b1);
   endtask
 
   // ==========================================================================
