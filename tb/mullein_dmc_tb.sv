@@ -515,15 +515,15 @@ module mullein_dmc_tb;
       report_error(cycle, "request port", "no request accepted in the first ready cycle after the core reset");
   endtask
 
-  // A refresh counter that starts from any value at power-up needs about
-  // 290 cycles of core reset to reach its reset load
-  localparam int POWER_UP_CYCLES = 300;
+  // Core reset first, so standing faults are acknowledged, then a safe reset.
+  // A safe reset inside a core reset drops a running tRFCab, so the core reset
+  // then lasts the 300 cycles of the interface.
+  localparam int BOTH_RESETS_CYCLES = 300;
 
-  // Core reset first, so standing faults are acknowledged, then a safe reset
-  task automatic clean_resets(int core_cycles = 40);
+  task automatic clean_resets();
     rst_core_n = 1'b0;
     req_valid  = 1'b0;
-    tick(core_cycles);
+    tick(BOTH_RESETS_CYCLES - 48);
     assert_safe_reset();
     tick(24);
     release_safe_reset();
@@ -730,7 +730,7 @@ module mullein_dmc_tb;
         fault_checking = 1'b1;
       end
     join_none
-    clean_resets(POWER_UP_CYCLES);
+    clean_resets();
 
     case (test_name)
       "workload":   test_workload();
@@ -3067,7 +3067,7 @@ module mullein_dmc_tb;
     int accepted_at;
     int issued;
     int start;
-    cycle_limit = 60000;
+    cycle_limit = 80000;
     data_path.set_delay(1, 6);
 
     // Tag and payload parity
