@@ -1057,6 +1057,9 @@ module mullein_dmc_tb;
     // Hits of write-queue entries 16 and up, and of a burst in stage L
     upper_entry_pair_phase();
     stage_l_miss_phase();
+
+    // Bursts behind a sequential read stream of the other rank
+    stream_phase();
   endtask
 
   // The first request opens one row in each bank group, and every later
@@ -1126,6 +1129,296 @@ module mullein_dmc_tb;
     drain();
     for (int j = 0; j < 9; j++)
       require_before(300 + j, 400 + j, $sformatf("read %0d of a block before its write", j));
+  endtask
+
+  // ==========================================================================
+  // Test: ordering, bursts behind a sequential read stream
+  // ==========================================================================
+
+  // Four-burst reads of one rank at consecutive addresses, one packet in
+  // every cycle with req_ready high. Past the last bank of the rank the
+  // addresses go on in the next row. While stream_writes holds packets,
+  // every third packet is taken from it.
+  bit      read_stream_stop = 1'b0;
+  packet_t stream_writes [$];
+  int      stream_refreshes;
+  bit      stream_refreshed;
+
+  task automatic read_stream(int rank, int row);
+    int reads;
+    int packets;
+    reads   = 0;
+    packets = 0;
+    while (!read_stream_stop) begin
+      if (port.backlog.size() == 0) begin
+        if (stream_writes.size() > 0 && packets % 3 == 2) begin
+          port.push(stream_writes.pop_front());
+        end else begin
+          port.push(request(KIND_READ, make_address(rank, 0, (reads / 64) % 4, row + reads / 256, reads % 64), 3, 0));
+          reads++;
+        end
+        packets++;
+      end
+      tick();
+    end
+  endtask
+
+  // The stream's row is opened in every bank of the rank first, so the
+  // stream needs no activate and leaves no gap where it moves to the next
+  // bank. A refresh can close the rows again, so they are opened up to
+  // three times.
+  task automatic open_stream_rows(int rank, int row);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      int closed;
+      closed = 0;
+      for (int b = 0; b < 16; b++)
+        if (!monitor.row_open(rank, b, row)) begin
+          port.push(request(KIND_READ, make_address(rank, b / 4, b % 4, row, 63), 0, 0));
+          closed++;
+        end
+      if (closed == 0)
+        return;
+      drain();
+    end
+    report_error(cycle, "bench", $sformatf("rows of the read stream to rank %0d not open after three attempts", rank));
+  endtask
+
+  function automatic int refresh_count();
+    return monitor.refresh_total[0] + monitor.refresh_total[1];
+  endfunction
+
+  task automatic start_stream_case(int rank, int row);
+    settle_refresh();
+    drain();
+    open_stream_rows(rank, row);
+    command_log.delete();
+    command_logging  = 1'b1;
+    stream_refreshes = refresh_count();
+  endtask
+
+  // A refresh in the observed part of a case delays its burst by up to
+  // tRFCab, so such a case is run again
+  function automatic void stop_stream();
+    read_stream_stop = 1'b1;
+    stream_refreshed = (refresh_count() != stream_refreshes);
+    if (stream_refreshed)
+      $display("refresh in a read stream case in cycle %0d, case run again", cycle);
+  endfunction
+
+  task automatic end_stream_case();
+    tick();
+    read_stream_stop = 1'b0;
+    command_logging  = 1'b0;
+    stream_writes.delete();
+    drain();
+  endtask
+
+  // Column command cycle of a labelled burst, or -1 if none came by the limit
+  task automatic await_label(int label, int limit, output int issued);
+    while (!memory.label_issue.exists(label) && cycle < limit)
+      tick();
+    issued = memory.label_issue.exists(label) ? memory.label_issue[label] : -1;
+  endtask
+
+  // A burst to the other rank gets its data-bus distance only once it is
+  // starved and holds back the stream, so it must leave at an age of about
+  // 800 cycles, within STARVED_BOUND. Up to that hold the stream keeps one
+  // RD16 in every second cycle.
+  localparam int STARVED_BOUND = 900;
+
+  task automatic starved_behind_stream(int kind, int rank, int label);
+    string       what;
+    string       column;
+    logic [33:0] burst;
+    int          accepted_at;
+    int          issued;
+    int          last_read;
+    if (kind == KIND_READ) begin
+      what   = "read";
+      column = "RD16";
+    end else begin
+      what   = "write";
+      column = "WR16";
+    end
+    what  = $sformatf("starved %s to rank %0d behind a read stream", what, 1 - rank);
+    burst = make_address(1 - rank, 1, 2, 159470, 7);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      memory.label_issue.delete(label);
+      start_stream_case(rank, 'h6a0);
+      fork
+        read_stream(rank, 'h6a0);
+        begin
+          tick(100);
+          send(request(kind, burst, 0, label), accepted_at);
+          await_label(label, accepted_at + STARVED_BOUND + monitor.active[P_RL] + 8, issued);
+          stop_stream();
+        end
+      join
+      end_stream_case();
+      if (stream_refreshed)
+        continue;
+
+      if (issued < 0 || issued > accepted_at + STARVED_BOUND)
+        report_error(cycle, "ordering", $sformatf("%s: no %s within %0d cycles of its acceptance in cycle %0d", what,
+                                                  column, STARVED_BOUND, accepted_at));
+      else
+        $display("%s: %s %0d cycles after acceptance", what, column, issued - accepted_at);
+
+      last_read = -1;
+      foreach (command_log[i])
+        if (command_log[i].cycle > accepted_at && (issued < 0 || command_log[i].cycle < issued) &&
+            command_log[i].command.kind == CMD_RD16 && command_log[i].command.rank == rank) begin
+          if (last_read >= 0 && command_log[i].cycle - last_read != 2)
+            miss("RD16 interval of a read stream", $sformatf("%s: stream RD16 %0d cycles after the one before in cycle %0d",
+                                                             what, command_log[i].cycle - last_read, command_log[i].cycle));
+          last_read = command_log[i].cycle;
+        end
+      return;
+    end
+    report_error(cycle, "bench", $sformatf("%s: a refresh in every attempt", what));
+  endtask
+
+  // A read waits on an older write of its block, so the write must leave at
+  // once, and the read returns its data. WAITED_WRITE_BOUND covers a PREpb
+  // of the bank, its activate, tRCD and the RD16-to-WR16 distance.
+  localparam int WAITED_WRITE_BOUND = 80;
+
+  task automatic read_on_write_behind_stream(int rank, int label);
+    string       what;
+    logic [33:0] burst;
+    int          write_at;
+    int          read_at;
+    int          write_issued;
+    int          read_issued;
+    what  = $sformatf("read of rank %0d waiting on a write behind a read stream", 1 - rank);
+    burst = make_address(1 - rank, 2, 3, 'h2a5, 21);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      memory.label_issue.delete(label);
+      memory.label_issue.delete(label + 1);
+      start_stream_case(rank, 'h6a1);
+      fork
+        read_stream(rank, 'h6a1);
+        begin
+          tick(100);
+          send(request(KIND_WRITE, burst, 0, label), write_at);
+          send(request(KIND_READ,  burst, 0, label + 1), read_at);
+          await_label(label, write_at + WAITED_WRITE_BOUND + 1, write_issued);
+          await_label(label + 1, read_at + STARVED_BOUND + monitor.active[P_RL] + 8, read_issued);
+          stop_stream();
+        end
+      join
+      end_stream_case();
+      if (stream_refreshed)
+        continue;
+
+      if (write_issued < 0)
+        report_error(cycle, "ordering", $sformatf("%s: no WR16 within %0d cycles of the write's acceptance in cycle %0d",
+                                                  what, WAITED_WRITE_BOUND, write_at));
+      else
+        $display("%s: WR16 %0d cycles after acceptance", what, write_issued - write_at);
+      if (read_issued < 0 || read_issued > read_at + STARVED_BOUND)
+        report_error(cycle, "ordering", $sformatf("%s: no RD16 within %0d cycles of the read's acceptance in cycle %0d",
+                                                  what, STARVED_BOUND, read_at));
+      require_before(label, label + 1, what);
+      return;
+    end
+    report_error(cycle, "bench", $sformatf("%s: a refresh in every attempt", what));
+  endtask
+
+  // Single-burst writes to one row come as every third packet of the
+  // stream, one more than the high watermark. Within DRAIN_START of the
+  // write queue holding the high watermark the drain must start, and the
+  // writes then leave, with no RD16 between them, until the queue holds the
+  // low watermark and no fewer.
+  localparam int DRAIN_START = 64;
+
+  task automatic watermark_drain_in_stream(int rank, int high, int low, int label);
+    string what;
+    bit    reset_marks;
+    int    writes_before;
+    int    reads_before;
+    int    reached_at;
+    int    started_at;
+    int    drained_at;
+    int    lowest;
+    what        = $sformatf("drain from %0d down to %0d writes in a read stream", high, low);
+    reset_marks = (high == QUEUE_DEPTH / 2 && low == QUEUE_DEPTH / 8);
+    if (!reset_marks)
+      configure(KIND_SCHEDULER, OP_WATERMARKS, 0, 0, (low << 6) | high);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      start_stream_case(rank, 'h6a2);
+      for (int i = 0; i <= high; i++)
+        stream_writes.push_back(request(KIND_WRITE, make_address(1 - rank, 3, 1, 'h2b7, i), 0, label + i));
+      writes_before = memory.write_issued;
+      reads_before  = memory.read_issued;
+      reached_at    = -1;
+      started_at    = -1;
+      drained_at    = -1;
+      lowest        = QUEUE_DEPTH;
+      fork
+        read_stream(rank, 'h6a2);
+        begin
+          int limit;
+          limit = cycle + 3 * 8 * (high + 1) + 400;
+          while (cycle < limit && (drained_at < 0 || cycle < drained_at + DRAIN_START)) begin
+            int queued;
+            queued = port.writes_accepted - memory.write_issued;
+            if (reached_at < 0 && queued >= high) begin
+              reached_at = cycle;
+              limit      = cycle + DRAIN_START;
+            end
+            if (reached_at >= 0 && started_at < 0 && memory.write_issued > writes_before) begin
+              started_at   = cycle;
+              reads_before = memory.read_issued;
+              limit        = cycle + 8 * (high + 1);
+            end
+            if (started_at >= 0 && drained_at < 0 && queued <= low) begin
+              drained_at = cycle;
+              if (memory.read_issued != reads_before)
+                report_error(cycle, "ordering", $sformatf("%s: %0d RD16 between the WR16s of the drain", what,
+                                                          memory.read_issued - reads_before));
+            end
+            if (reached_at >= 0)
+              lowest = (queued < lowest) ? queued : lowest;
+            tick();
+          end
+          stop_stream();
+        end
+      join
+      end_stream_case();
+      if (!stream_refreshed)
+        break;
+    end
+    if (!reset_marks)
+      configure(KIND_SCHEDULER, OP_WATERMARKS, 0, 0, ((QUEUE_DEPTH / 8) << 6) | (QUEUE_DEPTH / 2));
+
+    if (stream_refreshed)
+      report_error(cycle, "bench", $sformatf("%s: a refresh in every attempt", what));
+    else if (reached_at < 0)
+      report_error(cycle, "bench", $sformatf("%s: the write queue never held %0d writes", what, high));
+    else if (started_at < 0)
+      report_error(cycle, "ordering", $sformatf("%s: no WR16 within %0d cycles of the write queue holding %0d writes in cycle %0d",
+                                                what, DRAIN_START, high, reached_at));
+    else if (drained_at < 0)
+      report_error(cycle, "ordering", $sformatf("%s: the drain from cycle %0d stopped at %0d queued writes", what,
+                                                started_at, lowest));
+    else if (lowest < low)
+      report_error(cycle, "ordering", $sformatf("%s: the drain went on down to %0d queued writes", what, lowest));
+    else
+      $display("%s: high watermark in cycle %0d, first WR16 in cycle %0d, low watermark in cycle %0d", what,
+               reached_at, started_at, drained_at);
+  endtask
+
+  // The drain is run with a low pair of watermarks set by packet, and with
+  // the reset pair
+  task automatic stream_phase();
+    data_path.set_delay(1, 4);
+    starved_behind_stream(KIND_WRITE, 0, 600);
+    starved_behind_stream(KIND_READ, 1, 601);
+    read_on_write_behind_stream(0, 602);
+    watermark_drain_in_stream(1, 10, 7, 610);
+    watermark_drain_in_stream(0, QUEUE_DEPTH / 2, QUEUE_DEPTH / 8, 650);
+    data_path.set_delay(1, 8);
   endtask
 
   // ==========================================================================
