@@ -1484,17 +1484,22 @@ twelve runs are listed below.
                               behind reads of their blocks that have no read credit, the
                               auto-precharge rule for lone bursts, for write pairs in
                               adjacent queue entries, for row-hit reads on every bank and
-                              for a row-hit read or write just after a PREpb to another bank
+                              for a row-hit read or write just after a PREpb to another bank,
+                              and behind a row-hit read stream to the other rank a starved
+                              write, a starved read, a read that waits on a write and drains
+                              by a set and by the reset watermarks
    +test=refresh              a core reset while a busy rank owes seven refreshes,
                               postponement from no debt and the longest gap between REFab,
                               no command of a starved entry to a rank that owes eight
                               refreshes
    +test=config               timing-set writes and switches under traffic, PREpb spacing
                               for tPPD of 1, 2 and 3, auto-precharge withheld after a PREpb
-                              at tPPD 14, T13 and T15 spacing with WL above RL + tRTRS
+                              at tPPD 14, T13 and T15 spacing with WL above RL + tRTRS,
+                              each queue filled to its depth by four-burst requests
    +test=reset_core           core resets in mid-traffic, access in the first ready cycle
                               after, start-up by the reset set after a switch and a core
-                              reset alone
+                              reset alone, a tRFCab of 317 running through a core reset,
+                              in both copies and in the checker alone
    +test=reset_safe           safe resets in mid-traffic and during a standing fault, both
                               resets over set core flags, released in either order
    +test=faults               each error injection and its fault output, a residue error of
@@ -1507,7 +1512,12 @@ twelve runs are listed below.
                               traffic
    =========================  ===============================================================
 
-All twelve runs pass at commit 1124d9c, in 32.5 s of simulation together.
+All twelve runs pass at commit 4690ccc, in 39.1 s of simulation together
+(sign-off bench, coverage and mutants in that run: 100% of lines, 99.7% of
+branches, 30 of 30 and 20 of 20 mutants).
+``make depth48`` builds copies of the RTL and the testbench with a queue
+depth of 48 and runs ``+test=config`` and ``+test=ordering`` on them, so the
+fill and the drains are also shown at that depth (reset watermarks 24 and 6).
 ``+test=ordering`` judges a row-hit RD16 one to three cycles and a row-hit
 WR16 one and two cycles after a PREpb to another bank of its rank, on each
 rank. One cycle after the PREpb both carry AP at the reset values, because
