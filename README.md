@@ -66,13 +66,13 @@ the run and commit that made it.
 | power | | 47.28 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r22 sign-off, 3aca9cf |
 | DRC, LVS, routing, equivalence, RTL match | pass | all pass (r18: routing and DRC failed at the trunk repair's wires) | r22 sign-off, 3aca9cf |
 | gate-level simulation | bench passes on both netlists | 24 of 24 | r22 sign-off, 3aca9cf |
-| read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload, b69a578 |
-| idle_read_activate_cycles | at most 8 | 6 | bench +test=idle_read, b69a578 |
+| read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload, 4690ccc |
+| idle_read_activate_cycles | at most 8 | 6 | bench +test=idle_read, 4690ccc |
 | bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16) | r22 sign-off |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | r22 sign-off |
 | mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | r22 sign-off |
 | placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed (109,887 synthesized); r22 126,234 placed and 132,793 final (`make cell-count`; r16: 132,533); first estimate about 50,000 | r10, b69a578; r22, 3aca9cf |
-| queue depth | 24 to 48, nearest the plan | 24 | r01, r02 |
+| queue depth | 24 to 48, nearest the plan | 24; four-burst requests fill all 24 entries of each queue, single-burst requests at most 18 (`+test=config`); at QUEUE_DEPTH 48 all 48 (`make depth48`) | r01, r02; bench and `make depth48` at 4690ccc |
 | synthesized cells | at most 150,000 (1.5 x 100,000) | 109,881 (sign-off's count) | r22 sign-off, 3aca9cf |
 | area | | 12,886.6 um2 synthesized, 15,402.8 placed, 16,299.8 final, and six SRAMs of 102.1 um2 (LEF) | r22, 3aca9cf |
 | outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | die 233.25 x 116.63 um (27,204 um2), core 228.91 x 114.21 um; goals pass | r22 sign-off |
@@ -141,6 +141,15 @@ side, 2,558 s at a4c8f41 and 889 s at ff03c1c, so its time depends on the
 CI machine more than on the project. Each project check first proves that it fails on its
 deliberately bad input in `tests/cases/`.
 
+`make depth48` builds copies of the RTL and the testbench with a queue depth
+of 48 under Verilator, with the sign-off command's options, and runs
+`+test=config` (each queue filled to 48 by four-burst requests) and
+`+test=ordering` (drains at the reset watermarks of 24 and 6) there. The
+bench may not override the depth, so this stands beside the test command;
+the build takes about nine minutes and is not in CI. It fails on the RTL of
+release 1.2 (`DEPTH48_RTL=folder`), first on the testbench's flow-control
+check; that RTL stops four-burst requests at 44 of 48 entries.
+
 Two simulations under Icarus Verilog stand beside the test command.
 `make fourstate` starts the RTL, as Yosys elaborates it into plain Verilog,
 from unknown flip-flops and fails when a control output is unknown or a fault
@@ -183,7 +192,7 @@ results go to `build/`, which may be a link to a cache folder.
 | `sim/` | simulation model of the register-file macro |
 | `tb/` | self-checking testbench with its LPDDR5 protocol monitor, memory model and data-path model |
 | `tests/cases/` | the LPDDR5-6400 timing set of the tests and the bad inputs of the project's checks |
-| `tests/fourstate/`, `tests/scan/` | four-state cold-start and scan shift simulations |
+| `tests/fourstate/`, `tests/scan/`, `tests/depth48/` | four-state cold-start and scan shift simulations, bench runs at a queue depth of 48 |
 | `model/` | Murphi models of the request protocol and of the S2 to S4 pipeline, Python reference model |
 | `constraints/` | SDC of the func and scan_shift modes and the grade script |
 | `flow/` | flow settings and Tcl: floorplan, pins, macros, power grid, scan, placement, checks and reports |
