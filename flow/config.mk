@@ -55,10 +55,11 @@ export SYNTH_MEMORY_MAX_BITS  = 65536
 # Floorplan
 # ============================================================================
 
-# Margins of 2.16 um east and west and 1.08 um north and south keep the die at 2:1
-export CORE_UTILIZATION       = 54
-export CORE_ASPECT_RATIO      = 0.5
-export CORE_MARGIN            = 1.08 1.08 2.16 2.16
+# The outline is the one fixed at RTL freeze from the synthesized area at 54%
+# utilization, 2:1 with margins of 2.16 um east and west and 1.08 um north
+# and south. It is given outright, because a new synthesis sized it afresh.
+export DIE_AREA               = 0 0 233.25 116.63
+export CORE_AREA              = 2.16 1.08 231.07 115.29
 
 export PRE_FLOORPLAN_TCL      = flow/scan_swap.tcl
 export FOOTPRINT_TCL          = flow/pins.tcl
