@@ -926,6 +926,12 @@ so area reports taken from synthesis show 494 um2 for the six macros.
 After placement (r03) the standard cells take 14,787 um2, 62% of the core.
 The global placer reports a routing overflow of 47.3 on 1.35% of its tiles.
 
+At RTL freeze the same rule gave a die of 233.25 by 116.63 um (27,204 um2)
+and a core of 228.91 by 114.21 um from 2.16 um east and 1.08 um north of the
+die's corner. The flow sets that outline outright (``DIE_AREA`` and
+``CORE_AREA``), so a later synthesis of a changed RTL keeps it and the die
+stays within the area goal of 27,210 um2.
+
 10 Timing budget
 ================
 
