@@ -215,7 +215,10 @@ to DR-19 came from a later review of the design itself.
        the windows, 94.6% of trunk wire on M6 and M7) with no marker on a
        changed net; of the 258 shapes left, 195 lie only in other trunk
        nets' windows, mostly M6 to M5 to M6 drops (run record r20). After
-       three attempts the 48 nets stay listed in ``signoff/pending``. Under the 2.0 um
+       three attempts the 48 nets stay listed in ``signoff/pending``. In
+       run r23 (the RTL after release 1.2, run record r23) the same repair
+       leaves 40 of 304 nets failing (52.2 um below M6 outside the windows,
+       94.7% on M6 and M7). Under the 2.0 um
        rule that release 1.1 judged, the trunk report on the final database
        of r11 fails on 14 of
        242 trunk nets (93.1% of 8,692 um of trunk wire on M6 and M7), against

@@ -26,7 +26,7 @@ of its post-route repair and the 850 nets that it rerouted. Release run r22
 (release 1.2) has the clock tree held net by net (2,674 hold buffers), the
 trunk repair by pin window and two post-route repair rounds; its hand-off
 figures are given beside r16's where they were read (sections 5.2, 5.3 and
-14).
+14). Run r23 laid out the RTL after release 1.2 (section 14).
 
 .. table:: Connections
 
@@ -619,32 +619,33 @@ Liberty view is typical-only.
 
 Release 1.2 is cut from commit 3aca9cf, whose run r22 (one ``make -k
 signoff NUM_CORES=12`` from a fresh clone with an empty build folder) gives
-SIGNOFF PASS on the final database: setup +1.11 ps at SS, hold +10.0 ps at
-FF, 35.1 ps of clock transition at TT, port skew 55.0 ps of 62.5 at SS,
-1.65% and 2.09% of static drop (estimates) and 47.28 mW on the workload at
-TT (estimate), and SIGNOFF PASS at the release bars (``signoff run
---release``, run record r22). Its clock tree meets the requirements' 45 ps
-of clock transition at SS and FF (0 of 11,293 clock-net pins over; worst
-43.9 ps at SS, 38.7 ps at FF; DR-11). One of the project's own scripts
-fails in r22: the clock trunk report by pin window, on 48 of 297 trunk
-nets, after three attempts (DR-14). The design counts as signed off only
-when one ``make signoff`` gives SIGNOFF PASS and every project script
-passes, so release 1.2 is not signed off. Releases 1.1 (ff03c1c, run r16)
-and 1.0 (f1429bc, run r14) stay buildable from their commits; the views of
-this document's earlier sections were read on r16 where they name it. The
-items below stand, which the SoC must allow for or have closed.
+SIGNOFF PASS on the final database and SIGNOFF PASS at the release bars
+(run record r22). One of the project's own scripts fails in r22, the clock
+trunk report by pin window (DR-14), so release 1.2 is not signed off. Its
+figures and the hand-off views of sections 5.2 and 5.3 were read on r22.
 
-.. table:: Open items after run r22 (release 1.2)
+The RTL after release 1.2 changes the picker's hold of column commands, the
+tRFCab counters across a core reset and the ``req_ready`` threshold
+(Mullein-DMC interface, sections 3.3, 4.5 and 7.1). Its run r23 (e691dd3)
+gives SIGNOFF FAIL on one item, the die area (27,494 um2 against 27,210),
+because the flow sized the core from the new synthesis; the flow now sets
+the outline fixed at RTL freeze (233.25 by 116.63 um), which has not been
+laid out yet, so release 1.3 is not cut. In r23 setup is +10.48 ps at SS,
+hold +10.06 ps at FF, port skew 56.2 ps of 62.5, static drop 2.08% and
+power 47.54 mW on the workload (estimates), and its ten hand-off read-backs
+pass. The items below stand, which the SoC must allow for or have closed.
+
+.. table:: Open items after run r23
 
    =================================  ==========================  =============================================
    item                               figure                      limit
    =================================  ==========================  =============================================
-   clock trunk wire below M6          r22: 48 of 297 nets by      below M6 only inside 0.6 um pin windows
-                                      window, 43.0 um outside,    (DR-14)
-                                      94.6% on M6 and M7
-   setup at SS                        r22: +1.11 ps               0 ps; little room for a change of the design
-   port skew, clk_core at SS          r22: 55.0 ps                62.5 ps
-   clock transition at SS             r22: 43.9 ps worst          45 ps on clock nets (DR-11)
+   die area of the RTL after 1.2      r23: 27,494 um2             27,210 um2; the fixed outline gives 27,204
+   clock trunk wire below M6          r23: 40 of 304 nets by      below M6 only inside 0.6 um pin windows
+                                      window, 52.2 um outside,    (DR-14)
+                                      94.7% on M6 and M7
+   setup at SS                        r23: +10.48 ps              0 ps
+   port skew, clk_core at SS          r23: 56.2 ps                62.5 ps
    removal at SS, scan_shift          excepted (section 4.3)      the exception's reason must hold at the top
    =================================  ==========================  =============================================
 

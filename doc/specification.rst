@@ -1615,7 +1615,10 @@ only when the acknowledgement reaches clk_core while the clear request is
 known, so ``rst_core_n`` must stay low for at least 16 clk_core cycles after
 both resets are asserted, which the power-up reset of section 2.3 covers.
 With a shorter core reset the flags stay unknown, although the silicon clears
-them (section 8).
+them (section 8). The simulation holds both resets for 76 clk_safe cycles
+(304 of clk_core), the power-up minimum, and the safe reset's load of the
+tRFCab counters is what resolves them: counted down through the reset alone,
+they stayed unknown and ``dfi_cs`` with them.
 
 15.2 Protocol models
 --------------------

@@ -122,6 +122,12 @@ router's own count of violations at its end.
          1.2                    repair
    r22   3aca9cf, release       sign-off,    +1.11     0.0         +10.0      n/a          0      16,300      r22_release.rst
          1.2                    extracted
+   r23   e691dd3, release       global       +30.2     n/a         +10.0      0            n/a    n/a         r23_release.rst
+         1.3 RTL                route
+   r23   e691dd3, release       post-route   +10.5     n/a         +10.1      n/a          0      n/a         r23_release.rst
+         1.3 RTL                repair
+   r23   e691dd3, release       sign-off,    +10.48    0.0         +10.06     n/a          0      16,534      r23_release.rst
+         1.3 RTL                extracted
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their
@@ -173,3 +179,10 @@ log's, which reads +29.7 and +10.0 ps in r18 as well), its trunk repair repeats 
 trunk nets failing by window), its post-route repair ran two rounds (the
 row gives the flow's own figures after the second), and it gives SIGNOFF
 PASS, and SIGNOFF PASS at the release bars (run record r22).
+r23 is one ``make -k signoff`` from a fresh clone of e691dd3 with an empty
+build folder, the RTL of release 1.3 (picker hold, tRFCab through a core
+reset, ready threshold 8): its global-route and post-route rows are the
+flow's own figures, and the sign-off command, run from a clone of 4965fd4 on
+its build folder, fails on one item, the die area goal (27,494 against
+27,210 um2), because the core followed the larger new synthesis; no release
+is cut from it (run record r23).

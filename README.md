@@ -13,102 +13,97 @@ payload, tag and scoreboard words carry parity. The block is one flat ASAP7
 level, `mullein_dmc`, with six 32x46 register-file macros, to be closed at
 800 MHz at SS (0.63 V, 100 C) under a 15-year automotive grade.
 
-![Routed design](runs/mullein_dmc_route_r22_small.png)
+![Routed design](runs/mullein_dmc_route_r23_small.png)
 
-Routed design of release run r22 (release 1.2, frozen RTL of commit
-b69a578): the payload SRAMs against the west edge, the tag SRAMs at the
-south edge between the tag and DFI pins, the wide interfaces on the south
-edge, faults on the east, and clocks and scan on the north. The placement
-with the units in colour is `runs/mullein_dmc_units_r22.png`, and a larger
-routed picture `runs/mullein_dmc_route_r22.png` (both written by
-`make picture` and `make picture-units` on r22's databases; the two routed
-pictures are that picture reduced with ImageMagick).
+Routed design of run r23 (the RTL of release 1.3, commit e691dd3): the
+payload SRAMs against the west edge, the tag SRAMs at the south edge between
+the tag and DFI pins, the wide interfaces on the south edge, faults on the
+east, and clocks and scan on the north. The placement with the units in
+colour is `runs/mullein_dmc_units_r23.png`, and a larger routed picture
+`runs/mullein_dmc_route_r23.png` (both written by `make picture` and
+`make picture-units` on r23's databases and reduced with ImageMagick).
 
 ## Status
 
-**Release 1.2** is cut from commit 3aca9cf, and its run is r22: one
-`make -k signoff NUM_CORES=12` from a fresh clone of 3aca9cf with an empty
-build folder and no change to the clone while it ran (run record
-`runs/r22_release.rst`; pictures `runs/mullein_dmc_route_r22(_small).png`
-and `runs/mullein_dmc_units_r22.png`). The sign-off command gives
-**SIGNOFF PASS** on r22's final database (28 checks passing, six not
-applicable; figures in `runs/signoff.csv`, commit a939b71), and
-`signoff run --release` on the same database gives SIGNOFF PASS at the
-release bars (29 checks passing, the record check among them). The
-clock tree held net by net meets the requirements' 45 ps of clock
-transition at SS and FF (DR-11). One of the project's own scripts fails in
-that run: the clock trunk report by pin window, on 48 of 297 trunk nets,
-after three attempts with their records (`runs/r18_tree_windows.rst`,
-`runs/r20_trunk_parted.rst`; DR-14). The design counts as signed off only
-when one `make signoff` gives SIGNOFF PASS and every project script passes,
-so **release 1.2 is not signed off**, and neither are releases 1.1
-(ff03c1c, run r16) and 1.0 (f1429bc, run r14), which stay buildable from
-their commits. The sign-off command judges clock slew at typical only (its
-clocks check) and holds 75 ps on every pin in its electrical check, so
+**Release 1.2** (commit 3aca9cf, release run r22, record
+`runs/r22_release.rst`) is the last release: SIGNOFF PASS and SIGNOFF PASS
+at the release bars, but not signed off, because the clock trunk report by
+pin window fails (DR-14).
+
+**Release 1.3 is not cut.** Its RTL repairs three faults of release 1.2:
+the picker now holds back other column commands while a starved burst or a
+preferred row-hit write waits on its data-bus distance, so bursts no longer
+wait for ever behind a read stream and drains by watermark take effect; the
+tRFCab of a REFab runs on through a core reset (a safe reset inside the core
+reset, as at power-up, reloads it instead); and `req_ready` counts 8 free
+entries beyond the packet in the pin registers, so four-burst requests fill
+all 24 entries of each queue. Each repair has a bench check that fails on
+the RTL of release 1.2 (run record r23, section 1). Run r23, one
+`make -k signoff NUM_CORES=12` from a fresh clone of e691dd3 with an empty
+build folder, laid out that RTL. The sign-off command (run from a clone of
+4965fd4 on r23's build folder, since e691dd3's crossing list named one
+flip-flop by its RTL name) gives **SIGNOFF FAIL on one item: the die is
+27,494 um2 against the goal of 27,210 um2**, because the flow sized the core
+from the new synthesis, which came out 5% larger. Every other check passes
+(27). Commit 25e096f gives the flow the outline fixed at RTL freeze outright;
+no layout run of it has been made, and the next release run is one
+`make signoff` of it. The trunk report fails on 40 of 304 nets in r23. The
+design counts as signed off only when one `make signoff` gives SIGNOFF PASS
+and every project script passes. The sign-off command judges clock slew at
+typical only and holds 75 ps on every pin, so
 `make report-clock CLOCK_CHECK=1` (in `make signoff`) stands in for the
-45 ps at SS and FF. The RTL is frozen at b69a578. Each figure below names
-the run and commit that made it.
+45 ps at SS and FF. No ECO script or metal patch is left that this layout
+does not use: the trunk repair and the post-route repair are stages of
+`make signoff`, and `runs/r12_trunk_guides.patch` applies to 6cdff07. Each
+figure below names the run and commit that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup and hold after the tree | 0 ps slack at sign-off | setup +30.6 ps (aim of the 30 ps margin), hold +10.0 ps after 2,877 hold buffers (placement parasitics; r16); with the tree held net by net, 2,674 hold buffers in r18 and r22 | r12, 6cdff07; r16, ff03c1c; r22, 3aca9cf |
-| setup and hold after global-route repair | 0 ps slack at sign-off | setup +29.7 ps, hold +10.0 ps in the stage's log (global-route parasitics), the same as r18's (r18 by `make report-timing`: +30.3 ps) | r22, 3aca9cf; r18, f7d05ca |
-| global route overflow | none before detailed routing | 0 | r22, 3aca9cf |
-| detailed routing | no violation | 0 (42.8 min, 12 threads, 20.7 GB); after the trunk repair, no marker of the router's check on a net that it changed; 0 again after each of the two post-route repair routes | r22, 3aca9cf |
-| post-route repair | scripted stage of `make signoff` | round 1: 555 cells new or changed, 580 nets touched, 405 wires destroyed, 297 of 297 trunk wires held; 102 threshold swaps after its route left 20 pins over 73 ps, so a second round ran (74 cells, 16 wires) and left no setup or slew miss; every trunk wire unchanged (`make eco-wires`; r18: 2 changed) | r22, 3aca9cf |
-| sign-off setup, func | 0 ps at SS, TT, FF | +1.11 ps at SS (+271.7 TT, +363.0 FF) (r16: +9.29 ps; r10: -31.2 ps on 88 endpoints) | r22 sign-off, 3aca9cf |
-| sign-off, scan_shift | 0 ps | slack passes in both modes at every corner (+1,024.4 ps setup at SS), with the reasoned removal exception at the reset synchronizers (c508c7b) | r22 sign-off, 3aca9cf |
-| sign-off hold, both modes | 0 ps | +10.0 ps at FF (r16: +7.91 ps) | r22 sign-off, 3aca9cf |
-| sign-off, data transition and load | 75 ps | electrical passes, 13 of 13 items, at most 70.4 ps (r18: 8 pins over; r10: 820 pins over) | r22 sign-off, 3aca9cf |
-| clock transition and port skew | 45 ps; 62.5 ps | clocks passes, 16 of 16 items: 35.1 ps of clock transition at TT, port skew 55.0 ps at SS (r16: 33.6 ps) | r22 sign-off, 3aca9cf |
-| clock transition at SS and FF | 45 ps on clock nets | **met**: 0 of 11,293 clock-net pins over, worst 43.9 ps at SS and 38.7 ps at FF (`make report-clock CLOCK_CHECK=1`, which the sign-off command does not replace there; DR-11); release 1.1 missed it (189 pins over at SS, worst 56.4 ps) | r22 final, 3aca9cf; r16 final, ff03c1c |
-| static IR drop | 2.5% per rail | 1.65% VDD, 2.09% VSS, 14.6 mV (estimate: SRAM power) (r10: 5.93%, 7.15%) | r22 sign-off, 3aca9cf |
-| power | | 47.28 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r22 sign-off, 3aca9cf |
-| DRC, LVS, routing, equivalence, RTL match | pass | all pass (r18: routing and DRC failed at the trunk repair's wires) | r22 sign-off, 3aca9cf |
-| gate-level simulation | bench passes on both netlists | 24 of 24 | r22 sign-off, 3aca9cf |
+| setup and hold after the tree | 0 ps slack at sign-off | setup +30.4 ps (aim of the 30 ps margin), hold +10.0 ps after 2,709 hold buffers (r22: 2,674) | r23, e691dd3 |
+| setup and hold after global-route repair | 0 ps slack at sign-off | setup +30.2 ps, hold +10.0 ps in the stage's log (r22: +29.7, +10.0) | r23, e691dd3 |
+| global route overflow | none before detailed routing | 0 | r23, e691dd3 |
+| detailed routing | no violation | 0 (40.6 min, 12 threads, 20.9 GB); after the trunk repair, no marker of the router's check on a net that it changed; 0 again after each of the two post-route repair routes | r23, e691dd3 |
+| post-route repair | scripted stage of `make signoff` | round 1: 489 cells new or changed, 410 nets touched, 237 wires destroyed, 304 of 304 trunk wires held, 84 threshold swaps; round 2: 10 cells; one pin left over the flow's 73 ps; every trunk wire unchanged (`make eco-wires`) | r23, e691dd3 |
+| die area | at most 27,210 um2 (goal) | **missed**: 27,494 um2 (234.50 x 117.25 um), the core sized from the new synthesis; r22: 27,204 um2; the outline is fixed in 25e096f, not yet laid out | r23 sign-off, e691dd3 |
+| sign-off setup, func | 0 ps at SS, TT, FF | +10.48 ps at SS (+245.8 TT, +318.1 FF) (r22: +1.11 ps) | r23 sign-off, e691dd3 |
+| sign-off, scan_shift | 0 ps | slack passes in both modes at every corner (+1,051.2 ps setup at SS), with the reasoned removal exception at the reset synchronizers (c508c7b) | r23 sign-off, e691dd3 |
+| sign-off hold, both modes | 0 ps | +10.06 ps at FF (r22: +10.0 ps) | r23 sign-off, e691dd3 |
+| sign-off, data transition and load | 75 ps | electrical passes, 13 of 13 items | r23 sign-off, e691dd3 |
+| clock transition and port skew | 45 ps; 62.5 ps | clocks passes, 16 of 16 items: 37.4 ps of clock transition at TT, port skew 56.2 ps at SS (r22: 55.0 ps) | r23 sign-off, e691dd3 |
+| clock transition at SS and FF | 45 ps on clock nets | met: 0 of 11,330 clock-net pins over, worst 40.3 ps at SS and 37.1 ps at FF (`make report-clock CLOCK_CHECK=1`; DR-11) | r23 final, e691dd3 |
+| static IR drop | 2.5% per rail | 2.08% worst rail, 14.6 mV (estimate: SRAM power) | r23 sign-off, e691dd3 |
+| power | | 47.54 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r23 sign-off, e691dd3 |
+| DRC, LVS, routing, equivalence, RTL match, crossings | pass | all pass | r23 sign-off, e691dd3 |
+| gate-level simulation | bench passes on both netlists | 24 of 24 (three random starts and all ones) | r23 sign-off, e691dd3 |
 | read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload, 4690ccc |
 | idle_read_activate_cycles | at most 8 | 6 | bench +test=idle_read, 4690ccc |
-| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16) | r22 sign-off |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | r22 sign-off |
-| mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | r22 sign-off |
-| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed (109,887 synthesized); r22 126,234 placed and 132,793 final (`make cell-count`; r16: 132,533); first estimate about 50,000 | r10, b69a578; r22, 3aca9cf |
+| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16), 39.1 s of simulation | 4690ccc; r23 sign-off |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 4690ccc; r23 sign-off |
+| mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | 4690ccc; r23 sign-off |
+| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed; r23 127,880 placed and 134,970 final (`make cell-count`; r22: 126,234 and 132,793) | r10, b69a578; r23, e691dd3 |
 | queue depth | 24 to 48, nearest the plan | 24; four-burst requests fill all 24 entries of each queue, single-burst requests at most 18 (`+test=config`); at QUEUE_DEPTH 48 all 48 (`make depth48`) | r01, r02; bench and `make depth48` at 4690ccc |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 109,881 (sign-off's count) | r22 sign-off, 3aca9cf |
-| area | | 12,886.6 um2 synthesized, 15,402.8 placed, 16,299.8 final, and six SRAMs of 102.1 um2 (LEF) | r22, 3aca9cf |
-| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | die 233.25 x 116.63 um (27,204 um2), core 228.91 x 114.21 um; goals pass | r22 sign-off |
-| floorplan and scan targets | every target of `make check-targets` | all met: 54.2% starting and 61.3% placed utilization, SRAM keep-outs 2% filled, 8 chains of 1,273 to 1,274 and 22 flip-flops | r22, 3aca9cf |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 111,397 (sign-off's count) | r23 sign-off, e691dd3 |
+| area | | 13,534.8 um2 synthesized, 16,534.2 final, and six SRAMs of 102.1 um2 (LEF) | r23, e691dd3 |
+| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | r23: 234.50 x 117.25 um, 54.1% start on that core, die over the goal; fixed at 233.25 x 116.63 um in 25e096f (about 54.7% start there, by r23's cell area) | r23, e691dd3 |
+| floorplan and scan targets | every target of `make check-targets` | all met: 54.1% starting and 61.3% placed utilization, 8 chains of 1,273 to 1,274 and 22 flip-flops | r23, e691dd3 |
 | early sign-off of the placed design | SIGNOFF PARTIAL, nothing failed | PARTIAL: lock, placement, constrained, exceptions, sdc pass | CI placement from a fresh clone, 611582e |
-| scan shift simulation | every chain shifts | SCAN PASS on the final netlist, 8 chains (1,273 and 1,274 flip-flops, 22 in chain 7), and it fails on its bad input | r22 final, 3aca9cf |
-| four-state cold start | no control output unknown | pass (and fails on its bad input) | r22, 3aca9cf |
-| SLVT share | at most 35% | 12.0% of final cells (10.9% of area); 22.1% of synthesized cells | r22 final, 3aca9cf |
-| clock trunks on M6 and M7 | trunk report: below M6 only inside 0.6 um pin windows (since 005fe62; release 1.1 judged a 2.0 um rule) | **missed**: 48 of 297 trunk nets with shapes outside their windows, 43.0 um below M6 outside windows, 94.6% of 9,671.0 um of trunk wire on M6 and M7, after three attempts (r16 by the same report: 112 of 242; r18: 70 of 297) | r22 final, 3aca9cf |
-| hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff` in `make signoff`): GDS, LEF, the SS, TT and FF models, both netlists, SPEF with each SDC, the SDCs' sources, pin order; the SS model within 11.5 ps of flat timing on judged arcs (12.5 ps allowed); the SDCs stand alone, with the budget reference flip-flops of the final netlist; the trunk report is read by no tool; the GDS has no SRAM layout | r22 final, 3aca9cf |
-
-**Runs after release 1.1**: run r18 (f7d05ca, one `make -k signoff` from a
-fresh clone, run record `runs/r18_tree_windows.rst`) first met the 45 ps
-clock transition at SS and FF with the tree held net by net, but gave
-SIGNOFF FAIL (routing and DRC at the wires of its trunk repair by pin
-window, data slew after its post-route repair) and changed 2 trunk wires;
-development run r19 took its wires through one more repair round.
-Development runs r20 and r21 (run record `runs/r20_trunk_parted.rst`) took
-r18's databases through the trunk repair of 3aca9cf (windows that meet
-parted, the router's rule check in strips and a mend of the nets it marks:
-48 of 297 nets failing, no marker on a changed net) and through the
-post-route repair of f5aa34e (a clock gate keeps its wires when only its
-enable is rewired: every trunk wire unchanged). Run r22 is the release run
-of 1.2, above; its post-route repair ran a second round, the trigger of
-983b6a1 in a flow run for the first time.
+| scan shift simulation | every chain shifts | SCAN PASS on the final netlist, 8 chains | r23 final, e691dd3 |
+| four-state cold start | no control output unknown | pass, with both resets held for the power-up minimum (and fails on its bad input) | r23, e691dd3 |
+| SLVT share | at most 35% | 9.6% of final cells (8.9% of area) | r23 final, e691dd3 |
+| clock trunks on M6 and M7 | trunk report: below M6 only inside 0.6 um pin windows | **missed**: 40 of 304 trunk nets with shapes outside their windows, 52.2 um below M6 outside windows, 94.7% of 9,798.7 um of trunk wire on M6 and M7 (r22: 48 of 297) | r23 final, e691dd3 |
+| hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff` in `make signoff`); the SS model within 12.5 ps of flat timing on every port check; the GDS has no SRAM layout | r23 final, e691dd3 |
 
 Closed in the design: in releases 1.0 and 1.1 every sign-off miss of r10
 (routed setup, test mode, data transition, clock transition at typical, IR
 drop) and the post-route repair's drift; in release 1.2 the clock
 transition at SS and FF (DR-11), the routing, DRC and data-slew misses of
-r18, and the trunk wires that r18's post-route repair changed. Open: clock
-trunk wire below M6 outside pin windows (DR-14; 48 of 297 nets in r22 after
-three attempts); setup at SS of +1.11 ps and port skew of 55.0 ps of 62.5,
-little room; one clock-net pin 1.1 ps under 45 ps at SS; the GDS without
-SRAM layout and the figures that rest on the SRAMs' typical-only views
-(estimates). The open items with their figures are listed in
+r18, and the trunk wires that r18's post-route repair changed; in the RTL
+after release 1.2 the three faults above. Open: the die area of the layout
+of that RTL (25e096f not yet laid out, so release 1.3 is not cut); clock
+trunk wire below M6 outside pin windows (DR-14; 40 of 304 nets in r23);
+port skew of 56.2 ps of 62.5; the depth-48 runs stand outside CI; the GDS
+without SRAM layout and the figures that rest on the SRAMs' typical-only
+views (estimates). The open items with their figures are listed in
 `signoff/pending` and in the integration notes, section 14.
 
 ## Building and testing
