@@ -630,11 +630,11 @@ hit whose queue has no column credit holds nothing, since its own command
 cannot leave before a tag returns. Starved entries themselves are never
 held. The hold is a register, so it acts from the cycle after the condition.
 Each burst thus reaches the DFI within 8,192 cycles of its acceptance while
-no fault is set, also behind a stream of row hits. The
-reference model's worst case, for 24 reads and 24 writes to different rows of
-one bank, is 1,619 cycles at the queue depth of 24. It was 2,676 cycles at a
-depth of 32, so the bound was set at 8,192 cycles and not at the 2,048 cycles
-first planned.
+no fault is set, also behind a stream of row hits. The reference model's worst
+case, for 24 reads and 24 writes to different rows of one bank, is 1,619
+cycles at the queue depth of 24 and 2,737 cycles at a depth of 32, with the
+watermarks of 12 and 3. The bound was therefore set at 8,192 cycles and not at
+the 2,048 cycles first planned.
 
 On an apply packet the picker stops picking, and once every running distance
 has elapsed it takes the new timing set and sends the NOP marker to rank 0
@@ -1695,8 +1695,8 @@ it. The decisions are part of the sections named.
    * - An urgent read and an urgent write hold each other back without end.
      - One starved entry at a time, with a mask of the other class
        (section 5.4).
-   * - The worst wait is 2,676 cycles at a queue depth of 32, so a bound of
-       2,048 cycles cannot hold. At the chosen depth of 24 it is 1,619 cycles.
+   * - The worst wait at a queue depth of 32 is longer than 2,048 cycles, so
+       a bound of 2,048 cycles cannot hold.
      - The wait bound is 8,192 cycles (section 5.4).
    * - A marker between ACT-1 and ACT-2 splits an activate between two sets.
      - The activate counted as before the marker. Since the quiesce the

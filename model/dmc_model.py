@@ -545,6 +545,7 @@ class Controller:
         self.writes = []
         self.sequence = 0
         self.draining = False
+        self.column_hold = [{False: False, True: False}] * 2
         self.bank_row = {}
         self.act2 = None
         self.not_before = {}
@@ -782,7 +783,7 @@ class Controller:
             return True
         return previous.kind in COLUMN_KINDS and kind in COLUMN_KINDS
 
-    def _winner(self, queue, write, cycle, previous):
+    def _winner(self, queue, write, cycle, previous, held=False):
         urgent_head = self.urgent == write and queue and queue[0].accept_edge + FIRST_COMMAND <= cycle
         if urgent_head:
             command = self._next_command(queue[0], cycle, True)
@@ -796,11 +797,42 @@ class Controller:
             command = self._next_command(entry, cycle, False)
             if command is None or not self._legal(command) or self._masked(command, previous):
                 continue
+            if held and command.kind in COLUMN_KINDS and not (urgent_head and entry is queue[0]):
+                continue
             if command.kind in COLUMN_KINDS and hit is None:
                 hit = (entry, command, False)
             elif other is None:
                 other = (entry, command, False)
         return hit or other
+
+    def _hold_condition(self, cycle):
+        """Column holds of the read and write queues, judged for the given cycle.
+
+        The urgent head stands for the RTL's starved entry. While it is ready
+        and its bank open, on a conflicting row or on its own row with a column
+        credit left, both queues are held. The reads alone are held in a drain,
+        or while a read waits on a write, if a ready row-hit write has a credit.
+        """
+        def ready(entry):
+            return (entry.accept_edge + FIRST_COMMAND <= cycle
+                    and (entry.depends is None or entry.depends.issued))
+
+        def hit(entry):
+            return self.bank_row.get(entry.location.bank_key) == entry.location.row
+
+        def credit(write):
+            return len(self.outstanding[write]) < OUTSTANDING
+
+        starved_open = False
+        head = self.heads[self.urgent] if self.urgent is not None else None
+        if head is not None and not head.issued and ready(head) \
+                and self.bank_row.get(head.location.bank_key) is not None:
+            starved_open = not hit(head) or credit(head.write)
+
+        awaited = any(entry.depends is not None and not entry.depends.issued for entry in self.reads)
+        write_waits = ((self.draining or awaited) and credit(True)
+                       and any(ready(entry) and hit(entry) for entry in self.writes))
+        return {False: starved_open or write_waits, True: starved_open}
 
     def _urgent_mask(self, entry, cycle):
         if self.urgent is None:
@@ -885,6 +917,13 @@ class Controller:
                 _, tag = done.pop(0)
                 (self.result.write_tags if write else self.result.read_tags).append((cycle + 3, tag))
 
+        # The RTL registers its hold from flags that lag the picks by two
+        # cycles, so the hold judged here acts two cycles later. It counts the
+        # entries that the picker sees in the next cycle, when the RTL's
+        # register samples them.
+        held = self.column_hold.pop(0)
+        self.column_hold.append(self._hold_condition(cycle + 1))
+
         # reserved ACT-2 slot
         if self.act2 and self.act2.cycle == cycle:
             command = self.act2
@@ -911,8 +950,8 @@ class Controller:
             self._issue_refresh(command)
             return command
 
-        read = self._winner(self.reads, False, cycle, previous)
-        write = self._winner(self.writes, True, cycle, previous)
+        read = self._winner(self.reads, False, cycle, previous, held[False])
+        write = self._winner(self.writes, True, cycle, previous, held[True])
         if len(self.writes) >= self.high_watermark:
             self.draining = True
         elif len(self.writes) <= self.low_watermark:
@@ -1005,6 +1044,23 @@ def sequential_read_stream(bursts=1024):
     reads = [command.cycle for command in result.commands if command.kind == "RD16"]
     interval = (reads[-1] - reads[4]) / (len(reads) - 5)
     return controller, result, interval
+
+
+def read_stream_with_writes(bursts=512):
+    """Rank 0 row-hit read stream with a lone write to rank 1 taken after the
+    21st request, and a write and a read of one rank 0 block after the 101st.
+    Returns the result and the entries of the three bursts."""
+    controller = Controller()
+    start = quiet_cycle(controller)
+    requests = [(start + i, Request(False, 128 * i, request_id=i, length=3)) for i in range(bursts // 4)]
+    lone = encode_location(Location(1, 2, 1, 0x155, 5))
+    block = encode_location(Location(0, 1, 3, 0x2AA, 9))
+    requests += [(start + 20, Request(True, lone, request_id=1000)),
+                 (start + 100, Request(True, block, request_id=1001)),
+                 (start + 100, Request(False, block, request_id=1002))]
+    result = controller.run(requests, 4 * bursts + 2000, start)
+    marked = {entry.request_id: entry for entry in result.entries if entry.request_id >= 1000}
+    return controller, result, marked[1000], marked[1001], marked[1002]
 
 
 def idle_read(bank_group=2, bank=1, row=0x155):
@@ -1156,6 +1212,23 @@ def self_test():
     returned = [tag for _, tag in mixed.read_tags]
     expect(returned == issued[:len(returned)] and len(returned) == len(issued),
            "read tags return in the order of the RD16 commands")
+
+    # Column holds behind a rank 0 read stream. Every RD16 starts T13 again,
+    # so the lone write leaves only under the hold of the urgent head, and
+    # the awaited write only under the hold of the read that waits on it.
+    # That read then goes ahead of every younger read.
+    _, held, lone, awaited, waiting = read_stream_with_writes()
+    never = 1 << 30
+    issue = {entry.sequence: held.issue_cycle.get(entry.sequence, never) for entry in held.entries}
+    age = {entry: issue[entry.sequence] - held.accept_edge[entry.sequence] + 1 for entry in (lone, awaited, waiting)}
+    expect(age[lone] <= URGENT_CYCLES + 32, f"lone write to rank 1 leaves the read stream at an age of {age[lone]}")
+    expect(age[awaited] <= 32, f"write awaited by a read of its block leaves at an age of {age[awaited]}")
+    passed = [entry for entry in held.entries if not entry.write and entry.sequence > waiting.sequence
+              and issue[entry.sequence] < issue[waiting.sequence]]
+    expect(not passed, f"waiting read leaves at an age of {age[waiting]}, {len(passed)} younger reads before it")
+    violations = check_trace(held.commands)
+    errors = memory_check(held)
+    expect(not violations and not errors, f"held read stream passes the checker {violations[:1]}{errors[:1]}")
 
     # timing-set change in mid-traffic
     controller = Controller()
