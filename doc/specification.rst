@@ -631,10 +631,10 @@ cannot leave before a tag returns. Starved entries themselves are never
 held. The hold is a register, so it acts from the cycle after the condition.
 Each burst thus reaches the DFI within 8,192 cycles of its acceptance while
 no fault is set, also behind a stream of row hits. The reference model's worst
-case, for 24 reads and 24 writes to different rows of one bank, is 1,619
-cycles at the queue depth of 24 and 2,737 cycles at a depth of 32, with the
-watermarks of 12 and 3. The bound was therefore set at 8,192 cycles and not at
-the 2,048 cycles first planned.
+case, for 24 reads and 24 writes to different rows of one bank offered at
+once, is 2,391 cycles at the queue depth of 24 (watermarks 12 and 3) and
+2,867 cycles at a depth of 32 (watermarks 16 and 4). The bound was therefore
+set at 8,192 cycles and not at the 2,048 cycles first planned.
 
 On an apply packet the picker stops picking, and once every running distance
 has elapsed it takes the new timing set and sends the NOP marker to rank 0

@@ -18,11 +18,9 @@ PARAMETER_BITS  = (6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 9, 12)
 RESET_VALUES    = (17, 9, 15, 34, 15, 17, 4, 16, 28, 6, 8, 4, 2, 2, 224, 3125)
 
 QUEUE_DEPTH      = 24
-READY_FREE       = 12
+READY_THRESHOLD  = 8      # free entries beyond the packet in the pin registers
 OUTSTANDING      = 32
 REFRESH_LIMIT    = 8
-HIGH_WATERMARK   = 12
-LOW_WATERMARK    = 3
 URGENT_CYCLES    = 256    # wait of a queue head before it takes the urgency token
 RANKS            = 2
 BANK_GROUPS      = 4
@@ -502,6 +500,7 @@ class Entry:
     burst: int
     wptr: int
     accept_edge: int
+    head: "Entry" = None
     depends: "Entry" = None
     issued: bool = False
 
@@ -533,11 +532,12 @@ class Controller:
     command can be on the DFI in cycle e + 5.
     """
 
-    def __init__(self, timing=None, high_watermark=HIGH_WATERMARK, low_watermark=LOW_WATERMARK,
+    def __init__(self, timing=None, queue_depth=QUEUE_DEPTH, high_watermark=None, low_watermark=None,
                  read_done_delay=None, write_done_delay=None):
         self.timing = timing or TimingSet()
-        self.high_watermark = high_watermark
-        self.low_watermark = low_watermark
+        self.queue_depth = queue_depth
+        self.high_watermark = queue_depth // 2 if high_watermark is None else high_watermark
+        self.low_watermark = queue_depth // 8 if low_watermark is None else low_watermark
         self.read_done_delay = read_done_delay
         self.write_done_delay = write_done_delay
         self.commands = []
@@ -561,6 +561,7 @@ class Controller:
         self.apply_edge = None
         self.marker_cycle = None
         self.ready_edge = 0
+        self.room = True
         self.effects_until = 0
         self.result = Result(self.commands)
         self._reset_counters()
@@ -701,21 +702,38 @@ class Controller:
     # ------------------------------------------------------------------------
 
     def _occupancy(self, write):
+        # the first burst's entry holds the payload word until its whole request has issued
         queue = self.writes if write else self.reads
-        return len(queue)
+        held = {entry.head for entry in queue if entry.head.issued}
+        return len(queue) + len(held)
 
     def ready(self, edge):
         if self.staged is not None or edge < self.ready_edge:
             return False
-        return all(QUEUE_DEPTH - self._occupancy(write) >= READY_FREE for write in (False, True))
+        return self.room
+
+    def _register_room(self, taken):
+        """Set req_ready's room term at the end of a cycle for the next edge.
+
+        The RTL sets it at an edge from the free count of the cycle before plus
+        the packet then in the pin registers, so it already holds the entries
+        freed by the command on the DFI in this cycle but not the packet taken
+        at this edge. With the packet taken at the next edge, two packets
+        escape the threshold.
+        """
+        self.room = all(self.queue_depth - self._occupancy(write) + taken[write] >= READY_THRESHOLD
+                        for write in (False, True))
 
     def accept(self, request, edge):
         base = request.address & ~0x1F
+        head = None
         for burst in range(request.length + 1):
             address = (base + 32 * burst) % (1 << 34)
             location = decode_address(address)
             entry = Entry(self.sequence, request.write, location, request.request_id, burst,
                           (request.wptr + burst) % 64, edge)
+            head = head or entry
+            entry.head = head
             self.sequence += 1
             other = self.reads if request.write else self.writes
             for older in other:
@@ -1005,14 +1023,17 @@ class Controller:
         index = 0
         for cycle in range(start, start + cycles):
             edge = cycle
+            taken = {False: 0, True: 0}
             if index < len(pending) and pending[index][0] <= edge and self.ready(edge):
                 packet = pending[index][1]
                 if isinstance(packet, TimingSet):
                     self.apply(packet, edge)
                 else:
                     self.accept(packet, edge)
+                    taken[packet.write] = packet.length + 1
                 index += 1
             self.step(cycle)
+            self._register_room(taken)
         return self.result
 
 
@@ -1073,9 +1094,9 @@ def idle_read(bank_group=2, bank=1, row=0x155):
     return controller, result, act.cycle - edge + 1
 
 
-def one_bank_row_misses(count=24):
+def one_bank_row_misses(count=24, depth=QUEUE_DEPTH):
     """Reads and writes to different rows of one bank, as fast as the port takes them."""
-    controller = Controller()
+    controller = Controller(queue_depth=depth)
     start = quiet_cycle(controller)
     requests = []
     for i in range(count):
@@ -1085,6 +1106,30 @@ def one_bank_row_misses(count=24):
     latency = max(result.issue_cycle[sequence] - result.accept_edge[sequence] + 1
                   for sequence in result.issue_cycle)
     return controller, result, latency
+
+
+def queue_fill(write, length, depth=QUEUE_DEPTH):
+    """Entries in use once a queue that cannot drain stops taking requests.
+
+    Single bursts whose data path never answers first use up the queue's 32
+    column credits, as in the bench's fill. Requests of length + 1 bursts then
+    wait at the port from a later edge. Returns the entries in use and the
+    number of bursts of the fill that issued.
+    """
+    never = 1 << 30
+    controller = Controller(queue_depth=depth, read_done_delay=never, write_done_delay=never)
+    start = quiet_cycle(controller)
+    requests = [(start + i, Request(write, 32 * i, request_id=i)) for i in range(OUTSTANDING)]
+    fill = start + 200
+    requests += [(fill, Request(write, 0x100000 + 128 * i, request_id=OUTSTANDING + i, length=length))
+                 for i in range(depth // (length + 1) + 4)]
+    result = controller.run(requests, 400, start)
+    credits = [entry for entry in result.entries if entry.request_id < OUTSTANDING]
+    if len(credits) != OUTSTANDING or any(result.issue_cycle.get(entry.sequence, fill) >= fill for entry in credits):
+        raise RuntimeError("queue fill: the column credits are not used up before the fill")
+    filling = [entry for entry in result.entries if entry.request_id >= OUTSTANDING]
+    issued = sum(entry.issued for entry in filling)
+    return controller._occupancy(write), issued
 
 
 def mixed_traffic(seed=1, count=600, switch_sets=()):
@@ -1230,6 +1275,16 @@ def self_test():
     errors = memory_check(held)
     expect(not violations and not errors, f"held read stream passes the checker {violations[:1]}{errors[:1]}")
 
+    # Every entry in use. req_ready keeps room for two packets of four bursts,
+    # so single bursts stop six entries short.
+    for depth in (QUEUE_DEPTH, 48):
+        for write in (False, True):
+            for length, expected in ((3, depth), (0, depth - 6)):
+                in_use, issued = queue_fill(write, length, depth)
+                expect(in_use == expected and not issued,
+                       f"{length + 1}-burst {'write' if write else 'read'} requests fill {in_use} of {depth} entries"
+                       f" (expected {expected}), {issued} issued during the fill")
+
     # timing-set change in mid-traffic
     controller = Controller()
     start = quiet_cycle(controller)
@@ -1352,6 +1407,8 @@ def main(arguments=None):
                         help="print the DFI command trace of one scenario")
     parser.add_argument("--row-misses", action="store_true",
                         help="print the worst burst latency of reads and writes to rows of one bank")
+    parser.add_argument("--depth", type=int, default=QUEUE_DEPTH, choices=range(24, 49), metavar="24..48",
+                        help="queue depth of --row-misses, with the watermarks that the RTL resets at it")
     options = parser.parse_args(arguments)
 
     if options.self_test:
@@ -1370,7 +1427,7 @@ def main(arguments=None):
         return 1 if violations else 0
 
     if options.row_misses:
-        _, result, latency = one_bank_row_misses()
+        _, result, latency = one_bank_row_misses(depth=options.depth)
         violations = check_trace(result.commands)
         print(f"worst_burst_latency_cycles {latency}")
         return 1 if violations else 0
