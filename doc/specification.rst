@@ -1695,8 +1695,8 @@ it. The decisions are part of the sections named.
    * - An urgent read and an urgent write hold each other back without end.
      - One starved entry at a time, with a mask of the other class
        (section 5.4).
-   * - The worst wait at a queue depth of 32 is longer than 2,048 cycles, so
-       a bound of 2,048 cycles cannot hold.
+   * - The worst wait is longer than 2,048 cycles at a queue depth of 24
+       and of 32, so a bound of 2,048 cycles cannot hold.
      - The wait bound is 8,192 cycles (section 5.4).
    * - A marker between ACT-1 and ACT-2 splits an activate between two sets.
      - The activate counted as before the marker. Since the quiesce the
