@@ -13,7 +13,9 @@
 # wires and new markers beside rerouted neighbours. So no old wire comes
 # back. In each marker the nets that are not trunk nets lose their wires;
 # a marker between trunk nets only takes the wires of those that are not
-# spliced, or of all but one where all are spliced. Every other trunk wire
+# spliced, or of all but one where all are spliced, and a marker that names
+# one trunk net alone (a spacing rule between two shapes of its own wire)
+# takes that net's wire. Every other trunk wire
 # is held (FIXED), and the detailed router routes the nets without wires
 # from their guides, as the post-route repair does (flow/eco_route.tcl), in
 # up to four attempts of the make rule where the router stops with
@@ -68,8 +70,10 @@ foreach line [read_names $work/marks_$check.txt] {
             lappend plain $name
         }
     }
-    if {[llength $plain] == 0} {
+    if {[llength $plain] == 0 && [llength $trunks] > 1} {
         set plain [lrange $trunks 1 end]
+    } elseif {[llength $plain] == 0} {
+        set plain $trunks
     }
     foreach name $plain {
         dict set reroute $name 1
