@@ -218,7 +218,11 @@ to DR-19 came from a later review of the design itself.
        three attempts the 48 nets stay listed in ``signoff/pending``. In
        run r23 (the RTL after release 1.2, run record r23) the same repair
        leaves 40 of 304 nets failing (52.2 um below M6 outside the windows,
-       94.7% on M6 and M7). Under the 2.0 um
+       94.7% on M6 and M7). In run r24 (run record r24) the mend stalled on
+       one spliced net whose own wire broke an M5 spacing rule, so the
+       repair stood down and 130 of 291 nets fail; commit 4238da3 reroutes
+       such a net, tried on r24's spliced database only (42 failing, no
+       marker on a changed net). Under the 2.0 um
        rule that release 1.1 judged, the trunk report on the final database
        of r11 fails on 14 of
        242 trunk nets (93.1% of 8,692 um of trunk wire on M6 and M7), against

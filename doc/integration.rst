@@ -26,7 +26,7 @@ of its post-route repair and the 850 nets that it rerouted. Release run r22
 (release 1.2) has the clock tree held net by net (2,674 hold buffers), the
 trunk repair by pin window and two post-route repair rounds; its hand-off
 figures are given beside r16's where they were read (sections 5.2, 5.3 and
-14). Run r23 laid out the RTL after release 1.2 (section 14).
+14). Runs r23 and r24 laid out the RTL after release 1.2 (section 14).
 
 .. table:: Connections
 
@@ -626,26 +626,26 @@ figures and the hand-off views of sections 5.2 and 5.3 were read on r22.
 
 The RTL after release 1.2 changes the picker's hold of column commands, the
 tRFCab counters across a core reset and the ``req_ready`` threshold
-(Mullein-DMC interface, sections 3.3, 4.5 and 7.1). Its run r23 (e691dd3)
-gives SIGNOFF FAIL on one item, the die area (27,494 um2 against 27,210),
-because the flow sized the core from the new synthesis; the flow now sets
-the outline fixed at RTL freeze (233.25 by 116.63 um), which has not been
-laid out yet, so release 1.3 is not cut. In r23 setup is +10.48 ps at SS,
-hold +10.06 ps at FF, port skew 56.2 ps of 62.5, static drop 2.08% and
-power 47.54 mW on the workload (estimates), and its ten hand-off read-backs
-pass. The items below stand, which the SoC must allow for or have closed.
+(Mullein-DMC interface, sections 3.3, 4.5 and 7.1). Its run r24 (3a9a9b4,
+in the outline fixed at RTL freeze, 233.25 by 116.63 um) gives SIGNOFF FAIL
+on one item, the port skew of clk_core at SS (76.1 ps against 62.5 ps), so
+release 1.3 is not cut. In r24 the die is 27,204 um2, setup is +11.27 ps at
+SS, hold +9.82 ps at FF, static drop 2.10% and power 47.70 mW on the
+workload (estimates), and its ten hand-off read-backs pass. The hand-off
+views of sections 5.2 and 5.3 stay those of release 1.2. The items below stand, which the SoC
+must allow for or have closed.
 
-.. table:: Open items after run r23
+.. table:: Open items after run r24
 
    =================================  ==========================  =============================================
    item                               figure                      limit
    =================================  ==========================  =============================================
-   die area of the RTL after 1.2      r23: 27,494 um2             27,210 um2; the fixed outline gives 27,204
-   clock trunk wire below M6          r23: 40 of 304 nets by      below M6 only inside 0.6 um pin windows
-                                      window, 52.2 um outside,    (DR-14)
-                                      94.7% on M6 and M7
-   setup at SS                        r23: +10.48 ps              0 ps
-   port skew, clk_core at SS          r23: 56.2 ps                62.5 ps
+   port skew, clk_core at SS          r24: 76.1 ps, 41 of 129     62.5 ps
+                                      port registers over
+   clock trunk wire below M6          r24: 130 of 291 nets by     below M6 only inside 0.6 um pin windows
+                                      window, 163.0 um outside,   (DR-14)
+                                      93.4% on M6 and M7
+   setup at SS                        r24: +11.27 ps              0 ps
    removal at SS, scan_shift          excepted (section 4.3)      the exception's reason must hold at the top
    =================================  ==========================  =============================================
 

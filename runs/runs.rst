@@ -128,6 +128,12 @@ router's own count of violations at its end.
          1.3 RTL                repair
    r23   e691dd3, release       sign-off,    +10.48    0.0         +10.06     n/a          0      16,534      r23_release.rst
          1.3 RTL                extracted
+   r24   3a9a9b4, release       global       +30.0     n/a         +10.0      0            n/a    n/a         r24_release.rst
+         1.3, fixed outline     route
+   r24   3a9a9b4, release       post-route   +11.3     n/a         +9.8       n/a          0      n/a         r24_release.rst
+         1.3, fixed outline     repair
+   r24   3a9a9b4, release       sign-off,    +11.27    0.0         +9.82      n/a          0      16,549      r24_release.rst
+         1.3, fixed outline     extracted
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their
@@ -186,3 +192,9 @@ flow's own figures, and the sign-off command, run from a clone of 4965fd4 on
 its build folder, fails on one item, the die area goal (27,494 against
 27,210 um2), because the core followed the larger new synthesis; no release
 is cut from it (run record r23).
+r24 is one ``make -k signoff`` from a fresh clone of 3a9a9b4 with an empty
+build folder, the same RTL within the outline fixed at RTL freeze (233.25 by
+116.63 um): the die area goal passes, and the sign-off command fails on one
+item, the port skew of clk_core at SS (76.1 against 62.5 ps); its trunk
+repair stood down, so the routed database is the whole-design route's; no
+release is cut from it (run record r24).

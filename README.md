@@ -13,15 +13,16 @@ payload, tag and scoreboard words carry parity. The block is one flat ASAP7
 level, `mullein_dmc`, with six 32x46 register-file macros, to be closed at
 800 MHz at SS (0.63 V, 100 C) under a 15-year automotive grade.
 
-![Routed design](runs/mullein_dmc_route_r23_small.png)
+![Routed design](runs/mullein_dmc_route_r24_small.png)
 
-Routed design of run r23 (the RTL of release 1.3, commit e691dd3): the
-payload SRAMs against the west edge, the tag SRAMs at the south edge between
-the tag and DFI pins, the wide interfaces on the south edge, faults on the
-east, and clocks and scan on the north. The placement with the units in
-colour is `runs/mullein_dmc_units_r23.png`, and a larger routed picture
-`runs/mullein_dmc_route_r23.png` (both written by `make picture` and
-`make picture-units` on r23's databases and reduced with ImageMagick).
+Routed design of run r24 (the RTL of release 1.3 in the outline fixed at
+RTL freeze, commit 3a9a9b4): the payload SRAMs against the west edge, the
+tag SRAMs at the south edge between the tag and DFI pins, the wide
+interfaces on the south edge, faults on the east, and clocks and scan on the
+north. The placement with the units in colour is
+`runs/mullein_dmc_units_r24.png`, and a larger routed picture
+`runs/mullein_dmc_route_r24.png` (both written by `make picture` and
+`make picture-units` on r24's databases and reduced with ImageMagick).
 
 ## Status
 
@@ -38,72 +39,77 @@ tRFCab of a REFab runs on through a core reset (a safe reset inside the core
 reset, as at power-up, reloads it instead); and `req_ready` counts 8 free
 entries beyond the packet in the pin registers, so four-burst requests fill
 all 24 entries of each queue. Each repair has a bench check that fails on
-the RTL of release 1.2 (run record r23, section 1). Run r23, one
-`make -k signoff NUM_CORES=12` from a fresh clone of e691dd3 with an empty
-build folder, laid out that RTL. The sign-off command (run from a clone of
-4965fd4 on r23's build folder, since e691dd3's crossing list named one
-flip-flop by its RTL name) gives **SIGNOFF FAIL on one item: the die is
-27,494 um2 against the goal of 27,210 um2**, because the flow sized the core
-from the new synthesis, which came out 5% larger. Every other check passes
-(27). Commit 25e096f gives the flow the outline fixed at RTL freeze outright;
-no layout run of it has been made, and the next release run is one
-`make signoff` of it. The trunk report fails on 40 of 304 nets in r23. The
-design counts as signed off only when one `make signoff` gives SIGNOFF PASS
-and every project script passes. The sign-off command judges clock slew at
-typical only and holds 75 ps on every pin, so
-`make report-clock CLOCK_CHECK=1` (in `make signoff`) stands in for the
-45 ps at SS and FF. No ECO script or metal patch is left that this layout
-does not use: the trunk repair and the post-route repair are stages of
-`make signoff`, and `runs/r12_trunk_guides.patch` applies to 6cdff07. Each
-figure below names the run and commit that made it.
+the RTL of release 1.2 (run record r23, section 1). Run r24, one
+`make -k signoff NUM_CORES=12` from a fresh clone of 3a9a9b4 with an empty
+build folder, laid out that RTL in the outline fixed at RTL freeze. The
+sign-off command gives **SIGNOFF FAIL on one item: the port skew of clk_core
+at SS is 76.1 ps against 62.5 ps**, because the request port's registers in
+the south-west corner are clocked through two repeaters that the tree's
+repair added (run record r24, section 2). Every other check passes (27),
+the die area goal among them (27,204 um2). The item is now listed in
+`signoff/pending`, under which the sign-off command reads SIGNOFF OPEN, not
+PASS. Its trunk repair stood down, so the trunk report fails
+on 130 of 291 nets; commit 4238da3 mends the cause, not yet laid out (run
+record r24, section 3). The earlier run r23 of the same RTL missed the die
+area goal only (run record r23). The design counts as signed off only when
+one `make signoff` gives SIGNOFF PASS and every project script passes. The
+sign-off command judges clock slew at typical only and holds 75 ps on every
+pin, so `make report-clock CLOCK_CHECK=1` (in `make signoff`) stands in for
+the 45 ps at SS and FF. No ECO script or metal patch is left that this
+layout does not use: the trunk repair and the post-route repair are stages
+of `make signoff`, and `runs/r12_trunk_guides.patch` applies to 6cdff07.
+Each figure below names the run and commit that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup and hold after the tree | 0 ps slack at sign-off | setup +30.4 ps (aim of the 30 ps margin), hold +10.0 ps after 2,709 hold buffers (r22: 2,674) | r23, e691dd3 |
-| setup and hold after global-route repair | 0 ps slack at sign-off | setup +30.2 ps, hold +10.0 ps in the stage's log (r22: +29.7, +10.0) | r23, e691dd3 |
-| global route overflow | none before detailed routing | 0 | r23, e691dd3 |
-| detailed routing | no violation | 0 (40.6 min, 12 threads, 20.9 GB); after the trunk repair, no marker of the router's check on a net that it changed; 0 again after each of the two post-route repair routes | r23, e691dd3 |
-| post-route repair | scripted stage of `make signoff` | round 1: 489 cells new or changed, 410 nets touched, 237 wires destroyed, 304 of 304 trunk wires held, 84 threshold swaps; round 2: 10 cells; one pin left over the flow's 73 ps; every trunk wire unchanged (`make eco-wires`) | r23, e691dd3 |
-| die area | at most 27,210 um2 (goal) | **missed**: 27,494 um2 (234.50 x 117.25 um), the core sized from the new synthesis; r22: 27,204 um2; the outline is fixed in 25e096f, not yet laid out | r23 sign-off, e691dd3 |
-| sign-off setup, func | 0 ps at SS, TT, FF | +10.48 ps at SS (+245.8 TT, +318.1 FF) (r22: +1.11 ps) | r23 sign-off, e691dd3 |
-| sign-off, scan_shift | 0 ps | slack passes in both modes at every corner (+1,051.2 ps setup at SS), with the reasoned removal exception at the reset synchronizers (c508c7b) | r23 sign-off, e691dd3 |
-| sign-off hold, both modes | 0 ps | +10.06 ps at FF (r22: +10.0 ps) | r23 sign-off, e691dd3 |
-| sign-off, data transition and load | 75 ps | electrical passes, 13 of 13 items | r23 sign-off, e691dd3 |
-| clock transition and port skew | 45 ps; 62.5 ps | clocks passes, 16 of 16 items: 37.4 ps of clock transition at TT, port skew 56.2 ps at SS (r22: 55.0 ps) | r23 sign-off, e691dd3 |
-| clock transition at SS and FF | 45 ps on clock nets | met: 0 of 11,330 clock-net pins over, worst 40.3 ps at SS and 37.1 ps at FF (`make report-clock CLOCK_CHECK=1`; DR-11) | r23 final, e691dd3 |
-| static IR drop | 2.5% per rail | 2.08% worst rail, 14.6 mV (estimate: SRAM power) | r23 sign-off, e691dd3 |
-| power | | 47.54 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r23 sign-off, e691dd3 |
-| DRC, LVS, routing, equivalence, RTL match, crossings | pass | all pass | r23 sign-off, e691dd3 |
-| gate-level simulation | bench passes on both netlists | 24 of 24 (three random starts and all ones) | r23 sign-off, e691dd3 |
+| setup and hold after the tree | 0 ps slack at sign-off | setup +30.1 ps (aim of the 30 ps margin), hold +10.0 ps after 3,831 hold buffers (r23: 2,709) | r24, 3a9a9b4 |
+| setup and hold after global-route repair | 0 ps slack at sign-off | setup +30.0 ps, hold +10.0 ps in the stage's log (r23: +30.2, +10.0) | r24, 3a9a9b4 |
+| global route overflow | none before detailed routing | 0 | r24, 3a9a9b4 |
+| detailed routing | no violation | 0 (40.2 min, 12 threads, 20.9 GB); 0 again after each of the two post-route repair routes; the trunk repair stood down, so the whole route's wires stand (run record r24, section 3) | r24, 3a9a9b4 |
+| post-route repair | scripted stage of `make signoff` | round 1: 420 cells new or changed, 441 nets touched, 332 wires destroyed, 291 of 291 trunk wires held, 110 threshold swaps; round 2: 23 cells, 19 swaps; every trunk wire unchanged (`make eco-wires`) | r24, 3a9a9b4 |
+| die area | at most 27,210 um2 (goal) | 27,204 um2 (233.25 x 116.63 um); r23: 27,494 um2 | r24 sign-off, 3a9a9b4 |
+| sign-off setup, func | 0 ps at SS, TT, FF | +11.27 ps at SS (+282.6 TT, +352.9 FF) (r23: +10.48 ps) | r24 sign-off, 3a9a9b4 |
+| sign-off, scan_shift | 0 ps | slack passes in both modes at every corner (+1,073.4 ps setup at SS), with the reasoned removal exception at the reset synchronizers (c508c7b) | r24 sign-off, 3a9a9b4 |
+| sign-off hold, both modes | 0 ps | +9.82 ps at FF (r23: +10.06 ps) | r24 sign-off, 3a9a9b4 |
+| sign-off, data transition and load | 75 ps | electrical passes, 13 of 13 items | r24 sign-off, 3a9a9b4 |
+| clock transition and port skew | 45 ps; 62.5 ps | **missed**: clocks 15 of 16 items; 39.1 ps of clock transition at TT passes, port skew 76.1 ps at SS with 41 of 129 port registers over (r23: 56.2 ps) | r24 sign-off, 3a9a9b4 |
+| clock transition at SS and FF | 45 ps on clock nets | met: 0 of 11,268 clock-net pins over, worst 41.2 ps at SS and 39.4 ps at FF (`make report-clock CLOCK_CHECK=1`; DR-11) | r24 final, 3a9a9b4 |
+| static IR drop | 2.5% per rail | 2.10% worst rail, 14.7 mV (estimate: SRAM power) | r24 sign-off, 3a9a9b4 |
+| power | | 47.70 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r24 sign-off, 3a9a9b4 |
+| DRC, LVS, routing, equivalence, RTL match, crossings | pass | all pass | r24 sign-off, 3a9a9b4 |
+| gate-level simulation | bench passes on both netlists | 24 of 24 (three random starts and all ones) | r24 sign-off, 3a9a9b4 |
 | read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload, 4690ccc |
 | idle_read_activate_cycles | at most 8 | 6 | bench +test=idle_read, 4690ccc |
-| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16), 39.1 s of simulation | 4690ccc; r23 sign-off |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 4690ccc; r23 sign-off |
-| mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | 4690ccc; r23 sign-off |
-| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed; r23 127,880 placed and 134,970 final (`make cell-count`; r22: 126,234 and 132,793) | r10, b69a578; r23, e691dd3 |
+| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16), 39.1 s of simulation at 4690ccc, 41 s in r24's sign-off | 4690ccc; r24 sign-off, 3a9a9b4 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 4690ccc; r24 sign-off, 3a9a9b4 |
+| mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | 4690ccc; r24 sign-off, 3a9a9b4 |
+| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed; r24 127,940 placed and 135,139 final (`make cell-count`; r23: 127,880 and 134,970) | r10, b69a578; r24, 3a9a9b4 |
 | queue depth | 24 to 48, nearest the plan | 24; four-burst requests fill all 24 entries of each queue, single-burst requests at most 18 (`+test=config`); at QUEUE_DEPTH 48 all 48 (`make depth48`) | r01, r02; bench and `make depth48` at 4690ccc |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 111,397 (sign-off's count) | r23 sign-off, e691dd3 |
-| area | | 13,534.8 um2 synthesized, 16,534.2 final, and six SRAMs of 102.1 um2 (LEF) | r23, e691dd3 |
-| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | r23: 234.50 x 117.25 um, 54.1% start on that core, die over the goal; fixed at 233.25 x 116.63 um in 25e096f (about 54.7% start there, by r23's cell area) | r23, e691dd3 |
-| floorplan and scan targets | every target of `make check-targets` | all met: 54.1% starting and 61.3% placed utilization, 8 chains of 1,273 to 1,274 and 22 flip-flops | r23, e691dd3 |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 111,397 (sign-off's count) | r24 sign-off, 3a9a9b4 |
+| area | | 13,534.8 um2 synthesized, 16,548.8 final, and six SRAMs of 102.1 um2 (LEF) | r24, 3a9a9b4 |
+| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | 233.25 x 116.63 um, 54.8% start (set outright since 25e096f) | r24, 3a9a9b4 |
+| floorplan and scan targets | every target of `make check-targets` | all met: 54.8% starting and 62.0% placed utilization, 8 chains of 1,273 to 1,274 and 22 flip-flops | r24, 3a9a9b4 |
 | early sign-off of the placed design | SIGNOFF PARTIAL, nothing failed | PARTIAL: lock, placement, constrained, exceptions, sdc pass | CI placement from a fresh clone, 611582e |
-| scan shift simulation | every chain shifts | SCAN PASS on the final netlist, 8 chains | r23 final, e691dd3 |
-| four-state cold start | no control output unknown | pass, with both resets held for the power-up minimum (and fails on its bad input) | r23, e691dd3 |
-| SLVT share | at most 35% | 9.6% of final cells (8.9% of area) | r23 final, e691dd3 |
-| clock trunks on M6 and M7 | trunk report: below M6 only inside 0.6 um pin windows | **missed**: 40 of 304 trunk nets with shapes outside their windows, 52.2 um below M6 outside windows, 94.7% of 9,798.7 um of trunk wire on M6 and M7 (r22: 48 of 297) | r23 final, e691dd3 |
-| hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff` in `make signoff`); the SS model within 12.5 ps of flat timing on every port check; the GDS has no SRAM layout | r23 final, e691dd3 |
+| scan shift simulation | every chain shifts | SCAN PASS on the final netlist, 8 chains | r24 final, 3a9a9b4 |
+| four-state cold start | no control output unknown | pass, with both resets held for the power-up minimum (and fails on its bad input) | r24, 3a9a9b4 |
+| SLVT share | at most 35% | 9.7% of final cells (9.0% of area) | r24 final, 3a9a9b4 |
+| clock trunks on M6 and M7 | trunk report: below M6 only inside 0.6 um pin windows | **missed**: 130 of 291 trunk nets with shapes outside their windows, 163.0 um below M6 outside windows, 93.4% of 8,704.5 um of trunk wire on M6 and M7, since the trunk repair stood down (r23: 40 of 304; r22: 48 of 297) | r24 final, 3a9a9b4 |
+| hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff` in `make signoff`); the SS model within 12.5 ps of flat timing on every port check; the GDS has no SRAM layout | r24 final, 3a9a9b4 |
 
 Closed in the design: in releases 1.0 and 1.1 every sign-off miss of r10
 (routed setup, test mode, data transition, clock transition at typical, IR
 drop) and the post-route repair's drift; in release 1.2 the clock
 transition at SS and FF (DR-11), the routing, DRC and data-slew misses of
 r18, and the trunk wires that r18's post-route repair changed; in the RTL
-after release 1.2 the three faults above. Open: the die area of the layout
-of that RTL (25e096f not yet laid out, so release 1.3 is not cut); clock
-trunk wire below M6 outside pin windows (DR-14; 40 of 304 nets in r23);
-port skew of 56.2 ps of 62.5; the depth-48 runs stand outside CI; the GDS
-without SRAM layout and the figures that rest on the SRAMs' typical-only
-views (estimates). The open items with their figures are listed in
+after release 1.2 the three faults above, and in the flow after r23 the
+die area (outline fixed at RTL freeze, met in r24). Open: the port skew of
+clk_core in r24 (76.1 ps of 62.5), so release 1.3 is not cut; clock trunk
+wire below M6 outside pin windows (DR-14; 130 of 291 nets in r24, whose
+trunk repair stood down; the mend of 4238da3 not yet laid out); the
+reference model's acceptance and starvation are simplified against the RTL
+(model README); the depth-48 runs stand outside CI; the GDS without SRAM
+layout and the figures that rest on the SRAMs' typical-only views
+(estimates). The open items with their figures are listed in
 `signoff/pending` and in the integration notes, section 14.
 
 ## Building and testing
