@@ -77,12 +77,15 @@ eleven buffers in all. Of the clk_core registers that arrive more
 than 62.5 ps after the mean, 36 are in the request port, 18 in the command
 builder, 14 in the checker and 5 in the read queue. In r23 the port
 registers arrived within 56.2 ps of the mean, so the flow holds
-port-register latency to the mean by chance only. The likely source of the
-repeaters is the flow's own ``repair_clock_nets -max_wire_length 40`` after
-the tree (flow/post_cts.tcl), which is meant for the root buffers' trunks
-but repairs every clock net over 40 um, 31 buffers in 24 nets in r24 (43 in
-30 nets in r23), with no balancing after it; this was read from the logs
-and names, not yet tried. The flow has no step that judges port-register
+port-register latency to the mean by chance only. The repeaters come from
+the flow's own ``repair_clock_nets -max_wire_length 40`` after the tree
+(flow/post_cts.tcl), which is meant for the root buffers' trunks but
+repairs every clock net over 40 um: it reports 31 buffers in 24 nets in r24
+(43 in 30 nets in r23), and r24's tree database holds exactly 31 clock
+repeaters numbered 106521 to 106551, on level-2 to level-5 nets, queue
+entry clocks and two leaves as well as the root trunks, with no balancing
+after them. Whether holding that repair to the root trunks brings the port
+skew back under the limit has not been tried. The flow has no step that judges port-register
 arrival against the mean before routing. Such a step, or a repeater repair
 held to the root trunks, is the fix that the next run needs.
 
