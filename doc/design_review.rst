@@ -331,11 +331,12 @@ to DR-19 came from a later review of the design itself.
        the clk_safe output had taken it again, so a fault output showed a
        fault that never happened.
      - medium
-     - No change to the RTL. The acknowledgement is held high while the safe
-       reset is asserted, and a core reset keeps its clear pending until the
-       acknowledgement arrives, so the flag clears whichever reset is
-       released first.
+     - The acknowledgement is held high while the safe reset is asserted,
+       the clk_core copy of the safe reset grants the clear at once, and a
+       core reset keeps its clear pending until one of them arrives, so the
+       flag clears whichever reset is released first.
      - ``+test=reset_safe``: both resets over flags set by injection,
-       released in either order. ``make fourstate``: a cold start from an
-       unknown state in Icarus, with both resets held for 16 clk_core cycles.
+       released in either order. ``make fourstate``: the shortest legal
+       power-up from an unknown state in Icarus, ``rst_core_n`` held 4
+       clk_core cycles and released first.
      - passes in ``+test=reset_safe`` and ``make fourstate``

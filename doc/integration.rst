@@ -173,9 +173,10 @@ registers, calibration and training done at the set point in use, before
 ``rst_core_n`` is released, because the block sends no mode-register or
 calibration command. After the release ``req_ready`` rises within 6 cycles,
 and the block sends PREab, CAS and REFab to each rank before any other
-command. With the reset values of the timing set, the first PREab follows a
-release of both resets together by about 510 cycles and the first activate
-by about 760 cycles. After a core reset alone the figures are about 222 and
+command. With the reset values of the timing set, the first PREab follows
+the release of ``rst_core_n`` by about 516 cycles and the first activate by
+about 760 cycles, whether both resets are released together or
+``rst_core_n`` first. After a core reset alone the figures are about 222 and
 470 cycles, or later where a refresh was running.
 
 Cycles in core reset are not counted in the refresh bound of the Mullein-DMC

@@ -497,9 +497,14 @@ reach the DFI. A core reset alone does the following from edge *k* + 3.
   therefore follows the release by about 222 cycles, or follows that REFab by
   its tRFCab if this ends later. While the safe reset is also in effect, as
   at power-up, the tRFCab counters hold the largest tRFCab that any set can
-  give (511 cycles) and count down from it once the safe reset ends, so
-  the first PREab follows a release of both resets together by about 510
-  cycles.
+  give (511 cycles) and count down from it once the core reset or the safe
+  reset ends. For this the safe reset is in effect in ``clk_core`` from the
+  third ``clk_core`` edge after ``rst_safe_n`` falls, whether or not
+  ``clk_safe`` runs, to the second ``clk_core`` edge after the second
+  ``clk_safe`` edge after its release, so it covers every legal power-up.
+  After a power-up the first PREab follows the release of ``rst_core_n`` by
+  about 516 cycles, whether the resets are released together or
+  ``rst_core_n`` first.
 - A fault flag already set in the clk_core domain stays set until the clk_safe
   output stage has acknowledged it (section 8.1), so a fault that led to the
   reset is never lost.
@@ -522,7 +527,9 @@ outputs again show every fault still set in the clk_core domain.
 When both resets are asserted together, each does what it does alone, except
 that the tRFCab counters hold the largest tRFCab while the safe reset is in
 effect (section 7.1), and the fault flags of both domains are cleared,
-whichever reset is released first.
+whichever reset is released first. A clk_core flag is then cleared while the
+safe reset is in effect in ``clk_core``, without waiting for the
+acknowledgement of the output stage.
 A flag left set by power-up is cleared the same way, so every ``fault_*``
 output is 0 after both releases unless a new fault is detected.
 

@@ -160,9 +160,13 @@ interface, section 7. Inside the block a core reset does the following.
   safe reset is in effect during the core reset, as at power-up, both
   counters hold the largest load that any set can give instead (509 in the
   scheduler and 511 in the checker), so a running tRFCab is never cut short
-  and the random values of a power-up are replaced (``safe_in_reset``, the
-  safe reset's fourth synchronizer stage through a two-stage synchronizer
-  into clk_core). Once the safe reset ends they count down as above.
+  and the random values of a power-up are replaced. The clk_core copy of
+  the safe reset (``safe_in_reset``) is taken from the second stage of its
+  synchronizer, which the pin sets with no clock edge, through a two-stage
+  synchronizer, so it is seen from the third clk_core edge after
+  ``rst_safe_n`` falls, inside the shortest core reset, and ends two
+  clk_core edges after the second clk_safe edge after the release. Once it
+  ends they count down as above.
 - The refresh bookkeeping restarts at eight refreshes owed, so a REFab to
   each rank follows the start-up PREab and CAS at once.
 - The ACT-2 of an ACT-1 already on the DFI keeps moving through the reset in
@@ -173,9 +177,9 @@ interface, section 7. Inside the block a core reset does the following.
 Because the counters start as if a REFab had just been issued, the first PREab
 of a rank leaves about 222 cycles after the internal reset falls, or at the end
 of a tRFCab that ran on through the reset if that is later. When the safe
-reset is still in effect at the end of the core reset, as when both are
-released together after a power-up, the first PREab follows the release by
-about 510 cycles. Each cycle by which the safe reset ends earlier inside the
+reset is still in effect at the end of the core reset, as after every legal
+power-up, the first PREab follows the release of ``rst_core_n`` by about 516
+cycles. Each cycle by which the safe reset ends earlier inside the
 core reset takes one cycle off, down to the 222 cycles of a core reset
 alone. With the reset values its REFab follows tRPab (17 cycles) later, and
 its first activate a further tRFCab later, so the first activate comes about
@@ -816,8 +820,10 @@ through a two-stage synchronizer to clk_core. The acknowledgement is also held
 high while the safe reset is asserted, so both resets together clear every
 flag. A core reset requests the clear of the
 flags, and the clear takes effect once the acknowledgement is seen, so a fault
-detected just before a core reset still reaches its output. A new fault of the
-same class cancels a pending clear.
+detected just before a core reset still reaches its output. While the clk_core
+copy of the safe reset (``safe_in_reset``, section 2.3) is in effect, the
+clear takes effect at once, since the outputs are cleared too. A new fault of
+the same class cancels a pending clear.
 
 A parity fault does not stop traffic. The burst is still issued and its tag
 carries ``err``. The error injections of the Mullein-DMC interface, section
@@ -1610,15 +1616,15 @@ a cold start are run by ``make scan-sim`` and ``make fourstate`` (section 14).
 Icarus Verilog 13 does not read the RTL as written (an unpacked array
 parameter in the package and named assignment patterns), so the four-state
 simulation runs on the plain Verilog that Yosys writes after elaborating it.
-In four-state simulation the clk_core fault flags start unknown and clear
-only when the acknowledgement reaches clk_core while the clear request is
-known, so ``rst_core_n`` must stay low for at least 16 clk_core cycles after
-both resets are asserted, which the power-up reset of section 2.3 covers.
-With a shorter core reset the flags stay unknown, although the silicon clears
-them (section 8). The simulation holds both resets for 76 clk_safe cycles
-(304 of clk_core), the power-up minimum, and the safe reset's load of the
-tRFCab counters is what resolves them: counted down through the reset alone,
-they stayed unknown and ``dfi_cs`` with them.
+The four-state simulation models the shortest legal power-up. Both resets
+fall before either clock runs, the first clk_safe edge comes 3.41 ns after
+the first clk_core edge, ``rst_core_n`` is released after the fourth
+clk_core edge and ``rst_safe_n`` after the seventh clk_safe edge, so the
+core reset ends long before the safe reset. The hold of the tRFCab counters
+and the clear of the fault flags under ``safe_in_reset`` (sections 2.3 and
+8) are what resolve the counters and flags, and so ``dfi_cs`` and the
+fault outputs. The simulation also requires PREab, CAS and
+REFab to each rank before any other command.
 
 15.2 Protocol models
 --------------------

@@ -6,6 +6,7 @@
 module dmc_fault (
   input  logic clk_core,
   input  logic reset_core,
+  input  logic safe_reset,
   input  logic clk_safe,
   input  logic reset_safe,
   input  logic parity,
@@ -31,6 +32,7 @@ module dmc_fault (
   logic [CLASSES-1:0] clear_pending;
   logic [CLASSES-1:0] clear_request;
   logic [CLASSES-1:0] core_acknowledge;
+  logic [CLASSES-1:0] clear_granted;
 
   assign event_in      = {handshake, config_error, illegal, residue, parity};
   assign clear_request = {CLASSES{reset_core}} | clear_pending;
@@ -38,10 +40,14 @@ module dmc_fault (
   // No reset on the flags: a core reset only requests the clear, which
   // waits for the clk_safe stage to acknowledge, so that a fault detected
   // just before the reset still reaches the output. A new fault cancels a
-  // pending clear for the same reason.
+  // pending clear for the same reason. The clk_core copy of the safe reset
+  // grants the clear at once, since the outputs are being cleared; in the
+  // shortest power-up the acknowledgement only arrives after the core reset.
+  assign clear_granted = core_acknowledge | {CLASSES{safe_reset}};
+
   always_ff @(posedge clk_core) begin
-    core_flag     <= event_in | (core_flag & ~(clear_request & core_acknowledge));
-    clear_pending <= ~event_in & clear_request & core_flag & ~core_acknowledge;
+    core_flag     <= event_in | (core_flag & ~(clear_request & clear_granted));
+    clear_pending <= ~event_in & clear_request & core_flag & ~clear_granted;
   end
 
   // ==========================================================================

@@ -35,8 +35,10 @@ module dmc_reset_sync (
     fourth_stage <= third_stage;
   end
 
-  // Test bypass
+  // Test bypass. The level for another clock is the second stage, which the
+  // pin sets at once, with no clock edge, and which a clock edge clears; it
+  // is in effect from the fall of the pin, before this clock runs.
   assign reset       = test_mode ? !rst_n : fourth_stage;
-  assign reset_level = fourth_stage;
+  assign reset_level = second_stage;
 
 endmodule

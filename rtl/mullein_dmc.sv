@@ -71,8 +71,13 @@ module mullein_dmc
     .reset_level (reset_safe_level)
   );
 
-  // A safe reset inside a core reset, as at power-up, reloads the tRFCab
-  // counters that otherwise run on through a core reset
+  // While a safe reset is in effect inside a core reset, as at power-up, the
+  // tRFCab counters that otherwise run on through a core reset hold the
+  // largest load. The copy in clk_core is taken from the safe reset's second
+  // stage, which the pin sets with no clock edge, so that it is seen from the
+  // third clk_core edge after the fall of rst_safe_n, inside the shortest
+  // core reset, which acts from the third to the eighth clk_core edge after
+  // the fall of rst_core_n. The same copy grants the clear of the fault flags.
   dmc_sync u_safe_reset_sync (
     .clk      (clk_core),
     .data_in  (reset_safe_level),
@@ -611,6 +616,7 @@ module mullein_dmc
   dmc_fault u_fault (
     .clk_core        (clk_core),
     .reset_core      (reset_core),
+    .safe_reset      (safe_in_reset),
     .clk_safe        (clk_safe),
     .reset_safe      (reset_safe),
     .parity          (parity_fault),

@@ -11,19 +11,28 @@ module fourstate_tb;
   // Windows
   // ==========================================================================
 
-  // Both resets are held for 4 clk_safe cycles, 16 of clk_core, the
-  // shortest power-up of the interface for the safe reset. The core
-  // outputs are judged from clk_core cycle 8 after the release: req_ready
-  // rises within 4, two more allow for a longer reset pipeline, and two are
-  // margin. The fault outputs are judged from clk_safe cycle 6: 4 from the
-  // interface and 2 of margin.
-  parameter int RESET_SAFE_CYCLES = 4;
-  parameter int CORE_SETTLE       = 8;
-  parameter int SAFE_SETTLE       = 6;
-  parameter int RUN_CYCLES        = 4000;
+  // Shortest power-up. Both resets fall 25 ps after time zero, before either
+  // clock runs. rst_core_n is released after the fourth clk_core edge and
+  // rst_safe_n after the seventh clk_safe edge, so the core reset acts only
+  // from edge 3 to edge 8 and ends long before the safe reset. The core
+  // outputs are judged from clk_core cycle 8 after the release of rst_core_n:
+  // req_ready rises within 4, two more allow for a longer reset pipeline,
+  // and two are margin. The fault outputs are judged from clk_safe cycle 6
+  // after the release of rst_safe_n: 4 from the interface and 2 of margin.
+  // The start-up PREab, CAS and REFab of both ranks follow the release of
+  // rst_core_n by about 520 cycles, well inside the run.
+  parameter int CORE_RESET_EDGES = 4;
+  parameter int SAFE_RESET_EDGES = 7;
+  parameter int CORE_SETTLE      = 8;
+  parameter int SAFE_SETTLE      = 6;
+  parameter int RUN_CYCLES       = 4000;
 
-  localparam real CORE_HALF = 0.625;
-  localparam real SAFE_HALF = 2.5;
+  localparam real CORE_PERIOD   = 1.25;
+  localparam real SAFE_PERIOD   = 5.0;
+  localparam real CORE_FIRST    = 1.25;
+  localparam real SAFE_FIRST    = 4.66;
+  localparam real RESET_FALL    = 0.025;
+  localparam real RELEASE_DELAY = 0.04;
 
   // ==========================================================================
   // Design
@@ -31,8 +40,9 @@ module fourstate_tb;
 
   logic        clk_core   = 1'b0;
   logic        clk_safe   = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_safe_n = 1'b0;
+  // Reset pins undefined until they fall
+  logic        rst_core_n;
+  logic        rst_safe_n;
 
   logic        req_ready;
   logic        tag_rd_valid;
@@ -55,8 +65,26 @@ module fourstate_tb;
   logic        fault_handshake;
   logic [7:0]  scan_out;
 
-  always #(CORE_HALF) clk_core = ~clk_core;
-  always #(SAFE_HALF) clk_safe = ~clk_safe;
+  // Clocks stopped until their first rising edge
+  initial begin
+    #(CORE_FIRST);
+    forever begin
+      clk_core = 1'b1;
+      #(CORE_PERIOD / 2);
+      clk_core = 1'b0;
+      #(CORE_PERIOD / 2);
+    end
+  end
+
+  initial begin
+    #(SAFE_FIRST);
+    forever begin
+      clk_safe = 1'b1;
+      #(SAFE_PERIOD / 2);
+      clk_safe = 1'b0;
+      #(SAFE_PERIOD / 2);
+    end
+  end
 
   mullein_dmc dut (
     .req_valid       (1'b0),
@@ -136,15 +164,41 @@ module fourstate_tb;
   // Reset and run
   // ==========================================================================
 
-  bit released = 1'b0;
+  int core_edge         = 0;
+  int safe_edge         = 0;
+  int core_release_edge = 0;
+  int safe_release_edge = 0;
+  int safe_release_core = 0;
+  bit core_released     = 1'b0;
+  bit safe_released     = 1'b0;
+
+  always @(posedge clk_core) core_edge <= core_edge + 1;
+  always @(posedge clk_safe) safe_edge <= safe_edge + 1;
 
   initial begin
-    repeat (RESET_SAFE_CYCLES) @(posedge clk_safe);
-    @(negedge clk_safe);
-    rst_core_n = 1'b1;
-    rst_safe_n = 1'b1;
-    released   = 1'b1;
-    $display("released at %0.3f ns after %0d clk_safe cycles in reset", $realtime, RESET_SAFE_CYCLES);
+    #(RESET_FALL);
+    rst_core_n = 1'b0;
+    rst_safe_n = 1'b0;
+  end
+
+  initial begin
+    repeat (CORE_RESET_EDGES) @(posedge clk_core);
+    #(RELEASE_DELAY);
+    rst_core_n        = 1'b1;
+    core_release_edge = core_edge;
+    core_released     = 1'b1;
+    $display("rst_core_n released at %0.3f ns, after clk_core edge %0d", $realtime, core_edge);
+  end
+
+  initial begin
+    repeat (SAFE_RESET_EDGES) @(posedge clk_safe);
+    #(RELEASE_DELAY);
+    rst_safe_n        = 1'b1;
+    safe_release_edge = safe_edge;
+    safe_release_core = core_edge;
+    safe_released     = 1'b1;
+    $display("rst_safe_n released at %0.3f ns, after clk_safe edge %0d and clk_core edge %0d",
+             $realtime, safe_edge, core_edge);
   end
 
   // ==========================================================================
@@ -152,8 +206,6 @@ module fourstate_tb;
   // ==========================================================================
 
   // Outputs are sampled mid-cycle, half a period after the edge that drives them
-  int core_cycle = 0;
-  int safe_cycle = 0;
   int errors     = 0;
   int commands   = 0;
   int ready_high = 0;
@@ -169,13 +221,12 @@ module fourstate_tb;
     foreach (safe_errors[i]) safe_errors[i] = 0;
   end
 
-  always @(posedge clk_core) if (released) core_cycle <= core_cycle + 1;
-  always @(posedge clk_safe) if (released) safe_cycle <= safe_cycle + 1;
-
   always @(negedge clk_core) begin
-    if (released) begin
+    if (core_released) begin
       logic [CORE_SIGNALS-1:0] unknown;
-      unknown = core_unknown();
+      int core_cycle;
+      core_cycle = core_edge - core_release_edge;
+      unknown    = core_unknown();
       for (int i = 0; i < CORE_SIGNALS; i++) begin
         if (unknown[i]) begin
           core_last[i] = core_cycle;
@@ -187,15 +238,16 @@ module fourstate_tb;
           end
         end
       end
-      if (dfi_cs === 2'b01 || dfi_cs === 2'b10) commands++;
       if (req_ready === 1'b1) ready_high++;
     end
   end
 
   always @(negedge clk_safe) begin
-    if (released) begin
+    if (safe_released) begin
       logic [SAFE_SIGNALS-1:0] value;
-      value = safe_value();
+      int safe_cycle;
+      safe_cycle = safe_edge - safe_release_edge;
+      value      = safe_value();
       for (int i = 0; i < SAFE_SIGNALS; i++) begin
         if (value[i] !== 1'b0) begin
           safe_last[i] = safe_cycle;
@@ -211,6 +263,70 @@ module fourstate_tb;
   end
 
   // ==========================================================================
+  // Start-up order
+  // ==========================================================================
+
+  // Each rank must receive PREab, CAS and REFab, in that order, before any
+  // other command. Edges are counted from the first clk_core edge.
+  localparam logic [13:0] CA_PREAB = 14'h0006;
+  localparam logic [13:0] CA_CAS   = 14'h000e;
+  localparam logic [13:0] CA_REFAB = 14'h000a;
+
+  localparam int STEPS = 3;
+
+  logic [13:0] step_ca   [STEPS] = '{CA_PREAB, CA_CAS, CA_REFAB};
+  string       step_name [STEPS] = '{"PREab", "CAS", "REFab"};
+
+  int step      [2] = '{0, 0};
+  int order_bad [2] = '{0, 0};
+  int step_edge [2][STEPS];
+  int first_act [2] = '{-1, -1};
+
+  function automatic string command_name(logic [13:0] ca);
+    string name;
+    name = $sformatf("command %h", ca);
+    if      (ca[2:0] == 3'b111)      name = "ACT-1";
+    else if (ca[2:0] == 3'b011)      name = "ACT-2";
+    else if (ca[2:0] == 3'b101)      name = "RD16";
+    else if (ca[2:0] == 3'b001)      name = "WR16";
+    else if (ca[6:0] == 7'b000_0010) name = "PREpb";
+    else if (ca == 14'd0)            name = "NOP";
+    for (int i = 0; i < STEPS; i++)
+      if (ca == step_ca[i]) name = step_name[i];
+    return name;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (core_released && (dfi_cs === 2'b01 || dfi_cs === 2'b10)) begin
+      int rank;
+      int core_cycle;
+      rank       = dfi_cs[1];
+      core_cycle = core_edge - core_release_edge;
+      commands++;
+
+      if (dfi_address[2:0] === 3'b111 && first_act[rank] < 0)
+        first_act[rank] = core_edge;
+
+      if (step[rank] < STEPS) begin
+        if (dfi_address === step_ca[step[rank]]) begin
+          step_edge[rank][step[rank]] = core_edge;
+          step[rank]++;
+        end else begin
+          if (order_bad[rank] == 0)
+            $display("FAIL: %s to rank %0d in clk_core cycle %0d after release, %s expected",
+                     command_name(dfi_address), rank, core_cycle, step_name[step[rank]]);
+          order_bad[rank]++;
+          errors++;
+        end
+      end
+    end
+    if (core_released && dfi_cs === 2'b11) begin
+      $display("FAIL: dfi_cs is 11 in clk_core cycle %0d after release", core_edge - core_release_edge);
+      errors++;
+    end
+  end
+
+  // ==========================================================================
   // Verdict
   // ==========================================================================
 
@@ -221,9 +337,16 @@ module fourstate_tb;
     return text;
   endfunction
 
+  function automatic string edge_text(int edge_number, int release_edge);
+    string text;
+    text = "none";
+    if (edge_number >= 0) text = $sformatf("%0d", edge_number - release_edge);
+    return text;
+  endfunction
+
   initial begin
-    wait (released);
-    wait (core_cycle == RUN_CYCLES);
+    wait (core_released);
+    wait (core_edge - core_release_edge == RUN_CYCLES);
     @(negedge clk_core);
 
     $display("");
@@ -234,14 +357,31 @@ module fourstate_tb;
     for (int i = 0; i < SAFE_SIGNALS; i++)
       $display("%-16s %-10s %-12s %-14s %s", safe_name[i], $sformatf("safe %0d", SAFE_SETTLE),
                last_text(safe_last[i]), $sformatf("%0d", safe_errors[i]), safe_errors[i] == 0 ? "pass" : "FAIL");
+
+    // Start-up commands in clk_core cycles after each release
+    $display("");
+    $display("%-6s %-8s %-18s %s", "rank", "command", "after rst_core_n", "after rst_safe_n");
+    for (int rank = 0; rank < 2; rank++) begin
+      for (int i = 0; i < STEPS; i++) begin
+        int edge_number;
+        edge_number = i < step[rank] ? step_edge[rank][i] : -1;
+        $display("%-6d %-8s %-18s %s", rank, step_name[i],
+                 edge_text(edge_number, core_release_edge), edge_text(edge_number, safe_release_core));
+      end
+      $display("%-6d %-8s %-18s %s", rank, "ACT-1",
+               edge_text(first_act[rank], core_release_edge), edge_text(first_act[rank], safe_release_core));
+    end
+
     $display("");
     $display("%0d clk_core cycles after release, %0d commands on the DFI, req_ready high in %0d cycles",
              RUN_CYCLES, commands, ready_high);
 
     // A design that never leaves reset would pass on the outputs alone
-    if (commands < 6) begin
-      errors++;
-      $display("FAIL: fewer than the six start-up commands (PREab, CAS and REFab per rank)");
+    for (int rank = 0; rank < 2; rank++) begin
+      if (step[rank] < STEPS) begin
+        errors++;
+        $display("FAIL: rank %0d received no %s", rank, step_name[step[rank]]);
+      end
     end
     if (ready_high == 0) begin
       errors++;

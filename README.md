@@ -169,8 +169,10 @@ minutes of build). It first fails on a copy of the RTL whose checker holds
 
 Two simulations under Icarus Verilog stand beside the test command.
 `make fourstate` starts the RTL, as Yosys elaborates it into plain Verilog,
-from unknown flip-flops and fails when a control output is unknown or a fault
-output is not 0 after reset. `make scan-sim ODB=...` writes the netlist of a
+from unknown flip-flops in the shortest legal power-up (`rst_core_n` held
+4 clk_core cycles and released first) and fails when a control output is
+unknown, a fault output is not 0 after reset, or a rank's first commands
+are not PREab, CAS and REFab. `make scan-sim ODB=...` writes the netlist of a
 placed or final database, traces its eight scan chains there and shifts a
 pseudo-random pattern through each of them. Each first fails on its bad input:
 RTL whose checker block flag has lost its reset, and a netlist with one chain
