@@ -63,7 +63,9 @@ route: cts
 # check then runs strip by strip over the die (flow/trunk_repair_check.tcl),
 # and the nets that it marks beside a changed net are routed again round
 # the held trunk wires (flow/trunk_repair_mend.tcl), in up to four passes
-# of the check; where the fourth still marks a changed net, the routed
+# of the check. An end-of-line marker between shapes of one net's own wire
+# is acted on once, as the check says. Where the fourth pass still marks a
+# changed net, the routed
 # database stands without the repair; once for each detailed route. A pin
 # window is the pin's box grown by TRUNK_WINDOW_UM on each side
 # (specification, clock trunks), the figure that the trunk report judges

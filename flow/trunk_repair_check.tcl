@@ -21,6 +21,14 @@
 # change: on r18's routed database before the splice it marked 189, 269 and
 # 160 in the first three strips, and after it 189, 268 and 155 that named
 # no spliced net. Those are counted, not acted on.
+#
+# Most of those are end-of-line markers between two shapes of one net's own
+# wire (about 700 over r25's die), on nets that the router ended with no
+# violation and that the sign-off DRC passes. A marker of that kind on a
+# changed net is acted on once: when it names, alone, a net that a mend has
+# already routed again with no violation (rerouted.txt), it is written to
+# self_marks_N.txt and counted like the others. On r25 one net's M6 marker
+# of this kind came back the same after each of three mends.
 
 source [file join [file dirname [info script]] straps.tcl]
 source [file join [file dirname [info script]] trunk_runs.tcl]
@@ -32,6 +40,12 @@ set strips $::env(TRUNK_REPAIR_STRIPS)
 set changed [dict create]
 foreach name [read_names $work/changed.txt] {
     dict set changed $name 1
+}
+set rerouted [dict create]
+if {[file exists $work/rerouted.txt]} {
+    foreach name [read_names $work/rerouted.txt] {
+        dict set rerouted $name 1
+    }
 }
 read_db $::env(TRUNK_REPAIR_OUT)
 set block [ord::get_db_block]
@@ -48,47 +62,65 @@ if {![file exists $report]} {
     utl::error FLW 984 "trunk repair: the router's check wrote no report ($report)"
 }
 
-# Nets that each marker names
+# Rule, nets and box of each marker
 set markers {}
 set file [open $report]
-set current ""
 set open 0
 foreach line [split [read $file] \n] {
-    if {[string match "violation type*" $line]} {
+    if {[regexp {^violation type:\s*(.*\S)} $line - rule]} {
         if {$open} {
-            lappend markers $current
+            lappend markers [list $kind $current $box]
         }
+        set kind $rule
         set current {}
+        set box ""
         set open 1
     } elseif {[regexp {^\s*srcs:} $line]} {
         foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
             lappend current $name
         }
+    } elseif {[regexp {^\s*bbox = (.*)} $line - found]} {
+        set box $found
     }
 }
 if {$open} {
-    lappend markers $current
+    lappend markers [list $kind $current $box]
 }
 close $file
 
 set named [dict create]
 set marked {}
+set self_marked {}
 foreach marker $markers {
+    lassign $marker kind names box
     set hit 0
-    foreach name $marker {
+    foreach name $names {
         if {[dict exists $changed $name]} {
             dict set named $name 1
             set hit 1
         }
     }
-    if {$hit} {
-        lappend marked [list $marker]
+    if {!$hit} {
+        continue
+    }
+    set alone [lsort -unique $names]
+    set net_name [lindex $alone 0]
+    if {[llength $alone] == 1 && [dict exists $rerouted $net_name]
+        && $kind in {Lef58SpacingEndOfLine Lef58EolKeepOut}} {
+        lappend self_marked "$net_name $kind $box"
+    } else {
+        lappend marked [list $names]
     }
 }
-utl::info FLW 985 "trunk repair: check $check, strip $strip of $strips, [llength $markers] markers, [llength $marked] of them on [dict size $named] changed nets"
+utl::info FLW 985 "trunk repair: check $check, strip $strip of $strips, [llength $markers] markers, [llength $marked] of them on [dict size $named] changed nets, [llength $self_marked] end-of-line markers on a rerouted net's own wire"
 if {[llength $marked] > 0} {
     set out [open $work/marks_$check.txt a]
     puts $out [join $marked \n]
+    close $out
+}
+if {[llength $self_marked] > 0} {
+    set out [open $work/self_marks_$check.txt a]
+    puts $out [join $self_marked \n]
     close $out
 }
 

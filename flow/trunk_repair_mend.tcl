@@ -21,7 +21,9 @@
 # up to four attempts of the make rule where the router stops with
 # DRT-1231. A trunk net routed so is a trunk net of the whole-design kind:
 # it may take M2 to M5 again, and the trunk report judges it as any other.
-# The nets routed again join changed.txt, for the next pass of the check.
+# The nets routed again join changed.txt, for the next pass of the check,
+# and, where the router ends with no violation on them, rerouted.txt
+# (flow/trunk_repair_check.tcl).
 
 source [file join [file dirname [info script]] wires.tcl]
 source [file join [file dirname [info script]] straps.tcl]
@@ -117,6 +119,29 @@ foreach net [trunk_nets $block] {
 if {![design_is_routed]} {
     utl::error FLW 979 "trunk repair: the mend left unrouted nets"
 }
+
+# Nets that the router's own result still marks
+set unclean [dict create]
+set file [open $work/mend_drc_$check.rpt]
+foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    dict set unclean $name 1
+}
+close $file
+set rerouted [dict create]
+if {[file exists $work/rerouted.txt]} {
+    foreach name [read_names $work/rerouted.txt] {
+        dict set rerouted $name 1
+    }
+}
+dict for {name unused} $reroute {
+    if {[dict exists $unclean $name]} {
+        dict unset rerouted $name
+    } else {
+        dict set rerouted $name 1
+    }
+}
+
 write_names $work/spliced.txt [dict keys $spliced]
 write_names $work/changed.txt [dict keys $changed]
+write_names $work/rerouted.txt [dict keys $rerouted]
 write_db $::env(TRUNK_REPAIR_OUT)
