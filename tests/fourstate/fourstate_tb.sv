@@ -66,25 +66,8 @@ module fourstate_tb;
   logic [7:0]  scan_out;
 
   // Clocks stopped until their first rising edge
-  initial begin
-    #(CORE_FIRST);
-    forever begin
-      clk_core = 1'b1;
-      #(CORE_PERIOD / 2);
-      clk_core = 1'b0;
-      #(CORE_PERIOD / 2);
-    end
-  end
-
-  initial begin
-    #(SAFE_FIRST);
-    forever begin
-      clk_safe = 1'b1;
-      #(SAFE_PERIOD / 2);
-      clk_safe = 1'b0;
-      #(SAFE_PERIOD / 2);
-    end
-  end
+  initial #(CORE_FIRST - CORE_PERIOD / 2) forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  initial #(SAFE_FIRST - SAFE_PERIOD / 2) forever #(SAFE_PERIOD / 2) clk_safe = ~clk_safe;
 
   mullein_dmc dut (
     .req_valid       (1'b0),
