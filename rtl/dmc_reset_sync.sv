@@ -8,16 +8,17 @@ module dmc_reset_sync (
   input  logic rst_n,
   input  logic test_mode,
   output logic reset,
-  output logic reset_level
+  output logic second_stage
 );
 
   logic first_stage;
-  logic second_stage;
   logic third_stage;
   logic fourth_stage;
 
   // These are the only flops with an asynchronous set. No ASAP7 scan flop
-  // has one, so scan insertion must leave them out of the chains.
+  // has one, so scan insertion must leave them out of the chains. The second
+  // stage also leaves the module, as a level that the pin sets before any
+  // clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_stage  <= 1'b1;
@@ -35,10 +36,7 @@ module dmc_reset_sync (
     fourth_stage <= third_stage;
   end
 
-  // Test bypass. The level for another clock is the second stage, which the
-  // pin sets at once, with no clock edge, and which a clock edge clears; it
-  // is in effect from the fall of the pin, before this clock runs.
-  assign reset       = test_mode ? !rst_n : fourth_stage;
-  assign reset_level = second_stage;
+  // Test bypass
+  assign reset = test_mode ? !rst_n : fourth_stage;
 
 endmodule

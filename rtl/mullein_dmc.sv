@@ -56,19 +56,19 @@ module mullein_dmc
   logic safe_in_reset;
 
   dmc_reset_sync u_reset_core (
-    .clk         (clk_core),
-    .rst_n       (rst_core_n),
-    .test_mode   (test_mode),
-    .reset       (reset_core),
-    .reset_level ()
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .test_mode    (test_mode),
+    .reset        (reset_core),
+    .second_stage ()
   );
 
   dmc_reset_sync u_reset_safe (
-    .clk         (clk_safe),
-    .rst_n       (rst_safe_n),
-    .test_mode   (test_mode),
-    .reset       (reset_safe),
-    .reset_level (reset_safe_level)
+    .clk          (clk_safe),
+    .rst_n        (rst_safe_n),
+    .test_mode    (test_mode),
+    .reset        (reset_safe),
+    .second_stage (reset_safe_level)
   );
 
   // While a safe reset is in effect inside a core reset, as at power-up, the

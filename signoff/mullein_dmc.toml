@@ -40,7 +40,7 @@ model = ["sim/fakeregfile_32x46.v"]
 # safe reset reach clk_core the same way (specification, section 2.4)
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fault.core_flag", "u_fault.safe_acknowledge", "u_reset_safe.reset_level"]
+from   = ["u_fault.core_flag", "u_fault.safe_acknowledge", "u_reset_safe.second_stage"]
 reason = "one-bit fault levels and their acknowledgements, two stages each way, and the safe reset into clk_core"
 
 # Each reset is asserted asynchronously and released through its own
