@@ -226,7 +226,13 @@ to DR-19 came from a later review of the design itself.
        46 of 296 failing, but the one net that each mend rerouted
        (``clknet_5_14__leaf_clk_core_regs``) kept an end-of-line marker
        between shapes of its own M6 wire through three mends, so the repair
-       stood down again and 135 of 296 nets fail. Under the 2.0 um
+       stood down again and 135 of 296 nets fail. Since ab619af an
+       end-of-line marker between shapes of a rerouted net's own wire is
+       acted on once (on r25's routed database the repair then stands with
+       46 of 296). In run r26 (run record r26), every change since release
+       1.2 together, the repair stands after one mend and 44 of 291 nets
+       fail (38.0 um below M6 outside the windows, 94.6% on M6 and M7).
+       Under the 2.0 um
        rule that release 1.1 judged, the trunk report on the final database
        of r11 fails on 14 of
        242 trunk nets (93.1% of 8,692 um of trunk wire on M6 and M7), against

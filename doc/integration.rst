@@ -296,12 +296,12 @@ chose for each clock, and writes each mode's SDC with
 "budget reference of CLOCK not found" where its reference pin is not in
 the netlist that it constrains. The hand-off SDCs therefore belong to the
 netlist of the same hand-off, and a new netlist needs SDCs written from it.
-The reference flip-flops of run r25 are listed below (release run r22
+The reference flip-flops of run r26 are listed below (release run r22
 chose ``u_checker.bank[9].precharge_to_act[7]$_DFF_P_/CLK`` and
 ``u_checker.bank[15].act_to_column[3]$_DFF_P_/CLK`` for clk_core, and
 ``u_fault.sync_to_safe.first_stage[2]$_DFF_P_/CLK`` for clk_safe).
 
-.. list-table:: Budget reference flip-flops of run r25 at SS
+.. list-table:: Budget reference flip-flops of run r26 at SS
    :header-rows: 1
    :widths: 16 42 42
 
@@ -309,11 +309,11 @@ chose ``u_checker.bank[9].precharge_to_act[7]$_DFF_P_/CLK`` and
      - func
      - scan_shift
    * - ``clk_core``
-     - ``u_checker.allow_act[13]$_DFF_P_/CLK``
-     - ``u_bank_state.precharge_count[216]$_DFF_P_/CLK``
+     - ``u_read_queue.g_entry[1].stored_bank_inverted[2]$_DFF_P_/CLK``
+     - ``u_bank_state.bank_row[465]$_DFFE_PP_/CLK``
    * - ``clk_safe``
-     - ``u_fault.sync_to_safe.first_stage[4]$_DFF_P_/CLK``
-     - ``u_fault.sync_to_safe.first_stage[4]$_DFF_P_/CLK``
+     - ``u_fault.sync_to_safe.data_out[1]$_DFF_P_/CLK``
+     - ``u_fault.sync_to_safe.data_out[1]$_DFF_P_/CLK``
 
 
 5.3 Limits of the Liberty models
@@ -325,15 +325,15 @@ into every arc. The SS model was compared with flat timing of the netlist and
 SPEF under the same zero budgets. The results are listed below, and the model
 must be used with the margins that they give.
 
-.. table:: SS model against flat timing, runs r11, r13, r14, r16, r22 and r25
+.. table:: SS model against flat timing, runs r13, r14, r16, r22, r25 and r26
 
    ==========================  ===========  ===========  ===========  ===========  ===========  ===========  ==============================================
-   arc                         r11          r13          r14          r16          r22          r25          use at the top
+   arc                         r13          r14          r16          r22          r25          r26          use at the top
    ==========================  ===========  ===========  ===========  ===========  ===========  ===========  ==============================================
    input setup and hold        0.01 ps      0.01 ps      0.01 ps      0.01 ps      0.01 ps      0.01 ps      as written
-   clock to output, late       11.5 ps      11.5 ps      11.5 ps      11.5 ps      11.5 ps      11.6 ps      as written (the model is late, so pessimistic)
-   clock to output, early      35.3 ps      35.4 ps      35.4 ps      35.3 ps      34.4 ps      34.1 ps      output hold judged flat, or with this margin
-   reset pins                  315.6 ps     315.9 ps     315.9 ps     316.4 ps     314.7 ps     306.1 ps     reset timing judged flat
+   clock to output, late       11.5 ps      11.5 ps      11.5 ps      11.5 ps      11.6 ps      11.6 ps      as written (the model is late, so pessimistic)
+   clock to output, early      35.4 ps      35.4 ps      35.3 ps      34.4 ps      34.1 ps      32.7 ps      output hold judged flat, or with this margin
+   reset pins                  315.9 ps     315.9 ps     316.4 ps     314.7 ps     306.1 ps     294.9 ps     reset timing judged flat
    ==========================  ===========  ===========  ===========  ===========  ===========  ===========  ==============================================
 
 
@@ -341,8 +341,8 @@ The model's clock-to-output arcs carry the late arrival only, so the model
 makes output hold look better than it is. The reset bound of the SDC ignores
 clock latency, which a setup arc of the model cannot carry, so the model's
 reset arcs are not the block's reset budget. Relative to the clock at the port,
-the inputs need hold time of up to 206 ps at SS in run r25 (``dp_wr_done``;
-168 ps at TT and 149 ps at FF).
+the inputs need hold time of up to 182 ps at SS in run r26 (``req_addr[2]``;
+152 ps at TT and 139 ps at FF, the largest hold constraint of each model).
 
 
 6 Front-end and data-path block
@@ -623,26 +623,29 @@ figures and the hand-off views of sections 5.2 and 5.3 were read on r22.
 
 The RTL after release 1.2 changes the picker's hold of column commands, the
 tRFCab counters across a core reset, with or without a safe reset inside
-it, and the ``req_ready`` threshold (Mullein-DMC interface, sections 3.3,
-4.5, 7.1 and 7.2). Its run r25 (RTL of 2b00b2d, tree step of ec0ef5f, in
-the outline fixed at RTL freeze, 233.25 by 116.63 um) meets every sign-off
-limit (run record r25): the die is 27,204 um2, setup is +10.55 ps at SS,
-hold +10.06 ps at FF, the port skew of clk_core 11.5 ps at SS, static drop
-2.10% and power 47.27 mW on the workload (estimates), and its ten hand-off
-read-backs pass. The hand-off views of sections 5.2 and 5.3 were read on
-r25. Its trunk repair stood down, so the clock trunk report fails on more
-nets than in release 1.2, and release 1.3 is not cut. The items below
-stand, which the SoC must allow for or have closed.
+it, the clk_core copy of the safe reset and its clear of the fault flags,
+and the ``req_ready`` threshold (Mullein-DMC interface, sections 3.3, 4.5,
+7.1 and 7.2). Its run r26 (commit 0b822d2, in the outline fixed at RTL
+freeze, 233.25 by 116.63 um) meets every sign-off limit but one (run record
+r26): the data transition of two nets that the post-route repair buffered
+is over 75 ps on 11 pins at SS (worst 100.1 ps). The die is 27,204 um2,
+setup is +10.76 ps at SS, hold +9.15 ps at FF, the port skew of clk_core
+33.8 ps at SS, static drop 2.10% and power 47.44 mW on the workload
+(estimates), and its ten hand-off read-backs pass. The hand-off views of
+sections 5.2 and 5.3 were read on r26. Release 1.3 is not cut. The items
+below stand, which the SoC must allow for or have closed.
 
-.. table:: Open items after run r25
+.. table:: Open items after run r26
 
    =================================  ==========================  =============================================
    item                               figure                      limit
    =================================  ==========================  =============================================
-   clock trunk wire below M6          r25: 135 of 296 nets by     below M6 only inside 0.6 um pin windows
-                                      window, 160.4 um outside,   (DR-14)
-                                      93.7% on M6 and M7
-   setup at SS                        r25: +10.55 ps              0 ps
+   data transition                    r26: 11 pins over at SS,    75 ps on every pin
+                                      worst 100.1 ps
+   clock trunk wire below M6          r26: 44 of 291 nets by      below M6 only inside 0.6 um pin windows
+                                      window, 38.0 um outside,    (DR-14)
+                                      94.6% on M6 and M7
+   setup at SS                        r26: +10.76 ps              0 ps
    removal at SS, scan_shift          excepted (section 4.3)      the exception's reason must hold at the top
    =================================  ==========================  =============================================
 

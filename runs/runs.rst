@@ -140,6 +140,12 @@ router's own count of violations at its end.
          ec0ef5f                repair
    r25   2b00b2d, tree of       sign-off,    +10.55    0.0         +10.06     n/a          0      16,273      r25_release.rst
          ec0ef5f                extracted
+   r26   0b822d2, release       global       +30.3     n/a         +10.0      0            n/a    n/a         r26_release.rst
+         1.3, power-up          route
+   r26   0b822d2, release       post-route   +10.8     n/a         +9.2       n/a          0      n/a         r26_release.rst
+         1.3, power-up          repair
+   r26   0b822d2, release       sign-off,    +10.76    0.0         +9.15      n/a          0      16,321      r26_release.rst
+         1.3, power-up          extracted
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their
@@ -213,3 +219,9 @@ clone of 6a5b9c7 (same RTL and flow, the bench for the tRFCab repair) on its bui
 the port skew passes (11.5 ps), the only failure was the pending row of the
 port skew, since removed; its trunk repair stood down again (run record
 r25).
+r26 is one ``make -k signoff`` from a fresh clone of 0b822d2 with an empty
+build folder, every change since release 1.2 together, the power-up repair
+included. Its trunk repair stands (44 of 291 trunk nets failing the trunk
+report), and the sign-off command fails on one group, the data transition
+of two nets that the post-route repair buffered (11 pins at SS, worst
+100.1 ps against 75 ps); no release is cut from it (run record r26).

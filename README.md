@@ -13,16 +13,16 @@ payload, tag and scoreboard words carry parity. The block is one flat ASAP7
 level, `mullein_dmc`, with six 32x46 register-file macros, to be closed at
 800 MHz at SS (0.63 V, 100 C) under a 15-year automotive grade.
 
-![Routed design](runs/mullein_dmc_route_r25_small.png)
+![Routed design](runs/mullein_dmc_route_r26_small.png)
 
-Routed design of run r25 (the repaired RTL of release 1.3, commit 2b00b2d,
-with the tree step of ec0ef5f, in the outline fixed at RTL freeze): the
-payload SRAMs against the west edge, the tag SRAMs at the south edge
-between the tag and DFI pins, the wide interfaces on the south edge, faults
-on the east, and clocks and scan on the north. The placement with the units
-in colour is `runs/mullein_dmc_units_r25.png`, and a larger routed picture
-`runs/mullein_dmc_route_r25.png` (both written by `make picture` and
-`make picture-units` on r25's databases and reduced with ImageMagick).
+Routed design of run r26 (the RTL of release 1.3 with the power-up repair,
+commit 0b822d2, in the outline fixed at RTL freeze): the payload SRAMs
+against the west edge, the tag SRAMs at the south edge between the tag and
+DFI pins, the wide interfaces on the south edge, faults on the east, and
+clocks and scan on the north. The placement with the units in colour is
+`runs/mullein_dmc_units_r26.png`, and a larger routed picture
+`runs/mullein_dmc_route_r26.png` (both written by `make picture` and `make
+picture-units` on r26's databases and reduced with ImageMagick).
 
 ## Status
 
@@ -31,33 +31,31 @@ in colour is `runs/mullein_dmc_units_r25.png`, and a larger routed picture
 at the release bars, but not signed off, because the clock trunk report by
 pin window fails (DR-14).
 
-**Release 1.3 is not cut.** Its RTL repairs four faults of release 1.2:
+**Release 1.3 is not cut.** Its RTL repairs five faults of release 1.2:
 the picker now holds back other column commands while a starved burst or a
 preferred row-hit write waits on its data-bus distance, so bursts no longer
 wait for ever behind a read stream and drains by watermark take effect; the
 tRFCab of a REFab runs on through a core reset, and while a safe reset is in
 effect inside the core reset both copies hold the largest tRFCab instead of
-dropping it (2b00b2d), so no reset length is needed for T16; and
-`req_ready` counts 8 free entries beyond the packet in the pin registers, so
+dropping it (2b00b2d); that safe reset is seen in clk_core from the second
+stage of its synchronizer, inside the shortest legal power-up, and also
+grants the clear of the fault flags (f7fefe5, 0b822d2); and `req_ready`
+counts 8 free entries beyond the packet in the pin registers, so
 four-burst requests fill all 24 entries of each queue. Each repair has a
-bench check that fails on the RTL before it (run records r23 and r25).
+check that fails on the RTL before it (run records r23, r25 and r26).
 
-Run r25 laid out that RTL with a tree step that keeps the post-tree
-long-net repair's repeaters only at the top of each tree (ec0ef5f), in one
-clone and empty build folder started twice: the first start (2b00b2d) was
-stopped in global route, the second kept its synthesis and placement and
-ran from the tree. The sign-off command, run from a clone of 6a5b9c7 (same
-RTL and flow, with the bench for that repair) on r25's build, meets every limit; the
-port skew of clk_core at SS is 11.5 ps against 62.5 ps (r24: 76.1 ps). Its
-only failure was the pending row of that item, which fe8b07b removes.
-From a fresh clone of fe8b07b on the same build, `signoff run --release` gives **SIGNOFF PASS** at the release bars (29
-passed, nothing open).
-The trunk repair stood down again, on one net's own M6 spacing marker, so
-the clock trunk report fails on 135 of 296 nets, against the 48 of 297 of
-release 1.2 (run record r25, section 3). The design counts as signed off
-only when one `make signoff` gives SIGNOFF PASS and every project script
-passes. The sign-off command judges clock slew at typical only and holds
-75 ps on every pin, so `make report-clock CLOCK_CHECK=1` (in `make
+Run r26 lays out all of it, with every flow change since release 1.2, in
+one `make -k signoff NUM_CORES=12` from a fresh clone of 0b822d2 with an
+empty build folder (run record r26). Its trunk repair stands: the clock
+trunk report fails on 44 of 291 nets, inside the 48 of 297 of release 1.2.
+The sign-off command gives **SIGNOFF FAIL** on one group, the data
+transition of two nets that the post-route repair itself buffered (11
+pins at SS, worst 100.1 ps against 75 ps), because the repair's second
+round left them and the flow runs two; those six items stand in
+`signoff/pending`. Every other check passes. The design counts as signed
+off only when one `make signoff` gives SIGNOFF PASS and every project
+script passes. The sign-off command judges clock slew at typical only and
+holds 75 ps on every pin, so `make report-clock CLOCK_CHECK=1` (in `make
 signoff`) stands in for the 45 ps at SS and FF. No ECO script or metal
 patch is left that this layout does not use: the trunk repair and the
 post-route repair are stages of `make signoff`, and
@@ -66,57 +64,59 @@ Each figure below names the run and commit that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup and hold after the tree | 0 ps slack at sign-off | hold +10.0 ps after 2,137 hold buffers (r24: 3,831); the stage's setup figure not read for r25 | r25, 2b00b2d + ec0ef5f |
-| setup and hold after global-route repair | 0 ps slack at sign-off | setup +30.6 ps, hold +10.0 ps in the stage's log (r24: +30.0, +10.0) | r25, 2b00b2d + ec0ef5f |
-| global route overflow | none before detailed routing | 0 | r25, 2b00b2d + ec0ef5f |
-| detailed routing | no violation | 0 (37.6 min, 12 threads); 0 again after each of the two post-route repair routes; the trunk repair stood down, so the whole route's wires stand (run record r25, section 3) | r25, 2b00b2d + ec0ef5f |
-| post-route repair | scripted stage of `make signoff` | round 1: 344 cells new or changed, 315 nets touched, 232 wires destroyed, 296 of 296 trunk wires held; round 2 (9 slew misses left): 25 cells, 14 swaps; every trunk wire unchanged (`make eco-wires`) | r25, 2b00b2d + ec0ef5f |
-| die area | at most 27,210 um2 (goal) | 27,204 um2 (233.25 x 116.63 um) | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| sign-off setup, func | 0 ps at SS, TT, FF | +10.55 ps at SS (+324.1 TT, +388.5 FF) (r24: +11.27 ps) | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| sign-off, scan_shift | 0 ps | slack passes in both modes at every corner (+1,115.3 ps setup at SS), with the reasoned removal exception at the reset synchronizers (c508c7b) | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| sign-off hold, both modes | 0 ps | +10.06 ps at FF (r24: +9.82 ps) | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| sign-off, data transition and load | 75 ps | electrical passes, 13 of 13 items | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| clock transition and port skew | 45 ps; 62.5 ps | met: 37.3 ps of clock transition at TT, port skew 11.5 ps at SS with 0 of 129 port registers over (r24: 76.1 ps) | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| clock transition at SS and FF | 45 ps on clock nets | met: 0 of 11,251 clock-net pins over, worst 39.7 ps at SS and 37.4 ps at FF (`make report-clock CLOCK_CHECK=1`; DR-11) | r25 final, 2b00b2d + ec0ef5f |
-| static IR drop | 2.5% per rail | 2.10% worst rail, 14.7 mV (estimate: SRAM power) | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| power | | 47.27 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| DRC, LVS, routing, equivalence, RTL match, crossings | pass | all pass | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| gate-level simulation | bench passes on both netlists | 24 of 24 (three random starts and all ones) | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload; r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| idle_read_activate_cycles | at most 8 | 6 | bench +test=idle_read; r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16); 33.9 to 39.4 s of simulation at 6a5b9c7's bench, by host load | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| mutants | 85% of all, 70% in control | 30 of 30, 20 of 20; a hand-made mutant of the checker's hold after both resets is caught only by `make whitebox` (outside CI) | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed; r25 126,495 placed and 132,465 final (`make cell-count`; r24: 127,940 and 135,139) | r10, b69a578; r25, 2b00b2d + ec0ef5f |
-| queue depth | 24 to 48, nearest the plan | 24; four-burst requests fill all 24 entries of each queue, single-burst requests at most 18 (`+test=config`); at QUEUE_DEPTH 48 all 48 (`make depth48`) | r01, r02; bench at 6a5b9c7, `make depth48` at 6a5b9c7's bench |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 110,352 (sign-off's count) | r25 sign-off (6a5b9c7), 2b00b2d + ec0ef5f |
-| area | | 12,929.1 um2 synthesized, 16,272.7 final, and six SRAMs of 102.1 um2 (LEF) | r25, 2b00b2d + ec0ef5f |
-| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | 233.25 x 116.63 um, 54.4% start (set outright since 25e096f) | r25, 2b00b2d + ec0ef5f |
-| floorplan and scan targets | every target of `make check-targets` | all met: 54.4% starting and 61.4% placed utilization | r25, 2b00b2d + ec0ef5f |
-| early sign-off of the placed design | SIGNOFF PARTIAL, nothing failed | PARTIAL: lock, placement, constrained, exceptions, sdc pass | CI placement from a fresh clone, 611582e |
-| scan shift simulation | every chain shifts | SCAN PASS on the final netlist, 8 chains | r25 final, 2b00b2d + ec0ef5f |
-| four-state cold start | no control output unknown | pass, with both resets held 4 clk_safe cycles, the shortest legal power-up (and fails on its bad input) | `make fourstate` at 6a5b9c7 |
-| SLVT share | at most 35% | 11.3% of final cells (10.4% of area) | r25 final, 2b00b2d + ec0ef5f |
-| clock trunks on M6 and M7 | trunk report: below M6 only inside 0.6 um pin windows | **missed**: 135 of 296 trunk nets with shapes outside their windows, 160.4 um below M6 outside windows, 93.7% of 9,121.7 um of trunk wire on M6 and M7, since the trunk repair stood down (r24: 130 of 291; r22: 48 of 297) | r25 final, 2b00b2d + ec0ef5f |
-| hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff`); the SS model within 11.6 ps of flat timing on every judged port check; the GDS has no SRAM layout | r25 final, 2b00b2d + ec0ef5f |
+| setup and hold after the tree | 0 ps slack at sign-off | 646 hold buffers for 1,701 endpoints with hold misses (r25: 2,137); the stage's slack figures not read | r26, 0b822d2 |
+| setup and hold after global-route repair | 0 ps slack at sign-off | setup +30.3 ps, hold +10.0 ps in the stage's log (r25: +30.6, +10.0) | r26, 0b822d2 |
+| global route overflow | none before detailed routing | 0 | r26, 0b822d2 |
+| detailed routing | no violation | 0 (40.9 min, 12 threads); 0 again after each of the two post-route repair routes; the trunk repair stands after one mend (run record r26, section 2) | r26, 0b822d2 |
+| post-route repair | scripted stage of `make signoff` | round 1: 47 buffers in 48 nets, 463 cells new or changed, 401 nets touched, 114 threshold swaps; round 2 (20 slew misses left): 58 cells, 30 swaps, **11 slew misses left**; every trunk wire unchanged (`make eco-wires`) | r26, 0b822d2 |
+| die area | at most 27,210 um2 (goal) | 27,204 um2 (233.25 x 116.63 um) | r26 sign-off, 0b822d2 |
+| sign-off setup, func | 0 ps at SS, TT, FF | +10.76 ps at SS (+312.3 TT, +380.2 FF) (r25: +10.55 ps) | r26 sign-off, 0b822d2 |
+| sign-off, scan_shift | 0 ps | slack passes in both modes at every corner (+1,092.4 ps setup at SS), with the reasoned removal exception at the reset synchronizers (c508c7b) | r26 sign-off, 0b822d2 |
+| sign-off hold, both modes | 0 ps | +9.15 ps at FF (r25: +10.06 ps) | r26 sign-off, 0b822d2 |
+| sign-off, data transition and load | 75 ps | **missed**: 7 of 13 items; 11 pins over at SS (worst 100.1 ps), 7 at TT, 5 at FF, on two nets that the post-route repair buffered (`signoff/pending`) | r26 sign-off, 0b822d2 |
+| clock transition and port skew | 45 ps; 62.5 ps | met: 38.4 ps of clock transition at TT, port skew 33.8 ps at SS (r25: 11.5 ps) | r26 sign-off, 0b822d2 |
+| clock transition at SS and FF | 45 ps on clock nets | met: 0 of 11,227 clock-net pins over (`make report-clock CLOCK_CHECK=1`; DR-11) | r26 final, 0b822d2 |
+| static IR drop | 2.5% per rail | 2.10% worst rail, 14.7 mV (estimate: SRAM power) | r26 sign-off, 0b822d2 |
+| power | | 47.44 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r26 sign-off, 0b822d2 |
+| DRC, LVS, routing, equivalence, RTL match, crossings | pass | all pass | r26 sign-off, 0b822d2 |
+| gate-level simulation | bench passes on both netlists | 24 of 24 (three random starts and all ones) | r26 sign-off, 0b822d2 |
+| read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload; r26 sign-off, 0b822d2 |
+| idle_read_activate_cycles | at most 8 | 6 | bench +test=idle_read; r26 sign-off, 0b822d2 |
+| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16); 35.6 s of simulation | r26 sign-off, 0b822d2 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | r26 sign-off, 0b822d2 |
+| mutants | 85% of all, 70% in control | all of the drawn mutants killed (100%, control 100%); a hand-made mutant of the checker's hold after both resets is caught only by `make whitebox` (outside CI) | r26 sign-off, 0b822d2 |
+| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed; r26 126,443 placed and 132,615 final (`make cell-count`; r25: 126,495 and 132,465) | r10, b69a578; r26, 0b822d2 |
+| queue depth | 24 to 48, nearest the plan | 24; four-burst requests fill all 24 entries of each queue, single-burst requests at most 18 (`+test=config`); at QUEUE_DEPTH 48 all 48 (`make depth48`) | r01, r02; bench at 0b822d2, `make depth48` at the RTL of f7fefe5 |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 109,995 (sign-off's count) | r26 sign-off, 0b822d2 |
+| area | | 12,931.8 um2 synthesized, 16,321.4 final, and six SRAMs of 102.1 um2 (LEF) | r26, 0b822d2 |
+| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | 233.25 x 116.63 um, 54.4% start (set outright since 25e096f) | r26, 0b822d2 |
+| floorplan and scan targets | every target of `make check-targets` | all met: 54.4% starting and 61.4% placed utilization | r26, 0b822d2 |
+| early sign-off of the placed design | SIGNOFF PARTIAL, nothing failed | PARTIAL: lock, placement, constrained, exceptions, sdc pass | CI placement from a fresh clone, 0b822d2 |
+| scan shift simulation | every chain shifts | SCAN PASS on the final netlist, 8 chains | r26 final, 0b822d2 |
+| four-state cold start | no control output unknown | pass at the shortest legal power-up (`rst_core_n` 4 clk_core cycles, released first); fails on its bad input and on the RTL of e150227 | `make fourstate` in r26, 0b822d2 |
+| SLVT share | at most 35% | 11.5% of final cells (10.7% of area) | r26 final, 0b822d2 |
+| clock trunks on M6 and M7 | trunk report: below M6 only inside 0.6 um pin windows | **missed**: 44 of 291 trunk nets with shapes outside their windows, 38.0 um below M6 outside windows, 94.6% of 9,055.9 um of trunk wire on M6 and M7 (r25: 135 of 296; r22: 48 of 297) | r26 final, 0b822d2 |
+| hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff`); the SS model within 11.6 ps of flat timing on every judged port check; the GDS has no SRAM layout | r26 final, 0b822d2 |
 
 Closed in the design: in releases 1.0 and 1.1 every sign-off miss of r10
 (routed setup, test mode, data transition, clock transition at typical, IR
 drop) and the post-route repair's drift; in release 1.2 the clock
 transition at SS and FF (DR-11), the routing, DRC and data-slew misses of
 r18, and the trunk wires that r18's post-route repair changed; in the RTL
-after release 1.2 the four faults above; in the flow after r23 the die area
-(outline fixed at RTL freeze) and after r24 the port skew (tree step of
-ec0ef5f, met in r25). Open: clock trunk wire below M6 outside pin windows
-(DR-14; 135 of 296 nets in r25, whose trunk repair stood down on one net's
-own spacing marker), so release 1.3 is not cut; r25 was made in two starts
-of one build, and its sign-off came from a later commit with the same RTL
-and flow (run record r25); the checker's own tRFCab hold after both resets
-is tested only by `make whitebox`, outside CI and sign-off, because the
-bench may not reach inside the design; the reference model's acceptance
-and starvation are simplified against the RTL (model README); the
-depth-48 and white-box runs stand outside CI; the GDS without SRAM layout
-and the figures that rest on the SRAMs' typical-only views (estimates).
+after release 1.2 the five faults above; in the flow after r23 the die area
+(outline fixed at RTL freeze), after r24 the port skew (tree step of
+ec0ef5f) and after r25 the trunk repair's stand-down (ab619af; in r26 the
+repair stands). Open: the data transition of two nets that the post-route
+repair buffered in r26 (11 pins at SS, SIGNOFF FAIL), so release 1.3 is not
+cut; clock trunk wire below M6 outside pin windows (DR-14; 44 of 291 nets
+in r26); the checker's own tRFCab hold after both resets is tested only by
+`make whitebox`, outside CI and sign-off, because the bench may not reach
+inside the design; the power-up repair is tested by the four-state cold
+start at one clock phase and one release order, and the sign-off bench has
+no case for it; the reference model's acceptance and starvation are
+simplified against the RTL (model README); the depth-48 and white-box runs
+stand outside CI; the GDS without SRAM layout and the figures that rest on
+the SRAMs' typical-only views (estimates).
 The open items with their figures are listed in `signoff/pending` and in
 the integration notes, section 14.
 
