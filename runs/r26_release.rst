@@ -154,9 +154,11 @@ make, 21:46 to 22:04 UTC):
            fail slew/func/SS: 11 pins over; worst place78130/A 0.1001 ns (at most 0.075), _204217_/B1 0.09979 ns (at most 0.075)
    SIGNOFF FAIL mullein_dmc (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-A third round, ``make eco`` on a copy of r26's build after the run, found 7
-misses with ``repair_design``, buffered 5 nets and still counted 6 before
-its reroute, so a round more is not enough by itself. The six items stand
+A third round, ``make eco`` on a copy of r26's build after the run (8
+threads), found 7 misses with ``repair_design``, buffered 5 nets and still
+counted 6 before its reroute; after its reroute and swaps 6 pins were
+left over ("0 setup and 6 slew misses left after the swaps"), so a round
+more does not close them by itself. The six items stand
 in ``signoff/pending`` with the figures above.
 
 .. table:: Sign-off figures, r25 against r26
