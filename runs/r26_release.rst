@@ -219,7 +219,10 @@ The function checks of the sign-off run passed: bench 16 of 16, coverage
   repair buffered (section 4): SIGNOFF FAIL, so release 1.3 is not cut.
   The next step is in the post-route repair, where ``repair_design`` times
   the nets it changes from placement and left these two over the limit on
-  their routed wires.
+  their routed wires. A fourth round on the same copy with a slew margin of
+  25% in place of 5% was stopped in its repair: it found 2,450 misses by
+  that margin and put 2,313 buffers into 1,627 nets, far more than the two
+  nets need, so a margin for the whole design is not the mend.
 - The trunk report by pin window (DR-14): 44 of 291 nets, within the 48 of
   297 of release 1.2 but not a pass.
 - ``make depth48`` and ``make whitebox`` are not part of CI (about nine
