@@ -18,11 +18,14 @@ set middle [expr {$height / 2}]
 # ============================================================================
 
 # Each clock enters on M7 with its root buffer below it, so that no trunk wire
-# falls below M6
+# falls below M6. The pin is one M7 track wide (0.032 um, on the track):
+# the kit allows an M7 shape across its direction only an odd multiple of
+# the minimum width (rule M7.W.3), and the technology LEF's width table only
+# 0.032, 0.16, 0.288, 0.416 and 0.544 um
 place_pin -pin_name clk_core -layer M7 -location [list $centre $height] \
-    -pin_size {0.064 0.320} -force_to_die_boundary
+    -pin_size {0.032 0.320} -force_to_die_boundary
 place_pin -pin_name clk_safe -layer M7 -location [list [expr {$width - 12.0}] $height] \
-    -pin_size {0.064 0.320} -force_to_die_boundary
+    -pin_size {0.032 0.320} -force_to_die_boundary
 
 # ============================================================================
 # Resets and test controls
