@@ -27,7 +27,7 @@ export FLOW_HOME
 
 .PHONY: all synth floorplan place cts route trunk-repair trunk-mend final eco eco-route eco-wires gds views signoff signoff-run scan-sim-final report-clock-final trunk-report trunk-report-test report-clock model ci ci-function ci-layout ci-flow ci-check-flow ci-check-targets ci-early \
         check-flow check-flow-test check-flow-run check-targets check-targets-test check-targets-run cell-count report-timing picture picture-units \
-        fourstate fourstate-test depth48 whitebox whitebox-test scan-netlist scan-sim scan-sim-test
+        fourstate fourstate-test depth48 whitebox whitebox-test scan-netlist scan-sim scan-sim-test gds-rules gds-rules-test
 
 all: final
 
@@ -421,7 +421,7 @@ handoff-read-trunks:
 # Every check of the sign-off command in both modes, then the project's own
 # scripts on the same build; a failing step does not stop the others under
 # make -k. The command records its main figures in runs/signoff.csv.
-signoff: views signoff-run check-targets cell-count fourstate scan-sim-final trunk-report eco-wires report-clock-final handoff
+signoff: views signoff-run check-targets cell-count fourstate scan-sim-final trunk-report eco-wires report-clock-final handoff gds-rules
 
 signoff-run: views
 	signoff run signoff/mullein_dmc.toml --record
@@ -450,8 +450,9 @@ ci-flow:
 	ln -sfn results/asap7/mullein_dmc/ci $(BUILD)/flow/ci
 
 # The test command: function checks beside the flow, then the floorplan and
-# scan targets and the early sign-off of the placed design (make -j2 ci)
-ci: ci-function ci-layout
+# scan targets and the early sign-off of the placed design, and the GDS rule
+# check on its broken and clean layouts (make -j2 ci)
+ci: ci-function ci-layout gds-rules-test
 
 ci-function:
 	mkdir -p $(BUILD)/ci
@@ -647,6 +648,31 @@ report-clock:
 	        || status=1; \
 	done; \
 	exit $$status
+
+# Kit rules that the flow's KLayout deck does not measure in full, over the
+# whole die of the final GDS (flow/gds_rules.py): the width of M4 to M7 shapes
+# across their direction (Mn.W.3) at any length, and the M2 and M3 gaps by the
+# lengths of the facing edges (Mn.S.1 to Mn.S.4-5)
+FINAL_GDS ?= $(RESULTS)/6_final.gds
+
+gds-rules: gds-rules-test gds
+	mkdir -p $(REPORTS)
+	$(PYTHON_EXE) flow/gds_rules.py $(FINAL_GDS) mullein_dmc $(REPORTS)/gds_rules.txt
+
+# The check is first run on the broken layout of tests/cases/gds_rules_cases.py
+# and must report each rule listed in tests/cases/gds_rules.expected with its
+# count, then pass the clean layout
+GDS_RULES_TEST = $(BUILD)/flow/check-test/gds_rules
+
+gds-rules-test:
+	mkdir -p $(GDS_RULES_TEST)
+	$(PYTHON_EXE) tests/cases/gds_rules_cases.py $(GDS_RULES_TEST)/bad.gds $(GDS_RULES_TEST)/good.gds
+	! $(PYTHON_EXE) flow/gds_rules.py $(GDS_RULES_TEST)/bad.gds cases $(GDS_RULES_TEST)/bad.txt > $(GDS_RULES_TEST)/bad.log 2>&1
+	while read -r expected; do \
+	    grep -q "^$$expected$$" $(GDS_RULES_TEST)/bad.txt || { echo "the check missed: $$expected"; exit 1; }; \
+	done < tests/cases/gds_rules.expected
+	$(PYTHON_EXE) flow/gds_rules.py $(GDS_RULES_TEST)/good.gds cases $(GDS_RULES_TEST)/good.txt > $(GDS_RULES_TEST)/good.log 2>&1
+	@echo "gds-rules fails on each broken shape and passes the clean layout"
 
 # Clock trunk wire length by layer on the routed database (DR-14)
 ROUTED ?= $(RESULTS)/6_final.odb

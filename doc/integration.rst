@@ -75,7 +75,10 @@ groups. The edges and layers are listed below.
    =====  ==============================================  =====  ====
 
 The west edge has no pin. ``clk_core`` enters at the centre of the north edge
-and ``clk_safe`` 12 um from its east end. The scan ports stand on the north
+and ``clk_safe`` 12 um from its east end. Each pin is one track of its layer
+wide: the clock pins 0.032 by 0.320 um on M7, the M5 pins 0.024 by 0.240 um
+and the M4 pins 0.240 by 0.024 um, so that the SoC's wire to a pin meets the
+kit's width rules (an M7 shape 0.064 um wide breaks M7.W.3). The scan ports stand on the north
 edge above the first and last flip-flop of their chain, so their positions
 follow the chains of each run.
 

@@ -178,6 +178,21 @@ pseudo-random pattern through each of them. Each first fails on its bad input:
 RTL whose checker block flag has lost its reset, and a netlist with one chain
 cut and another one flip-flop short.
 
+`make gds-rules` (in `make signoff`) measures two families of the kit's
+rules over the whole die of the final GDS (`flow/gds_rules.py`). The sign-off
+command runs the flow's KLayout deck on a sample of 10 um windows, and that
+deck does not measure either family in full: the width of M4 to M7 shapes
+across their layer's direction, which may not be an even multiple of the
+layer's minimum width (Mn.W.3; the deck sees it only on pieces shorter
+than the layer's maximum width along the direction), and the M2 and M3 gaps
+by the lengths of the facing edges (Mn.S.1 to Mn.S.4-5; the deck keeps a
+marker only where it touches no edge of another length class, so it reports
+neither the gap between two wire ends nor the one between two wires' whole
+sides). The check reads pin shapes too. It first fails on the broken layout
+of `tests/cases/gds_rules_cases.py`, one shape for each rule, and passes its
+clean layout (`make gds-rules-test`, in CI); the flow's deck, run on that
+broken layout with KLayout, reports none of its ten markers.
+
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make report-timing` (`TIMING_PROPAGATED=1` after the tree),
 `make report-clock` (latency, skew and clock transition, one corner a
