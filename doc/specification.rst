@@ -1257,9 +1257,9 @@ database, this grid gave 1.65% on VDD and 2.09% on VSS with r10's currents.
 The rails reach the core M5 straps through via stacks with an M3 pad
 0.090 um wide, whose ends are under 36 nm long. The kit holds a gap beside
 such an edge to 25 nm (M3.S.2), where the router keeps 18 nm. The core M5
-straps therefore start 0.321 um into each 5.4 um pitch, which puts the pads
-12 nm (VDD) and 24 nm (VSS) east of an M3 track, and the nearest track that
-the router may use beside a pad 30 nm from it.
+straps therefore stand at an offset of 0.309 um in each 5.4 um pitch, which
+puts the pads 12 nm (VSS) and 24 nm (VDD) east of an M3 track, and the
+nearest track that the router may use beside a pad 30 nm from it.
 
 The macro supply pins are horizontal M4 bars 5.9 um long. The power comes
 from the workload run of the testbench. Each SRAM is counted at 0.6 mW on

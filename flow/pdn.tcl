@@ -32,11 +32,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # The M5 offset sets where the rail-to-M5 via stacks stand against the M3
 # tracks. Each stack has an M3 pad 0.090 um wide whose ends are under 36 nm
 # long, and the kit holds a gap beside such an edge to 25 nm (M3.S.2)
-# where the router keeps 18. At 0.321 um (VDD pads 12 nm and VSS pads
-# 24 nm off the track grid, whose offset is 0.009 um) the nearest track
-# that the router may use beside a pad leaves 30 nm; at the platform's
-# 0.300 um the VSS pads left 21 nm.
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.321
+# where the router keeps 18. At 0.309 um the VSS pads stand 12 nm and the
+# VDD pads 24 nm east of an M3 track (tracks at 0.009 + 0.036k um), and the
+# nearest track that the router may use beside a pad leaves 30 nm; at the
+# platform's 0.300 um the VSS pads left 21 nm, and at 0.321 um the VDD
+# pads 18 nm.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.309
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.612
 
