@@ -652,7 +652,7 @@ report-clock:
 # Kit rules that the flow's KLayout deck does not measure in full, over the
 # whole die of the final GDS (flow/gds_rules.py): the width of M4 to M7 shapes
 # across their direction (Mn.W.3) at any length, and the M2 and M3 gaps by the
-# lengths of the facing edges (Mn.S.1 to Mn.S.4-5)
+# lengths of the facing edges and corner to corner (Mn.S.1 to Mn.S.6)
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 
 gds-rules: gds-rules-test gds

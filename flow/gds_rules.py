@@ -9,18 +9,20 @@ measures two families of the ASAP7 kit's rules on the whole die:
   not be an even multiple of the layer's minimum width. The deck measures
   it only on pieces shorter than the layer's maximum width along the
   direction, so it misses a long wire or a deep pin of such a width.
-- Mn.S.1 to Mn.S.4-5 (M2 and M3): the gap between two facing edges, by their
+- Mn.S.1 to Mn.S.6 (M2 and M3): the gap between two facing edges, by their
   lengths: 18 nm when both are over 36 nm, 25 nm when one is, 27 nm when both
-  are 24 to 36 nm, 31 nm when both are 24 nm or less. The kit names no figure
-  for one edge under 24 nm facing one of 24 to 36 nm: such a gap is held to
-  27 nm. The deck keeps a marker only if it touches no edge of another length
-  class, so neither a gap between two wire ends nor one between two wires'
-  whole sides, whose markers touch the wires' other edges at their corners,
-  is reported there.
+  are 24 to 36 nm, 31 nm when both are 24 nm or less; and 20 nm corner to
+  corner (S.6). The kit names no figure for one edge under 24 nm facing one
+  of 24 to 36 nm: such a gap is held to 27 nm. The deck keeps a marker only
+  if it touches no edge of another length class, so neither a gap between
+  two wire ends nor one between two wires' whole sides, whose markers touch
+  the wires' other edges at their corners, is reported there.
 
-A gap is measured as the deck does, between edges that face each other at
-an angle under 90 degrees, corner to corner (Euclidean), across shapes and
-inside one. M1 is the cells' layer and is not measured here. The report
+Edges face each other where they are parallel and overlap along their
+direction, and their gap is the distance across (the deck's projection
+metric); parallel edges that do not overlap are held to the corner rule,
+their gap measured corner to corner. Gaps count across shapes and inside
+one. M1 is the cells' layer and is not measured here. The report
 lists each rule with its count and places (um) and ends with PASS or FAIL;
 the exit status is 1 on any marker, 2 when the GDS or its top cell can't be
 read.
@@ -46,6 +48,7 @@ WIDTH_RULES = {
 SHORT, LONG = 24, 36
 GAP_RULES = {"S.1": 18, "S.2": 25, "S.3": 27, "S.4-5": 31}
 LARGEST_GAP = max(GAP_RULES.values())
+CORNER_GAP = 20  # Mn.S.6, corner to corner
 PLACES_SHOWN = 20
 
 
@@ -94,17 +97,38 @@ def even_widths(region, units, minimum, maximum, direction):
     return found
 
 
+def facing(first, second):
+    """Whether two parallel edges overlap along their direction."""
+    if first.dy() == 0 and second.dy() == 0:
+        low, high = sorted((first.p1.x, first.p2.x)), sorted((second.p1.x, second.p2.x))
+    elif first.dx() == 0 and second.dx() == 0:
+        low, high = sorted((first.p1.y, first.p2.y)), sorted((second.p1.y, second.p2.y))
+    else:
+        return False
+    return min(low[1], high[1]) > max(low[0], high[0])
+
+
 def short_gaps(region, units):
-    """Gaps between facing edges that are under the figure their lengths call for."""
+    """Gaps between facing edges that are under the figure their lengths call for, and corner gaps under S.6."""
     found = []
-    pairs = region.space_check(round(LARGEST_GAP / units), True, db.Region.Euclidian)
+    pairs = region.space_check(round(LARGEST_GAP / units), True, db.Region.Projection)
     for pair in pairs.each():
         lengths = (pair.first.length() * units, pair.second.length() * units)
         rule = gap_rule(*lengths)
         gap = pair.distance() * units
         if gap < GAP_RULES[rule] - 0.5 * units:
             found.append((rule, pair.bbox(), gap, lengths))
-    return found
+    # A corner gap shows as two pairs of edges, one each way: counted once
+    corners = {}
+    pairs = region.space_check(round(CORNER_GAP / units), True, db.Region.Euclidian)
+    for pair in pairs.each():
+        if not facing(pair.first, pair.second):
+            ends = min(((one, other) for one in (pair.first.p1, pair.first.p2) for other in (pair.second.p1, pair.second.p2)),
+                       key=lambda points: points[0].distance(points[1]))
+            key = tuple(sorted((point.x, point.y) for point in ends))
+            lengths = (pair.first.length() * units, pair.second.length() * units)
+            corners.setdefault(key, ("S.6", pair.bbox(), pair.distance() * units, lengths))
+    return found + list(corners.values())
 
 
 def main(gds, top_name, report_path):
@@ -142,7 +166,7 @@ def main(gds, top_name, report_path):
         region = metal(layout, top, METALS[name])
         lines.append(f"{name}: {region.count()} merged shapes")
         found = short_gaps(region, units)
-        for rule, figure in GAP_RULES.items():
+        for rule, figure in list(GAP_RULES.items()) + [("S.6", CORNER_GAP)]:
             items = [item for item in found if item[0] == rule]
             listing(f"{name}.{rule} (gap under {figure} nm)", items,
                     lambda item: f"gap {item[2]:.1f} nm between edges of {item[3][0]:.0f} and {item[3][1]:.0f} nm "

@@ -188,10 +188,13 @@ than the layer's maximum width along the direction), and the M2 and M3 gaps
 by the lengths of the facing edges (Mn.S.1 to Mn.S.4-5; the deck keeps a
 marker only where it touches no edge of another length class, so it reports
 neither the gap between two wire ends nor the one between two wires' whole
-sides). The check reads pin shapes too. It first fails on the broken layout
-of `tests/cases/gds_rules_cases.py`, one shape for each rule, and passes its
-clean layout (`make gds-rules-test`, in CI); the flow's deck, run on that
-broken layout with KLayout, reports none of its ten markers.
+sides). Edges that are parallel but do not overlap are held to the corner
+rule (Mn.S.6, 20 nm), which the check measures too. It reads pin shapes as
+well. It first fails on the broken layout of
+`tests/cases/gds_rules_cases.py`, one shape or pair for each rule, and passes
+its clean layout (`make gds-rules-test`, in CI); the flow's deck, run on that
+broken layout with KLayout, reports one of its eleven markers, the corner
+gap.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make report-timing` (`TIMING_PROPAGATED=1` after the tree),
