@@ -143,7 +143,13 @@ to DR-19 came from a later review of the design itself.
        clock slew at typical only).
      - The grade script's clock-path limit. Clock transition at SS and FF
        after clock tree synthesis.
-     - met in release run r22 (3aca9cf, release 1.2, SIGNOFF PASS): ``make
+     - open in run r27 (b52f614, run record r27): ``make report-clock
+       CLOCK_CHECK=1`` reads 1 of 11,226 clock-net pins over 45 ps at SS,
+       48.3 ps at ``clkbuf_3_0_0_clk_core_regs/A`` on the trunk net
+       ``clknet_2_0_0_clk_core_regs`` (one BUFx24 driving one load over 98 um
+       of M6 and M7), which the tree step left at 56.1 ps by its own estimate
+       (FLW-0937), and 44.4 ps at FF; run r26 (0b822d2) read none over.
+       Met in release run r22 (3aca9cf, release 1.2, SIGNOFF PASS): ``make
        report-clock CLOCK_CHECK=1`` on its final database reads 0 of 11,293
        clock-net pins over 45 ps at SS (worst 43.9 ps, on a trunk net that
        the trunk repair's mend routed again) and at FF (38.7 ps), and
@@ -232,6 +238,10 @@ to DR-19 came from a later review of the design itself.
        46 of 296). In run r26 (run record r26), every change since release
        1.2 together, the repair stands after one mend and 44 of 291 nets
        fail (38.0 um below M6 outside the windows, 94.6% on M6 and M7).
+       In run r27 (run record r27), with the clock pins one M7 track wide
+       and the core M5 straps moved by 9 nm, the repair stands after one
+       mend and 57 of 293 nets fail (70.3 um below M6 outside the windows,
+       94.1% on M6 and M7).
        Under the 2.0 um
        rule that release 1.1 judged, the trunk report on the final database
        of r11 fails on 14 of

@@ -299,12 +299,12 @@ chose for each clock, and writes each mode's SDC with
 "budget reference of CLOCK not found" where its reference pin is not in
 the netlist that it constrains. The hand-off SDCs therefore belong to the
 netlist of the same hand-off, and a new netlist needs SDCs written from it.
-The reference flip-flops of run r26 are listed below (release run r22
+The reference flip-flops of run r27 are listed below (release run r22
 chose ``u_checker.bank[9].precharge_to_act[7]$_DFF_P_/CLK`` and
 ``u_checker.bank[15].act_to_column[3]$_DFF_P_/CLK`` for clk_core, and
 ``u_fault.sync_to_safe.first_stage[2]$_DFF_P_/CLK`` for clk_safe).
 
-.. list-table:: Budget reference flip-flops of run r26 at SS
+.. list-table:: Budget reference flip-flops of run r27 at SS
    :header-rows: 1
    :widths: 16 42 42
 
@@ -312,11 +312,11 @@ chose ``u_checker.bank[9].precharge_to_act[7]$_DFF_P_/CLK`` and
      - func
      - scan_shift
    * - ``clk_core``
-     - ``u_read_queue.g_entry[1].stored_bank_inverted[2]$_DFF_P_/CLK``
-     - ``u_bank_state.bank_row[465]$_DFFE_PP_/CLK``
+     - ``u_checker.allow_write_auto[10]$_DFF_P_/CLK``
+     - ``u_checker.rank[0].refresh[3]$_DFF_P_/CLK``
    * - ``clk_safe``
-     - ``u_fault.sync_to_safe.data_out[1]$_DFF_P_/CLK``
-     - ``u_fault.sync_to_safe.data_out[1]$_DFF_P_/CLK``
+     - ``u_fault.safe_acknowledge[0]$_SDFF_PP1_/CLK``
+     - ``u_fault.safe_acknowledge[0]$_SDFF_PP1_/CLK``
 
 
 5.3 Limits of the Liberty models
@@ -328,24 +328,25 @@ into every arc. The SS model was compared with flat timing of the netlist and
 SPEF under the same zero budgets. The results are listed below, and the model
 must be used with the margins that they give.
 
-.. table:: SS model against flat timing, runs r13, r14, r16, r22, r25 and r26
+.. table:: SS model against flat timing, runs r13, r14, r16, r22, r25, r26 and r27
 
-   ==========================  ===========  ===========  ===========  ===========  ===========  ===========  ==============================================
-   arc                         r13          r14          r16          r22          r25          r26          use at the top
-   ==========================  ===========  ===========  ===========  ===========  ===========  ===========  ==============================================
-   input setup and hold        0.01 ps      0.01 ps      0.01 ps      0.01 ps      0.01 ps      0.01 ps      as written
-   clock to output, late       11.5 ps      11.5 ps      11.5 ps      11.5 ps      11.6 ps      11.6 ps      as written (the model is late, so pessimistic)
-   clock to output, early      35.4 ps      35.4 ps      35.3 ps      34.4 ps      34.1 ps      32.7 ps      output hold judged flat, or with this margin
-   reset pins                  315.9 ps     315.9 ps     316.4 ps     314.7 ps     306.1 ps     294.9 ps     reset timing judged flat
-   ==========================  ===========  ===========  ===========  ===========  ===========  ===========  ==============================================
+   ==========================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ==============================================
+   arc                         r13          r14          r16          r22          r25          r26          r27          use at the top
+   ==========================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ==============================================
+   input setup and hold        0.01 ps      0.01 ps      0.01 ps      0.01 ps      0.01 ps      0.01 ps      0.01 ps      as written
+   clock to output, late       11.5 ps      11.5 ps      11.5 ps      11.5 ps      11.6 ps      11.6 ps      11.5 ps      as written (the model is late, so pessimistic)
+   clock to output, early      35.4 ps      35.4 ps      35.3 ps      34.4 ps      34.1 ps      32.7 ps      31.9 ps      output hold judged flat, or with this margin
+   reset pins                  315.9 ps     315.9 ps     316.4 ps     314.7 ps     306.1 ps     294.9 ps     301.6 ps     reset timing judged flat
+   ==========================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ==============================================
 
 
 The model's clock-to-output arcs carry the late arrival only, so the model
 makes output hold look better than it is. The reset bound of the SDC ignores
 clock latency, which a setup arc of the model cannot carry, so the model's
 reset arcs are not the block's reset budget. Relative to the clock at the port,
-the inputs need hold time of up to 182 ps at SS in run r26 (``req_addr[2]``;
-152 ps at TT and 139 ps at FF, the largest hold constraint of each model).
+the inputs needed hold time of up to 182 ps at SS in run r26 (``req_addr[2]``;
+152 ps at TT and 139 ps at FF, the largest hold constraint of each model);
+this figure was not read again on r27's models.
 
 
 6 Front-end and data-path block
@@ -628,28 +629,33 @@ The RTL after release 1.2 changes the picker's hold of column commands, the
 tRFCab counters across a core reset, with or without a safe reset inside
 it, the clk_core copy of the safe reset and its clear of the fault flags,
 and the ``req_ready`` threshold (Mullein-DMC interface, sections 3.3, 4.5,
-7.1 and 7.2). Its run r26 (commit 0b822d2, in the outline fixed at RTL
-freeze, 233.25 by 116.63 um) meets every sign-off limit but one (run record
-r26): the data transition of two nets that the post-route repair buffered
-is over 75 ps on 11 pins at SS (worst 100.1 ps). The die is 27,204 um2,
-setup is +10.76 ps at SS, hold +9.15 ps at FF, the port skew of clk_core
-33.8 ps at SS, static drop 2.10% and power 47.44 mW on the workload
-(estimates), and its ten hand-off read-backs pass. The hand-off views of
-sections 5.2 and 5.3 were read on r26. Release 1.3 is not cut. The items
-below stand, which the SoC must allow for or have closed.
+7.1 and 7.2). Its run r27 (commit b52f614, in the outline fixed at RTL
+freeze, 233.25 by 116.63 um, with the clock pins one M7 track wide and the
+core M5 straps at an offset of 0.309 um) meets every limit that the
+sign-off command judges (run record r27); one clock-net pin is over the
+specification's 45 ps of clock transition at SS (48.3 ps). The die is
+27,204 um2, setup is +8.28 ps at SS, hold +8.23 ps at FF, the port skew of
+clk_core 55.8 ps at SS, static drop 2.10% and power 47.49 mW on the
+workload (estimates), and its ten hand-off read-backs pass. The hand-off
+views of sections 5.2 and 5.3 were read on r27, but for the hold figure of
+the inputs. Release 1.3 is not cut. The items below stand, which the SoC
+must allow for or have closed.
 
-.. table:: Open items after run r26
+.. table:: Open items after run r27
 
    =================================  ==========================  =============================================
    item                               figure                      limit
    =================================  ==========================  =============================================
-   data transition                    r26: 11 pins over at SS,    75 ps on every pin
-                                      worst 100.1 ps
-   clock trunk wire below M6          r26: 44 of 291 nets by      below M6 only inside 0.6 um pin windows
-                                      window, 38.0 um outside,    (DR-14)
-                                      94.6% on M6 and M7
-   setup at SS                        r26: +10.76 ps              0 ps
+   clock transition at SS             r27: 1 of 11,226 clock-net  45 ps on clock nets (DR-11)
+                                      pins, 48.3 ps
+   clock trunk wire below M6          r27: 57 of 293 nets by      below M6 only inside 0.6 um pin windows
+                                      window, 70.3 um outside,    (DR-14)
+                                      94.1% on M6 and M7
+   setup at SS                        r27: +8.28 ps               0 ps
    removal at SS, scan_shift          excepted (section 4.3)      the exception's reason must hold at the top
+   kit rules outside the drawn        deck run on two draws of    every rule of the kit; Mn.W.3 and the M2 and
+   windows                            58 of 288 windows;          M3 gaps measured over the whole die
+                                      ``make gds-rules`` 0        (``make gds-rules``)
    =================================  ==========================  =============================================
 
 The limits of the views themselves are the following.

@@ -146,6 +146,12 @@ router's own count of violations at its end.
          1.3, power-up          repair
    r26   0b822d2, release       sign-off,    +10.76    0.0         +9.15      n/a          0      16,321      r26_release.rst
          1.3, power-up          extracted
+   r27   b52f614, clock pins,   global       +27.9     n/a         +10.0      0            n/a    n/a         r27_rules.rst
+         M5 strap offset        route
+   r27   b52f614, clock pins,   post-route   +8.3      n/a         +8.2       n/a          0      n/a         r27_rules.rst
+         M5 strap offset        repair
+   r27   b52f614, clock pins,   sign-off,    +8.28     0.0         +8.23      n/a          0      16,257      r27_rules.rst
+         M5 strap offset        extracted
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their
@@ -225,3 +231,14 @@ included. Its trunk repair stands (44 of 291 trunk nets failing the trunk
 report), and the sign-off command fails on one group, the data transition
 of two nets that the post-route repair buffered (11 pins at SS, worst
 100.1 ps against 75 ps); no release is cut from it (run record r26).
+r27 lays out the same RTL with the clock pins one M7 track wide and the core
+M5 straps at an offset of 0.309 um, in one ``make -k signoff`` from a fresh
+clone with an empty build folder: a first start from 1dacf3f was stopped in
+placement, and the floorplan and later stages ran from b52f614 with its
+synthesis kept. The make's own ``signoff run --record`` failed only on six
+pending rows with nothing under them; its sign-off row comes from
+``signoff run --record`` from a clone of db24413 (those rows removed) on
+its build, SIGNOFF PASS;
+``make gds-rules`` finds no marker on its GDS, and two project scripts fail,
+the trunk report (57 of 293 nets) and the clock transition at SS (one pin,
+48.3 ps against 45 ps) (run record r27).

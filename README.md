@@ -13,16 +13,16 @@ payload, tag and scoreboard words carry parity. The block is one flat ASAP7
 level, `mullein_dmc`, with six 32x46 register-file macros, to be closed at
 800 MHz at SS (0.63 V, 100 C) under a 15-year automotive grade.
 
-![Routed design](runs/mullein_dmc_route_r26_small.png)
+![Routed design](runs/mullein_dmc_route_r27_small.png)
 
-Routed design of run r26 (the RTL of release 1.3 with the power-up repair,
-commit 0b822d2, in the outline fixed at RTL freeze): the payload SRAMs
+Routed design of run r27 (the RTL of release 1.3 with the power-up repair,
+commit b52f614, in the outline fixed at RTL freeze): the payload SRAMs
 against the west edge, the tag SRAMs at the south edge between the tag and
 DFI pins, the wide interfaces on the south edge, faults on the east, and
 clocks and scan on the north. The placement with the units in colour is
-`runs/mullein_dmc_units_r26.png`, and a larger routed picture
-`runs/mullein_dmc_route_r26.png` (both written by `make picture` and `make
-picture-units` on r26's databases and reduced with ImageMagick).
+`runs/mullein_dmc_units_r27.png`, and a larger routed picture
+`runs/mullein_dmc_route_r27.png` (both written by `make picture` and `make
+picture-units` on r27's databases, the routed one reduced with ImageMagick).
 
 ## Status
 
@@ -44,59 +44,78 @@ counts 8 free entries beyond the packet in the pin registers, so
 four-burst requests fill all 24 entries of each queue. Each repair has a
 check that fails on the RTL before it (run records r23, r25 and r26).
 
-Run r26 lays out all of it, with every flow change since release 1.2, in
-one `make -k signoff NUM_CORES=12` from a fresh clone of 0b822d2 with an
-empty build folder (run record r26). Its trunk repair stands: the clock
-trunk report fails on 44 of 291 nets, inside the 48 of 297 of release 1.2.
-The sign-off command gives **SIGNOFF FAIL** on one group, the data
-transition of two nets that the post-route repair itself buffered (11
-pins at SS, worst 100.1 ps against 75 ps), because the repair's second
-round left them and the flow runs two; those six items stand in
-`signoff/pending`. Every other check passes. The design counts as signed
-off only when one `make signoff` gives SIGNOFF PASS and every project
-script passes. The sign-off command judges clock slew at typical only and
-holds 75 ps on every pin, so `make report-clock CLOCK_CHECK=1` (in `make
-signoff`) stands in for the 45 ps at SS and FF. No ECO script or metal
-patch is left that this layout does not use: the trunk repair and the
-post-route repair are stages of `make signoff`, and
-`runs/r12_trunk_guides.patch` applies to 6cdff07.
+Run r26 laid out all of it with every flow change since release 1.2 (run
+record r26). Its GDS broke two of the kit's rules that the sign-off
+command's DRC, which reads a draw of the die's 10 um windows with a deck
+that measures neither rule in full, did not show: the 0.064 um M7 clock
+pins were an even multiple of M7's minimum width (M7.W.3), and the nearest
+M3 track that the router may use stood 21 nm from the short end of each VSS
+pad of the rail-to-M5 via stacks, where the kit asks 25 nm (M3.S.2; r26's
+build is gone, so whether a wire used such a track there was not read). The clock pins are now one M7 track wide
+(1dacf3f) and the core M5 straps stand at an offset of 0.309 um, so that the
+nearest usable M3 track leaves 30 nm beside each pad (b52f614). `make
+gds-rules` measures both families of rules over the whole die (below).
+
+Run r27 lays out the same RTL with these two changes in one `make -k
+signoff NUM_CORES=12` from a fresh clone with an empty build folder; its
+floorplan and later stages ran from b52f614, with the synthesis of a first
+start kept (run record r27). `make gds-rules` finds no marker on its GDS,
+and the sign-off command's DRC passes on its own draw and on `--seed 2`,
+whose windows hold the clk_core pin. Sign-off within the make failed only
+because six pending rows of r26's data-transition misses named nothing
+that failed; with them removed (db24413) the sign-off command gives
+**SIGNOFF PASS** on r27's build (28 passed). Every data-transition item passes.
+Two project scripts fail: the clock trunk report on 57 of 293 nets (DR-14;
+r26: 44 of 291), and the clock transition at SS on one clock-net pin, 48.3
+ps against 45 ps on the trunk net `clknet_2_0_0_clk_core_regs` (DR-11;
+r26: none over). The design counts as signed off only when one `make
+signoff` gives SIGNOFF PASS and every project script passes. The sign-off
+command judges clock slew at typical only and holds 75 ps on every pin, so
+`make report-clock CLOCK_CHECK=1` (in `make signoff`) stands in for the
+45 ps at SS and FF; its DRC reads a draw of windows, so `make gds-rules`
+stands in for the two families of rules above over the whole die
+(`signoff/pending`, row `drc_whole_die`). No ECO script or metal patch is
+left that this layout does not use: the trunk repair and the post-route
+repair are stages of `make signoff`, and `runs/r12_trunk_guides.patch`
+applies to 6cdff07.
 Each figure below names the run and commit that made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup and hold after the tree | 0 ps slack at sign-off | 646 hold buffers for 1,701 endpoints with hold misses (r25: 2,137); the stage's slack figures not read | r26, 0b822d2 |
-| setup and hold after global-route repair | 0 ps slack at sign-off | setup +30.3 ps, hold +10.0 ps in the stage's log (r25: +30.6, +10.0) | r26, 0b822d2 |
-| global route overflow | none before detailed routing | 0 | r26, 0b822d2 |
-| detailed routing | no violation | 0 (40.9 min, 12 threads); 0 again after each of the two post-route repair routes; the trunk repair stands after one mend (run record r26, section 2) | r26, 0b822d2 |
-| post-route repair | scripted stage of `make signoff` | round 1: 47 buffers in 48 nets, 463 cells new or changed, 401 nets touched, 114 threshold swaps; round 2 (20 slew misses left): 58 cells, 30 swaps, **11 slew misses left**; every trunk wire unchanged (`make eco-wires`) | r26, 0b822d2 |
-| die area | at most 27,210 um2 (goal) | 27,204 um2 (233.25 x 116.63 um) | r26 sign-off, 0b822d2 |
-| sign-off setup, func | 0 ps at SS, TT, FF | +10.76 ps at SS (+312.3 TT, +380.2 FF) (r25: +10.55 ps) | r26 sign-off, 0b822d2 |
-| sign-off, scan_shift | 0 ps | slack passes in both modes at every corner (+1,092.4 ps setup at SS), with the reasoned removal exception at the reset synchronizers (c508c7b) | r26 sign-off, 0b822d2 |
-| sign-off hold, both modes | 0 ps | +9.15 ps at FF (r25: +10.06 ps) | r26 sign-off, 0b822d2 |
-| sign-off, data transition and load | 75 ps | **missed**: 7 of 13 items; 11 pins over at SS (worst 100.1 ps), 7 at TT, 5 at FF, on two nets that the post-route repair buffered (`signoff/pending`) | r26 sign-off, 0b822d2 |
-| clock transition and port skew | 45 ps; 62.5 ps | met: 38.4 ps of clock transition at TT, port skew 33.8 ps at SS (r25: 11.5 ps) | r26 sign-off, 0b822d2 |
-| clock transition at SS and FF | 45 ps on clock nets | met: 0 of 11,227 clock-net pins over (`make report-clock CLOCK_CHECK=1`; DR-11) | r26 final, 0b822d2 |
-| static IR drop | 2.5% per rail | 2.10% worst rail, 14.7 mV (estimate: SRAM power) | r26 sign-off, 0b822d2 |
-| power | | 47.44 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r26 sign-off, 0b822d2 |
-| DRC, LVS, routing, equivalence, RTL match, crossings | pass | all pass | r26 sign-off, 0b822d2 |
-| gate-level simulation | bench passes on both netlists | 24 of 24 (three random starts and all ones) | r26 sign-off, 0b822d2 |
-| read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload; r26 sign-off, 0b822d2 |
-| idle_read_activate_cycles | at most 8 | 6 | bench +test=idle_read; r26 sign-off, 0b822d2 |
-| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16); 35.6 s of simulation | r26 sign-off, 0b822d2 |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | r26 sign-off, 0b822d2 |
-| mutants | 85% of all, 70% in control | all of the drawn mutants killed (100%, control 100%); a hand-made mutant of the checker's hold after both resets is caught only by `make whitebox` (outside CI) | r26 sign-off, 0b822d2 |
-| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed; r26 126,443 placed and 132,615 final (`make cell-count`; r25: 126,495 and 132,465) | r10, b69a578; r26, 0b822d2 |
+| setup and hold after the tree | 0 ps slack at sign-off | 1,960 hold buffers for 1,605 endpoints with hold misses (r26: 646); the stage's slack figures not read | r27, b52f614 |
+| setup and hold after global-route repair | 0 ps slack at sign-off | setup +27.9 ps, hold +10.0 ps in the stage's log (r26: +30.3, +10.0) | r27, b52f614 |
+| global route overflow | none before detailed routing | 0 | r27, b52f614 |
+| detailed routing | no violation | 0 (33.6 min, 12 threads); 0 again after the post-route repair's route; the trunk repair stands after one mend (run record r27, section 3) | r27, b52f614 |
+| post-route repair | scripted stage of `make signoff` | round 1: 454 cells new or changed, 406 nets touched, setup from -4.05 to +8.28 ps and 41 slew misses to 1 by the flow's own figure; round 2: nothing to repair; every trunk wire unchanged (`make eco-wires`); sign-off's data transition passes | r27, b52f614 |
+| die area | at most 27,210 um2 (goal) | 27,204 um2 (233.25 x 116.63 um) | r27 sign-off, b52f614 |
+| sign-off setup, func | 0 ps at SS, TT, FF | +8.28 ps at SS (+310.2 TT, +374.3 FF) (r26: +10.76 ps) | r27 sign-off, b52f614 |
+| sign-off, scan_shift | 0 ps | slack passes in both modes at every corner (+1,076.2 ps setup at SS), with the reasoned removal exception at the reset synchronizers (c508c7b) | r27 sign-off, b52f614 |
+| sign-off hold, both modes | 0 ps | +8.23 ps at FF (r26: +9.15 ps) | r27 sign-off, b52f614 |
+| sign-off, data transition and load | 75 ps | met on every item (r26: 11 pins over at SS) | r27 sign-off, b52f614 |
+| clock transition and port skew | 45 ps; 62.5 ps | met: 35.9 ps of clock transition at TT, port skew 55.8 ps at SS (r26: 33.8 ps) | r27 sign-off, b52f614 |
+| clock transition at SS and FF | 45 ps on clock nets | **missed** at SS: 1 of 11,226 clock-net pins over, 48.3 ps at `clkbuf_3_0_0_clk_core_regs/A`; FF met (44.4 ps) (`make report-clock CLOCK_CHECK=1`; DR-11; r26: none over) | r27 final, b52f614 |
+| static IR drop | 2.5% per rail | 2.10% worst rail, 14.7 mV (estimate: SRAM power) | r27 sign-off, b52f614 |
+| power | | 47.49 mW on the workload at TT, 30.2 mW of it in the SRAMs (estimate: SRAM power from the typical view and 0.6 mW each) | r27 sign-off, b52f614 |
+| DRC, LVS, routing, equivalence, RTL match, crossings | pass | all pass; DRC on 58 of 288 windows, and on 58 others with `--seed 2` | r27 sign-off, b52f614 |
+| gate-level simulation | bench passes on both netlists | 24 of 24 (three random starts and all ones) | r27 sign-off, b52f614 |
+| read_column_interval_cycles | at most 2.0 | 2.000 | bench +test=workload; r27 sign-off, b52f614 |
+| idle_read_activate_cycles | at most 8 | 6 | bench +test=idle_read; r27 sign-off, b52f614 |
+| bench (twelve runs) | BENCH PASS | all pass (signoff bench 16 of 16); 49.4 s of simulation | r27 sign-off, b52f614 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | r27 sign-off, b52f614 |
+| mutants | 85% of all, 70% in control | all of the drawn mutants killed (100%, control 100%); a hand-made mutant of the checker's hold after both resets is caught only by `make whitebox` (outside CI) | r27 sign-off, b52f614 |
+| placed instances | planned size, corrected to the measured one (specification, section 9.2) | plan 126,123 placed; r27 126,222 placed and 132,036 final (`make cell-count`; r26: 126,443 and 132,615) | r10, b69a578; r27, b52f614 |
 | queue depth | 24 to 48, nearest the plan | 24; four-burst requests fill all 24 entries of each queue, single-burst requests at most 18 (`+test=config`); at QUEUE_DEPTH 48 all 48 (`make depth48`) | r01, r02; bench at 0b822d2, `make depth48` at the RTL of f7fefe5 |
-| synthesized cells | at most 150,000 (1.5 x 100,000) | 109,995 (sign-off's count) | r26 sign-off, 0b822d2 |
-| area | | 12,931.8 um2 synthesized, 16,321.4 final, and six SRAMs of 102.1 um2 (LEF) | r26, 0b822d2 |
-| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | 233.25 x 116.63 um, 54.4% start (set outright since 25e096f) | r26, 0b822d2 |
-| floorplan and scan targets | every target of `make check-targets` | all met: 54.4% starting and 61.4% placed utilization | r26, 0b822d2 |
+| synthesized cells | at most 150,000 (1.5 x 100,000) | 109,995 (sign-off's count) | r27 sign-off, b52f614 |
+| area | | 12,931.8 um2 synthesized, 16,256.9 final, and six SRAMs of 102.1 um2 (LEF) | r27, b52f614 |
+| outline | 2:1, long edge south, 54% start; die at most 27,210 um2 | 233.25 x 116.63 um, 54.4% start (set outright since 25e096f) | r27, b52f614 |
+| floorplan and scan targets | every target of `make check-targets` | all met: 54.4% starting and 61.3% placed utilization | r27, b52f614 |
 | early sign-off of the placed design | SIGNOFF PARTIAL, nothing failed | PARTIAL: lock, placement, constrained, exceptions, sdc pass | CI placement from a fresh clone, 0b822d2 |
-| scan shift simulation | every chain shifts | SCAN PASS on the final netlist, 8 chains | r26 final, 0b822d2 |
-| four-state cold start | no control output unknown | pass at the shortest legal power-up (`rst_core_n` 4 clk_core cycles, released first); fails on its bad input and on the RTL of e150227 | `make fourstate` in r26, 0b822d2 |
-| SLVT share | at most 35% | 11.5% of final cells (10.7% of area) | r26 final, 0b822d2 |
-| clock trunks on M6 and M7 | trunk report: below M6 only inside 0.6 um pin windows | **missed**: 44 of 291 trunk nets with shapes outside their windows, 38.0 um below M6 outside windows, 94.6% of 9,055.9 um of trunk wire on M6 and M7 (r25: 135 of 296; r22: 48 of 297) | r26 final, 0b822d2 |
-| hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff`); the SS model within 11.6 ps of flat timing on every judged port check; the GDS has no SRAM layout | r26 final, 0b822d2 |
+| scan shift simulation | every chain shifts | SCAN PASS on the final netlist, 8 chains | r27 final, b52f614 |
+| four-state cold start | no control output unknown | pass at the shortest legal power-up (`rst_core_n` 4 clk_core cycles, released first); fails on its bad input and on the RTL of e150227 | `make fourstate` in r27, b52f614 |
+| SLVT share | at most 35% | 11.4% of final cells (10.5% of area) | r27 final, b52f614 |
+| clock trunks on M6 and M7 | trunk report: below M6 only inside 0.6 um pin windows | **missed**: 57 of 293 trunk nets with shapes outside their windows, 70.3 um below M6 outside windows, 94.1% of 8,961.8 um of trunk wire on M6 and M7 (r26: 44 of 291; r22: 48 of 297) | r27 final, b52f614 |
+| hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff`); the SS model within 11.5 ps of flat timing on every judged port check; the GDS has no SRAM layout | r27 final, b52f614 |
+| kit rules in the GDS (M4 to M7 widths, M2 and M3 gaps) | no marker over the whole die | 0 markers (`make gds-rules`, the reading of 23c8207; in the run the reading of 155131e failed on 2,107 corner gaps of 27 to 30 nm, run record r27, section 2) | r27 final, b52f614 |
 
 Closed in the design: in releases 1.0 and 1.1 every sign-off miss of r10
 (routed setup, test mode, data transition, clock transition at typical, IR
@@ -106,17 +125,24 @@ r18, and the trunk wires that r18's post-route repair changed; in the RTL
 after release 1.2 the five faults above; in the flow after r23 the die area
 (outline fixed at RTL freeze), after r24 the port skew (tree step of
 ec0ef5f) and after r25 the trunk repair's stand-down (ab619af; in r26 the
-repair stands). Open: the data transition of two nets that the post-route
-repair buffered in r26 (11 pins at SS, SIGNOFF FAIL), so release 1.3 is not
-cut; clock trunk wire below M6 outside pin windows (DR-14; 44 of 291 nets
-in r26); the checker's own tRFCab hold after both resets is tested only by
-`make whitebox`, outside CI and sign-off, because the bench may not reach
-inside the design; the power-up repair is tested by the four-state cold
-start at one clock phase and one release order, and the sign-off bench has
-no case for it; the reference model's acceptance and starvation are
-simplified against the RTL (model README); the depth-48 and white-box runs
-stand outside CI; the GDS without SRAM layout and the figures that rest on
-the SRAMs' typical-only views (estimates).
+repair stands); in r27 the data transition of r26 (every item passes), the
+M7.W.3 break at the clock pins and the VSS pads' gap to the M3 tracks.
+Open: the clock transition at SS on one trunk net in r27 (48.3 ps against
+45 ps, DR-11), so release 1.3 is not cut; clock trunk wire below M6 outside
+pin windows (DR-14; 57 of 293 nets in r27); the sign-off command's DRC
+reads a draw of windows and its deck misses two families of the kit's rules,
+for which `make gds-rules` stands in over the whole die while the deck's
+other rules stand checked in the drawn windows only; the router may leave
+18 nm corner gaps where two shapes' corners stand level (five on r27's
+routed database before the trunk repair, none in its final GDS), and no
+rule in the flow prevents them; the checker's own tRFCab hold after both
+resets is tested only by `make whitebox`, outside CI and sign-off, because
+the bench may not reach inside the design; the power-up repair is tested by
+the four-state cold start at one clock phase and one release order, and the
+sign-off bench has no case for it; the reference model's acceptance and
+starvation are simplified against the RTL (model README); the depth-48 and
+white-box runs stand outside CI; the GDS without SRAM layout and the figures
+that rest on the SRAMs' typical-only views (estimates).
 The open items with their figures are listed in `signoff/pending` and in
 the integration notes, section 14.
 
