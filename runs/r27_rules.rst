@@ -10,9 +10,9 @@ r27 Clock pins, M5 strap offset and the GDS rule check
 Run r27 lays out two changes to the flow that follow from the kit's rules in
 the GDS: the clock pins are one M7 track wide (0.032 um in place of 0.064
 um, which broke M7.W.3 at both clock pins), and the core M5 straps stand at
-an offset of 0.309 um in place of 0.300 um, so that the M3 pads of the
-rail-to-M5 via stacks keep 25 nm beside their short ends from any signal
-wire (M3.S.2). ``make gds-rules`` measures both families of rules over the
+an offset of 0.309 um in place of 0.300 um, so that the nearest M3 track
+that the router may use stands 30 nm beside the short ends of the M3 pads of
+the rail-to-M5 via stacks (M3.S.2 asks 25 nm). ``make gds-rules`` measures both families of rules over the
 whole die (README, building and testing). The RTL is that of r26. It is one
 ``make -k signoff NUM_CORES=12`` from a fresh clone with an empty build
 folder (a link to a new folder under ``/var/cache``). Figures that rest on
@@ -28,7 +28,7 @@ placement at 11:44, the clone took b52f614 (0.309 um), the floorplan and
 placement results were deleted, and the same ``make -k signoff
 NUM_CORES=12`` started again at 11:45 with the synthesis kept. On b52f614's
 floorplan the same probe gives 30 nm beside every VDD and VSS pad of the
-core grid (27 nm beside 34 pads at the grid's edge). The run ended at 15:52
+core grid (27 nm beside 34 other VDD pads). The run ended at 15:52
 UTC.
 
 The sign-off command, run within the make, gives **SIGNOFF FAIL on one
@@ -37,8 +37,7 @@ group fails only because the six pending rows that r26's misses had left
 name nothing that fails. Run again from a clone of db24413 (those rows
 removed) on r27's build folder with ``--record`` (15:34 to 15:57 UTC), it
 gives **SIGNOFF PASS** (28 passed), and ``runs/signoff.csv`` comes from
-that run. The
-project's own scripts fail in three places: the clock trunk report (57 of 293
+that run. The project's own scripts fail in three places: the clock trunk report (57 of 293
 nets, DR-14), the clock transition at SS on one clock-net pin (48.3 ps
 against 45 ps, DR-11), and ``make gds-rules`` in the version that the run
 took (section 2).
@@ -69,10 +68,10 @@ on r27's GDS with 2,107 markers: 2,100 on M3 (S.4-5) and 7 on M2 (S.4-5),
 all between edges that do not face each other, such as the ends of wires on
 neighbouring tracks (the 20 places that the report lists are 27.0 to 30.0 nm
 corner to corner; the reading below finds no facing pair under its figure,
-so none of the 2,107 faces). The kit gives corners their own rule, Mn.S.6 at 20 nm, and the deck
-measures its spacing rules across facing edges. 23c8207 measures facing
-edges across (projection) and holds parallel edges that do not face each
-other to Mn.S.6. On r27's GDS, with the same command (2.2 minutes):
+so none of the 2,107 faces). The kit's Mn.S.1 to Mn.S.4-5 speak of the
+spacing between two edges, and it gives corners a rule of their own, Mn.S.6
+at 20 nm. 23c8207 measures facing edges across (projection) and holds
+parallel edges that do not face each other to Mn.S.6. On r27's GDS, with the same command (2.2 minutes):
 
 .. code-block:: text
 
@@ -83,9 +82,9 @@ other to Mn.S.6. On r27's GDS, with the same command (2.2 minutes):
 
 A probe on the routed database before the trunk repair, written to GDS
 outside the flow with KLayout's DEF reader and the kit's cell layouts, found
-five corner gaps of 18.0 to 18.2 nm (one on M2, four on M3) between shapes
-whose corners stand level on neighbouring tracks, where the router's corner
-rule does not apply; none is left in the final GDS, but nothing in the flow
+five corner gaps of 18.0 to 18.2 nm (one on M2, four on M3) where the
+corners of two shapes on neighbouring tracks nearly meet, which the router's
+own check passed; none is left in the final GDS, but nothing in the flow
 keeps the router from making them. The same probe without the cells' own M2
 gave 36 false M2.S.2 markers beside pins that the cells' M2 completes.
 
@@ -202,7 +201,7 @@ simulation 24 of 24.
   deck misses Mn.W.3 on long shapes and the M2 and M3 gaps by edge length;
   ``make gds-rules`` stands in for those two families over the whole die,
   and the deck's other rules are checked in the drawn windows only.
-- The router may leave corner gaps of 18 nm where two shapes' corners stand
-  level (section 2): none in r27's final GDS, no rule in the flow against
-  them.
+- The router may leave corner gaps of 18 nm where the corners of two shapes
+  on neighbouring tracks nearly meet (section 2): none in r27's final GDS,
+  no rule in the flow against them.
 - Release 1.3 is not cut.

@@ -133,9 +133,9 @@ pin windows (DR-14; 57 of 293 nets in r27); the sign-off command's DRC
 reads a draw of windows and its deck misses two families of the kit's rules,
 for which `make gds-rules` stands in over the whole die while the deck's
 other rules stand checked in the drawn windows only; the router may leave
-18 nm corner gaps where two shapes' corners stand level (five on r27's
-routed database before the trunk repair, none in its final GDS), and no
-rule in the flow prevents them; the checker's own tRFCab hold after both
+18 nm corner gaps where the corners of two shapes on neighbouring tracks
+nearly meet (five on r27's routed database before the trunk repair, none in
+its final GDS), and no rule in the flow prevents them; the checker's own tRFCab hold after both
 resets is tested only by `make whitebox`, outside CI and sign-off, because
 the bench may not reach inside the design; the power-up repair is tested by
 the four-state cold start at one clock phase and one release order, and the
@@ -166,7 +166,7 @@ on constraints, macros and supplies, `make check-targets` (utilization,
 keep-outs, pin sides and layers, macro orientation, scan chains, routing
 layers) and `signoff run --early`. CI places in a variant of its own without
 the timing- and routability-driven passes of the global placer, which change
-none of these checks. A whole `.ci/run`
+none of these checks. `make gds-rules-test` runs beside them. A whole `.ci/run`
 from a fresh clone of 46bd95d with an empty HOME, on this machine with
 nothing else running, took 1,190 s against CI's aim of 1,200 s: synthesis
 8.0 minutes, floorplan 1.2, placement 7.2, and the checks of the placed
