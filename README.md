@@ -115,7 +115,7 @@ Each figure below names the run and commit that made it.
 | SLVT share | at most 35% | 11.4% of final cells (10.5% of area) | r27 final, b52f614 |
 | clock trunks on M6 and M7 | trunk report: below M6 only inside 0.6 um pin windows | **missed**: 57 of 293 trunk nets with shapes outside their windows, 70.3 um below M6 outside windows, 94.1% of 8,961.8 um of trunk wire on M6 and M7 (r26: 44 of 291; r22: 48 of 297) | r27 final, b52f614 |
 | hand-off views | each read back once | 10 of 10 judged read-backs pass (`make handoff`); the SS model within 11.5 ps of flat timing on every judged port check; the GDS has no SRAM layout | r27 final, b52f614 |
-| kit rules in the GDS (M4 to M7 widths, M2 and M3 gaps) | no marker over the whole die | 0 markers (`make gds-rules`, the reading of 23c8207; in the run the reading of 155131e failed on 2,107 corner gaps of 27 to 30 nm, run record r27, section 2) | r27 final, b52f614 |
+| kit rules in the GDS (M4 to M7 widths, M2 and M3 gaps) | no marker over the whole die | 0 markers (`make gds-rules`, the reading of 23c8207; in the run the reading of 155131e failed on 2,107 corner gaps between 20 and 31 nm, run record r27, section 2) | r27 final, b52f614 |
 
 Closed in the design: in releases 1.0 and 1.1 every sign-off miss of r10
 (routed setup, test mode, data transition, clock transition at typical, IR
