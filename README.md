@@ -45,23 +45,25 @@ four-burst requests fill all 24 entries of each queue. Each repair has a
 check that fails on the RTL before it (run records r23, r25 and r26).
 
 Run r26 laid out all of it with every flow change since release 1.2 (run
-record r26). Its GDS broke two of the kit's rules that the sign-off
-command's DRC, which reads a draw of the die's 10 um windows with a deck
-that measures neither rule in full, did not show: the 0.064 um M7 clock
-pins were an even multiple of M7's minimum width (M7.W.3), and the nearest
-M3 track that the router may use stood 21 nm from the short end of each VSS
-pad of the rail-to-M5 via stacks, where the kit asks 25 nm (M3.S.2; r26's
-build is gone, so whether a wire used such a track there was not read). The clock pins are now one M7 track wide
-(1dacf3f) and the core M5 straps stand at an offset of 0.309 um, so that the
+record r26). The sign-off command's DRC, which reads a draw of the die's
+10 um windows with a deck that measures neither of the following rules in
+full, did not show them: the 0.064 um M7 clock pins of r26 were an even
+multiple of M7's minimum width (M7.W.3), and its power grid let the router
+use an M3 track 21 nm from the short end of each VSS pad of the rail-to-M5
+via stacks, where the kit asks 25 nm (M3.S.2; r26's build is gone, so
+whether a wire used such a track was not read). The clock pins are now one
+M7 track wide (1dacf3f) and the core M5 straps stand at an offset of 0.309 um, so that the
 nearest usable M3 track leaves 30 nm beside each pad (b52f614). `make
 gds-rules` measures both families of rules over the whole die (below).
 
 Run r27 lays out the same RTL with these two changes in one `make -k
 signoff NUM_CORES=12` from a fresh clone with an empty build folder; its
 floorplan and later stages ran from b52f614, with the synthesis of a first
-start kept (run record r27). `make gds-rules` finds no marker on its GDS,
-and the sign-off command's DRC passes on its own draw and on `--seed 2`,
-whose windows hold the clk_core pin. Sign-off within the make failed only
+start kept (run record r27). `make gds-rules` as of 23c8207 finds no
+marker on its GDS; the first reading, which the run itself took, held
+corner gaps to the figures of facing edges and failed (run record r27,
+section 2). The sign-off command's DRC passes on its own draw and on
+`--seed 2`, whose windows hold the clk_core pin. Sign-off within the make failed only
 because six pending rows of r26's data-transition misses named nothing
 that failed; with them removed (db24413) the sign-off command gives
 **SIGNOFF PASS** on r27's build (28 passed). Every data-transition item passes.
