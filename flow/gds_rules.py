@@ -10,11 +10,12 @@ measures two families of the ASAP7 kit's rules on the whole die:
   it only on pieces shorter than the layer's maximum width along the
   direction, so it misses a long wire or a deep pin of such a width.
 - Mn.S.1 to Mn.S.6 (M2 and M3): the gap between two facing edges, by their
-  lengths: 18 nm when both are over 36 nm, 25 nm when one is, 27 nm when both
-  are 24 to 36 nm, 31 nm when both are 24 nm or less; and 20 nm corner to
-  corner (S.6). The kit names no figure for one edge under 24 nm facing one
-  of 24 to 36 nm: such a gap is held to 27 nm. The deck keeps a marker only
-  if it touches no edge of another length class, so neither a gap between
+  lengths: 18 nm when both are over 36 nm (S.1), 25 nm when one is (S.2),
+  27 nm when both are 24 to 36 nm (S.3), 31 nm when both are 24 nm or less
+  (S.4) and when one is 24 to 36 nm and the other under 24 nm (S.5); and
+  20 nm corner to corner (S.6). The kit states its M1 rules for M2 and M3
+  too (ASAP7 design rule manual, M1 to M3 design rules). The deck keeps a
+  marker only if it touches no edge of another length class, so neither a gap between
   two wire ends nor one between two wires' whole sides, whose markers touch
   the wires' other edges at their corners, is reported there.
 
@@ -59,7 +60,7 @@ def gap_rule(first, second):
         return "S.1"
     if longer == 1:
         return "S.2"
-    if first <= SHORT and second <= SHORT:
+    if min(first, second) < SHORT or max(first, second) <= SHORT:
         return "S.4-5"
     return "S.3"
 

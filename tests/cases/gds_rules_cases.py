@@ -54,6 +54,12 @@ BAD = [
     (30, 40000, 1026, 40030, 2000),
     (20, 45000, 0, 46000, 18),                 # M2 corners 14 nm apart: M2.S.6
     (20, 46010, 28, 47000, 46),
+    (30, 55000, 0, 55018, 200),                # M3 wire end of 18 nm facing a pad end
+    (30, 54995, 229, 55023, 319),              # of 28 nm 29 nm away: M3.S.4-5 (S.5)
+    (30, 60000, 0, 60018, 200),                # M3 wire end of 18 nm facing a pad end
+    (30, 59992, 230, 60026, 320),              # of 34 nm 30 nm away: M3.S.4-5 (S.5)
+    (30, 65000, 0, 65018, 200),                # M3 wire ends of 18 nm, 29 nm apart:
+    (30, 65000, 229, 65018, 429),              # M3.S.4-5 (S.4)
 ]
 
 GOOD = [
@@ -77,6 +83,12 @@ GOOD = [
     (20, 46014, 33, 47000, 51),
     (30, 50000, 0, 50018, 1000),               # M3 ends on neighbouring tracks,
     (30, 50036, 1020, 50054, 2000),            # 27 nm corner to corner
+    (30, 55000, 0, 55018, 200),                # M3 wire end of 18 nm facing a pad end
+    (30, 54995, 231, 55023, 321),              # of 28 nm 31 nm away
+    (30, 60000, 0, 60018, 200),                # M3 wire end of 18 nm facing a pad end
+    (30, 59992, 231, 60026, 321),              # of 34 nm 31 nm away
+    (30, 65000, 0, 65030, 200),                # M3 wire ends of 30 nm and 24 nm,
+    (30, 65003, 227, 65027, 427),              # 27 nm apart (S.3)
 ]
 
 if __name__ == "__main__":
