@@ -349,8 +349,14 @@ utl::info FLW 928 "$split leaf nets over [format %.0f $leaf_limit] ps at SS spli
 # 44.3 ps). A net over that whose buffer is smaller than BUFx24 gets a
 # BUFx24; a net whose buffer is a BUFx24 is split in two as the leaves are
 # (down to one load a half, where a leaf keeps at least two),
-# which adds one load to the net above, so the step repeats until no net is
-# over or a pass changes nothing. The step comes before the SRAM taps, which
+# which adds one load to the net above. A half that stays at its buffer's
+# place (the top of the tree, above) can be one BUFx24 driving one load
+# over a long wire, which neither sizing nor splitting mends (r27: 56.1 ps
+# estimated and 48.3 ps extracted at SS over 98 um); a net over the limit
+# that cannot be split gets a BUFx24 repeater halfway along it, at the
+# middle between its driver and its loads' centre. The step repeats until no
+# net is over or a pass changes nothing, and a net left over the limit is a
+# warning. The step comes before the SRAM taps, which
 # are chosen on the finished tree, and once more after them.
 # ORFS sources this script inside a procedure, so the step's figures are
 # kept in the global namespace
@@ -358,9 +364,48 @@ set ::tree_limit 36.0
 set ::tree_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set ::tree_split 0
 set ::tree_sized 0
+set ::tree_repeated 0
+
+# A BUFx24 on the net halfway between its driver and its loads' centre,
+# which takes the loads; returns 1, or 0 for a net with no load
+proc repeat_clock_net {block net} {
+    set driver [$net getFirstOutput]
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found lx ly
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] lx ly
+        }
+        lappend loads $iterm
+        set x [expr {$x + $lx}]
+        set y [expr {$y + $ly}]
+    }
+    if {[llength $loads] == 0} {
+        return 0
+    }
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} {
+        lassign [[$driver getInst] getLocation] dx dy
+    }
+    set x [expr {round(($dx + $x / [llength $loads]) / 2.0)}]
+    set y [expr {round(($dy + $y / [llength $loads]) / 2.0)}]
+    set buffer [$driver getInst]
+    set half_net [clock_driver $block [$buffer getName]_repeat $::tree_master $net $x $y]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $half_net
+    }
+    return 1
+}
+
 proc hold_tree_nets {block stage} {
-    global tree_limit tree_master tree_split tree_sized
-    for {set pass 1} {$pass <= 6} {incr pass} {
+    global tree_limit tree_master tree_split tree_sized tree_repeated
+    for {set pass 1} {$pass <= 8} {incr pass} {
         estimate_parasitics -placement
         set changed 0
         set over 0
@@ -376,6 +421,9 @@ proc hold_tree_nets {block stage} {
                 incr changed
             } elseif {[split_clock_net $block $net 1 2]} {
                 incr tree_split
+                incr changed
+            } elseif {[repeat_clock_net $block $net]} {
+                incr tree_repeated
                 incr changed
             }
         }
@@ -571,7 +619,10 @@ foreach net [buffered_clock_nets $block] {
         lappend left [format "%s %.1f ps" [$net getName] $slew]
     }
 }
-utl::info FLW 937 "$::tree_split tree nets split and $::tree_sized buffers sized to BUFx24; [llength $left] nets over [format %.0f $::tree_limit] ps: [join $left {, }]"
+utl::info FLW 937 "$::tree_split tree nets split, $::tree_sized buffers sized to BUFx24 and $::tree_repeated repeaters added; [llength $left] nets over [format %.0f $::tree_limit] ps"
+if {[llength $left] > 0} {
+    utl::warn FLW 929 "clock nets left over [format %.0f $::tree_limit] ps by the tree step: [join $left {, }]"
+}
 
 detailed_placement
 global_connect
