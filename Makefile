@@ -418,10 +418,12 @@ handoff-read-trunks:
 # Sign-off and models
 # ============================================================================
 
-# Every check of the sign-off command in both modes, then the project's own
-# scripts on the same build; a failing step does not stop the others under
-# make -k. The command records its main figures in runs/signoff.csv.
-signoff: views signoff-run check-targets cell-count fourstate scan-sim-final trunk-report eco-wires report-clock-final handoff gds-rules
+# The project's own scripts on the build, then every check of the sign-off
+# command in both modes; a failing step does not stop the others under
+# make -k. The scripts come first, so that signoff/pending can be read
+# against their results before the command runs. The command records its
+# main figures in runs/signoff.csv.
+signoff: views trunk-report report-clock-final gds-rules check-targets cell-count fourstate scan-sim-final eco-wires handoff signoff-run
 
 signoff-run: views
 	signoff run signoff/mullein_dmc.toml --record
