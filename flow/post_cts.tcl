@@ -352,9 +352,15 @@ utl::info FLW 928 "$split leaf nets over [format %.0f $leaf_limit] ps at SS spli
 # which adds one load to the net above. A half that stays at its buffer's
 # place (the top of the tree, above) can be one BUFx24 driving one load
 # over a long wire, which neither sizing nor splitting mends (r27: 56.1 ps
-# estimated and 48.3 ps extracted at SS over 98 um); a net over the limit
-# that cannot be split gets a BUFx24 repeater halfway along it, at the
-# middle between its driver and its loads' centre. The step repeats until no
+# estimated and 48.3 ps extracted at SS over 98 um). The driver of a net
+# over the limit that cannot be split moves halfway towards its loads'
+# centre where a buffer drives its input, so that the wire is shared by two
+# BUFx24 stages and the branch keeps its depth; the input net is then held
+# to the limit by the same passes. A repeater halfway along the wire would
+# put one more stage into the branch: on r27's placement it made the
+# branch 18 to 27 ps later than before. Only where a clock gate or a port
+# drives the input does the net get such a BUFx24 repeater, at the middle
+# between its driver and its loads' centre. The step repeats until no
 # net is over or a pass changes nothing, and a net left over the limit is a
 # warning. The step comes before the SRAM taps, which
 # are chosen on the finished tree, and once more after them.
@@ -403,8 +409,44 @@ proc repeat_clock_net {block net} {
     return 1
 }
 
+# The driver of the net moved halfway towards its loads' centre, where a
+# buffer drives its input and the loads' centre lies at least 10 um away;
+# returns 1 if it moved
+proc move_clock_driver {block net} {
+    set buffer [[$net getFirstOutput] getInst]
+    set input [[$buffer findITerm A] getNet]
+    set above [$input getFirstOutput]
+    if {$above eq "NULL" || ![regexp {^BUF} [[[$above getInst] getMaster] getName]]} {
+        return 0
+    }
+    set count 0
+    set x 0.0
+    set y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] lx ly
+        set x [expr {$x + $lx}]
+        set y [expr {$y + $ly}]
+        incr count
+    }
+    if {$count == 0} {
+        return 0
+    }
+    lassign [$buffer getLocation] bx by
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    if {abs($x - $bx) + abs($y - $by) < 10.0 * [$block getDbUnitsPerMicron]} {
+        return 0
+    }
+    $buffer setLocation [expr {round(($bx + $x) / 2.0)}] [expr {round(($by + $y) / 2.0)}]
+    return 1
+}
+set ::tree_moved 0
+
 proc hold_tree_nets {block stage} {
-    global tree_limit tree_master tree_split tree_sized tree_repeated
+    global tree_limit tree_master tree_split tree_sized tree_repeated tree_moved
     for {set pass 1} {$pass <= 8} {incr pass} {
         estimate_parasitics -placement
         set changed 0
@@ -421,6 +463,9 @@ proc hold_tree_nets {block stage} {
                 incr changed
             } elseif {[split_clock_net $block $net 1 2]} {
                 incr tree_split
+                incr changed
+            } elseif {[move_clock_driver $block $net]} {
+                incr tree_moved
                 incr changed
             } elseif {[repeat_clock_net $block $net]} {
                 incr tree_repeated
@@ -619,7 +664,7 @@ foreach net [buffered_clock_nets $block] {
         lappend left [format "%s %.1f ps" [$net getName] $slew]
     }
 }
-utl::info FLW 937 "$::tree_split tree nets split, $::tree_sized buffers sized to BUFx24 and $::tree_repeated repeaters added; [llength $left] nets over [format %.0f $::tree_limit] ps"
+utl::info FLW 937 "$::tree_split tree nets split, $::tree_sized buffers sized to BUFx24, $::tree_moved drivers moved towards their loads and $::tree_repeated repeaters added; [llength $left] nets over [format %.0f $::tree_limit] ps"
 if {[llength $left] > 0} {
     utl::warn FLW 929 "clock nets left over [format %.0f $::tree_limit] ps by the tree step: [join $left {, }]"
 }
