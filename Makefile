@@ -58,7 +58,11 @@ route: cts
 # design in which every other net is held as special wiring and M2 to M5
 # are open only in the windows, parted where two meet
 # (flow/trunk_repair_plan.tcl, flow/trunk_repair_scratch.tcl). A net whose
-# scratch route ends in a violation keeps its routed wire. The new wires are
+# scratch route ends in a violation keeps its routed wire. The nets that the
+# scratch route leaves with wire below M6 outside their windows are routed
+# again in groups whose windows do not meet, with only the group's windows
+# open, a group to a session (flow/trunk_repair_group.tcl), and take the
+# new wire where it is better. The new wires are
 # put into 5_route.odb (flow/trunk_repair_splice.tcl). The router's rule
 # check then runs strip by strip over the die (flow/trunk_repair_check.tcl),
 # and the nets that it marks beside a changed net are routed again round
@@ -83,6 +87,10 @@ trunk-repair:
 	    $(ORFS) run RUN_SCRIPT=flow/trunk_repair_plan.tcl RUN_LOG_NAME_STEM=5_4_trunk_plan && \
 	    if [ -f $(TRUNK_REPAIR)/scratch.def ]; then \
 	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_scratch.tcl RUN_LOG_NAME_STEM=5_4_trunk_scratch && \
+	        for group in $$(seq 1 $$(cat $(TRUNK_REPAIR)/groups.count)); do \
+	            TRUNK_REPAIR_GROUP=$$group $(ORFS) run RUN_SCRIPT=flow/trunk_repair_group.tcl \
+	                RUN_LOG_NAME_STEM=5_4_trunk_group_$$group || exit 1; \
+	        done && \
 	        $(ORFS) run RUN_SCRIPT=flow/trunk_repair_splice.tcl RUN_LOG_NAME_STEM=5_4_trunk_splice && \
 	        for check in 1 2 3 4; do \
 	            for strip in $(TRUNK_CHECK_STRIPS); do \

@@ -213,3 +213,258 @@ proc read_names {path} {
     close $file
     return $names
 }
+
+# ============================================================================
+# Scratch routes of the trunk repair (flow/trunk_repair_scratch.tcl,
+# flow/trunk_repair_group.tcl)
+# ============================================================================
+
+set ::trunk_flow_dir [file dirname [info script]]
+
+# M2 to M5 closed over the whole die outside the pin windows of the nets to
+# route. With the windows open as they are, a net's wire below M6 can run
+# from one window into another that meets it: in r18, of the 121 shapes
+# that the scratch route left outside their net's windows, 52 joined two
+# windows of their own net and 69 lay in another planned net's window. So
+# each two windows that meet are parted first: across the gap between their
+# pins' boxes, along the axis on which the boxes lie further apart, each
+# window is cut back to its own side of the gap's middle, 0.01 um short of
+# it, so that every open stretch belongs to one window. Pins less than
+# 0.3 um apart lie nearly in each other's window and are not parted.
+# Returns the obstructions made.
+proc close_outside_windows {block tech names stage} {
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($::env(TRUNK_WINDOW) * $dbu)}]
+    set half_strip [expr {round(0.01 * $dbu)}]
+    set least_gap  [expr {round(0.3 * $dbu)}]
+    set pins {}
+    set windows {}
+    foreach name $names {
+        set net [$block findNet $name]
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {[llength $boxes] != [llength [dict get $::plan_windows $name]]} {
+            utl::error FLW 982 "trunk repair: [$net getName] has [llength $boxes] pins in the scratch design and [llength [dict get $::plan_windows $name]] windows in the plan"
+        }
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set x0 [expr {$x0 - $margin}]
+            set y0 [expr {$y0 - $margin}]
+            set x1 [expr {$x1 + $margin}]
+            set y1 [expr {$y1 + $margin}]
+            lappend pins $box
+            lappend windows [list [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] \
+                                  [expr {min($x1, [$die xMax])}] [expr {min($y1, [$die yMax])}]]
+        }
+    }
+    set parted 0
+    set count [llength $windows]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $pins $i] ax0 ay0 ax1 ay1
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $windows $i] wx0 wy0 wx1 wy1
+            lassign [lindex $windows $j] vx0 vy0 vx1 vy1
+            if {$wx0 >= $vx1 || $vx0 >= $wx1 || $wy0 >= $vy1 || $vy0 >= $wy1} {
+                continue
+            }
+            lassign [lindex $pins $j] bx0 by0 bx1 by1
+            set gx [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+            set gy [expr {max($by0 - $ay1, $ay0 - $by1)}]
+            if {max($gx, $gy) < $least_gap} {
+                continue
+            }
+            if {$gx >= $gy} {
+                if {$ax1 <= $bx0} {
+                    set middle [expr {($ax1 + $bx0) / 2}]
+                    set wx1 [expr {min($wx1, $middle - $half_strip)}]
+                    set vx0 [expr {max($vx0, $middle + $half_strip)}]
+                } else {
+                    set middle [expr {($bx1 + $ax0) / 2}]
+                    set vx1 [expr {min($vx1, $middle - $half_strip)}]
+                    set wx0 [expr {max($wx0, $middle + $half_strip)}]
+                }
+            } else {
+                if {$ay1 <= $by0} {
+                    set middle [expr {($ay1 + $by0) / 2}]
+                    set wy1 [expr {min($wy1, $middle - $half_strip)}]
+                    set vy0 [expr {max($vy0, $middle + $half_strip)}]
+                } else {
+                    set middle [expr {($by1 + $ay0) / 2}]
+                    set vy1 [expr {min($vy1, $middle - $half_strip)}]
+                    set wy0 [expr {max($wy0, $middle + $half_strip)}]
+                }
+            }
+            lset windows $i [list $wx0 $wy0 $wx1 $wy1]
+            lset windows $j [list $vx0 $vy0 $vx1 $vy1]
+            incr parted
+        }
+    }
+    utl::info FLW 990 "trunk repair, $stage: $parted pairs of pin windows that meet parted"
+
+    # The die is cut into bands at the windows' lower and upper edges;
+    # in each band the open stretches are the union of the windows that span
+    # it, the rest is closed, and a band whose stretches equal the band below's
+    # extends that band's rectangles
+    set ys [list [$die yMin] [$die yMax]]
+    foreach window $windows {
+        lappend ys [lindex $window 1] [lindex $window 3]
+    }
+    set ys [lsort -integer -unique $ys]
+    set windows [lsort -integer -index 0 $windows]
+    set closures {}
+    set previous ""
+    set previous_y0 ""
+    for {set row 0} {$row < [llength $ys] - 1} {incr row} {
+        set y0 [lindex $ys $row]
+        set y1 [lindex $ys [expr {$row + 1}]]
+        # Closed stretches of this band, from the windows that span it, in x order
+        set closed {}
+        set x [$die xMin]
+        foreach window $windows {
+            lassign $window wx0 wy0 wx1 wy1
+            if {$wy0 > $y0 || $wy1 < $y1} {
+                continue
+            }
+            if {$wx0 > $x} {
+                lappend closed [list $x $wx0]
+            }
+            set x [expr {max($x, $wx1)}]
+        }
+        if {$x < [$die xMax]} {
+            lappend closed [list $x [$die xMax]]
+        }
+        if {$closed ne $previous} {
+            foreach stretch $previous {
+                lappend closures [list [lindex $stretch 0] $previous_y0 [lindex $stretch 1] $y0]
+            }
+            set previous $closed
+            set previous_y0 $y0
+        }
+    }
+    foreach stretch $previous {
+        lappend closures [list [lindex $stretch 0] $previous_y0 [lindex $stretch 1] [$die yMax]]
+    }
+    set made {}
+    foreach box $closures {
+        foreach layer_name {M2 M3 M4 M5} {
+            lappend made [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$box]
+        }
+    }
+    utl::info FLW 994 "trunk repair, $stage: M2 to M5 closed outside [llength $windows] pin windows, [llength $closures] rectangles a layer"
+    return $made
+}
+
+# One route of the nets that are not special: the global route, the trunk
+# guides, the detailed route. The 3 nets of r16 routed clean in 12
+# iterations; the 112 nets by pin window (r16's routed database) came down
+# to 14 to 44 violations by iteration 7 and stayed there up to iteration
+# 22, so the route stops at 20. Returns the number of violations, the
+# number that name none of the nets given, and a dict of the given nets
+# that a violation names.
+proc scratch_route {work report names} {
+    global_route -verbose
+    source [file join $::trunk_flow_dir trunk_guides.tcl]
+    detailed_route -output_drc $work/$report -output_maze $work/maze.log -verbose 1 -droute_end_iter 20
+    set listed [dict create]
+    foreach name $names {
+        dict set listed $name 1
+    }
+    set violations 0
+    set unnamed 0
+    set kept [dict create]
+    if {[file exists $work/$report]} {
+        set file [open $work/$report]
+        set named 1
+        foreach line [split [read $file] \n] {
+            if {[string match "violation type*" $line]} {
+                if {!$named} {
+                    incr unnamed
+                }
+                incr violations
+                set named 0
+            } elseif {[regexp {^\s*srcs:} $line]} {
+                foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+                    if {[dict exists $listed $name]} {
+                        dict set kept $name 1
+                        set named 1
+                    }
+                }
+            }
+        }
+        if {$violations > 0 && !$named} {
+            incr unnamed
+        }
+        close $file
+    }
+    return [list $violations $unnamed $kept]
+}
+# Groups, by first fit in the given order, of nets whose windows (a dict of
+# net to windows) do not meet; touching counts as meeting
+proc windows_meet {first second} {
+    foreach a $first {
+        lassign $a ax0 ay0 ax1 ay1
+        foreach b $second {
+            lassign $b bx0 by0 bx1 by1
+            if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc window_groups {names windows} {
+    set groups {}
+    foreach name $names {
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set clash 0
+            foreach other [lindex $groups $index] {
+                if {[windows_meet [dict get $windows $name] [dict get $windows $other]]} {
+                    set clash 1
+                    break
+                }
+            }
+            if {!$clash} {
+                lset groups $index [concat [lindex $groups $index] [list $name]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $name]
+        }
+    }
+    return $groups
+}
+
+# The scratch routes' results so far: result.tcl (a dict of net to {shapes
+# below M6 outside its windows, wire as operations, wire signature}),
+# routes.tcl for the splice in the plan's order, and kept.txt, the planned
+# nets without a new wire, which keep their routed wires
+proc write_trunk_results {work plan result} {
+    write_setting $work/result.tcl "Scratch routes so far: {net {outside operations signature}} (flow/trunk_repair_scratch.tcl, flow/trunk_repair_group.tcl)" \
+        result $result
+    set routes {}
+    set kept {}
+    foreach entry $plan {
+        set name [lindex $entry 0]
+        if {[dict exists $result $name]} {
+            lassign [dict get $result $name] left named signature
+            lappend routes [list $name $named $signature]
+        } else {
+            lappend kept $name
+        }
+    }
+    write_setting $work/routes.tcl "New trunk wires: {net operations signature} (flow/trunk_repair_scratch.tcl, flow/trunk_repair_group.tcl)" routes $routes
+    write_names $work/kept.txt $kept
+    return [list [llength $routes] [llength $kept]]
+}
