@@ -213,15 +213,17 @@ deck does not measure either family in full: the width of M4 to M7 shapes
 across their layer's direction, which may not be an even multiple of the
 layer's minimum width (Mn.W.3; the deck sees it only on pieces shorter
 than the layer's maximum width along the direction), and the M2 and M3 gaps
-by the lengths of the facing edges (Mn.S.1 to Mn.S.4-5; the deck keeps a
-marker only where it touches no edge of another length class, so it reports
-neither the gap between two wire ends nor the one between two wires' whole
-sides). Edges that are parallel but do not overlap are held to the corner
+by the lengths of the facing edges (Mn.S.1 to Mn.S.5: 18 nm between edges
+over 36 nm, 25 nm where one is over 36 nm, 27 nm between edges of 24 to
+36 nm, 31 nm where both are 24 nm or less or one is under 24 nm and the
+other 24 to 36 nm; the deck keeps a marker only where it touches no edge of
+another length class, so it reports neither the gap between two wire ends
+nor the one between two wires' whole sides). Edges that are parallel but do not overlap are held to the corner
 rule (Mn.S.6, 20 nm), which the check measures too. It reads pin shapes as
 well. It first fails on the broken layout of
 `tests/cases/gds_rules_cases.py`, one shape or pair for each rule, and passes
 its clean layout (`make gds-rules-test`, in CI); the flow's deck, run on that
-broken layout with KLayout, reports one of its eleven markers, the corner
+broken layout with KLayout, reports one of its fourteen markers, the corner
 gap.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
