@@ -28,7 +28,11 @@
 # changed net is acted on once: when it names, alone, a net that a mend has
 # already routed again with no violation (rerouted.txt), it is written to
 # self_marks_N.txt and counted like the others. On r25 one net's M6 marker
-# of this kind came back the same after each of three mends.
+# of this kind came back the same after each of three mends. Any other
+# marker that names a rerouted net alone is taken the same way: on r28 a
+# Metal Spacing marker on M1 that names only net80618, at the same place
+# before and after each mend (the first check found it before any mend),
+# came back after two mends.
 
 source [file join [file dirname [info script]] straps.tcl]
 source [file join [file dirname [info script]] trunk_runs.tcl]
@@ -105,14 +109,13 @@ foreach marker $markers {
     }
     set alone [lsort -unique $names]
     set net_name [lindex $alone 0]
-    if {[llength $alone] == 1 && [dict exists $rerouted $net_name]
-        && $kind in {Lef58SpacingEndOfLine Lef58EolKeepOut}} {
+    if {[llength $alone] == 1 && [dict exists $rerouted $net_name]} {
         lappend self_marked "$net_name $kind $box"
     } else {
         lappend marked [list $names]
     }
 }
-utl::info FLW 985 "trunk repair: check $check, strip $strip of $strips, [llength $markers] markers, [llength $marked] of them on [dict size $named] changed nets, [llength $self_marked] end-of-line markers on a rerouted net's own wire"
+utl::info FLW 985 "trunk repair: check $check, strip $strip of $strips, [llength $markers] markers, [llength $marked] of them on [dict size $named] changed nets, [llength $self_marked] markers that name a rerouted net alone"
 if {[llength $marked] > 0} {
     set out [open $work/marks_$check.txt a]
     puts $out [join $marked \n]
