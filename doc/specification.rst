@@ -1342,12 +1342,21 @@ of the gap between the two pins' boxes, along the axis on which they lie
 further apart, 0.01 um short of it (pins less than 0.3 um apart are not
 parted), so that no open stretch of M2 to M5 joins two windows. The scratch
 route stops at 20 iterations; a net that its remaining violations name
-keeps its routed wire. Special wiring does not carry every spacing rule of
+keeps its routed wire. The nets that the scratch route leaves with a shape
+below M6 outside their windows are routed again in groups whose windows do
+not meet (first fit in the order of the list; windows that touch meet),
+each group in a session of its own with M2 to M5 open only in the group's
+windows and the other listed nets held with the wires chosen so far; a net
+takes its new wire where it has fewer shapes outside its windows and no
+violation names it, and a violation that names no net of the group leaves
+the group's nets as they were. Special wiring does not carry every spacing rule of
 a routed wire, so after the splice the detailed router's rule check runs
 over the die in four strips, and every net that one of its markers names
 beside a net that the repair changed is routed again round the held trunk
 wires: a signal net always, and of the trunk nets in a marker between trunk
-nets, those that were not spliced (or all but one). No old wire is put
+nets, those that were not spliced (or all but one). A marker that names
+alone a net that a mend has already routed again with no violation is acted
+on once, whatever its rule. No old wire is put
 back, since the scratch route may have laid new wires where it ran. The
 check runs again after each such mend, up to four passes; where the fourth
 still marks a changed net, the routed database stands without the repair.
@@ -1372,7 +1381,12 @@ at the tree stage, on placement parasitics at SS and FF: a smaller buffer
 becomes a BUFx24, and a BUFx24's net is split in two like a leaf (down to
 one load a half). Below a clock gate or a port the copy stands beside the
 buffer, because an ICGx4 reads over 50 ps at SS where it drives two buffers
-50 um apart. The step runs before the SRAM taps (section 13.1) and once
+50 um apart. A net that can be neither sized nor split, one BUFx24 driving
+one load over a long wire, has its driver moved halfway towards its loads'
+centre where a buffer drives the driver's input, so that the branch keeps
+its depth and the net above, now longer, is held by the same passes; where
+a clock gate or a port drives the input, the net gets a BUFx24 repeater
+halfway along it. The step runs before the SRAM taps (section 13.1) and once
 more after them, since a tap adds loads to a net of the tree.
 
 The aims at each stage come from r16's own clock nets, read with ``make
