@@ -143,33 +143,20 @@ to DR-19 came from a later review of the design itself.
        clock slew at typical only).
      - The grade script's clock-path limit. Clock transition at SS and FF
        after clock tree synthesis.
-     - open in run r27 (b52f614, run record r27): ``make report-clock
-       CLOCK_CHECK=1`` reads 1 of 11,226 clock-net pins over 45 ps at SS,
-       48.3 ps at ``clkbuf_3_0_0_clk_core_regs/A`` on the trunk net
-       ``clknet_2_0_0_clk_core_regs`` (one BUFx24 driving one load over 98 um
-       of M6 and M7), which the tree step left at 56.1 ps by its own estimate
-       (FLW-0937), and 44.4 ps at FF; run r26 (0b822d2) read none over.
-       Met in release run r22 (3aca9cf, release 1.2, SIGNOFF PASS): ``make
-       report-clock CLOCK_CHECK=1`` on its final database reads 0 of 11,293
-       clock-net pins over 45 ps at SS (worst 43.9 ps, on a trunk net that
-       the trunk repair's mend routed again) and at FF (38.7 ps), and
-       sign-off's clocks check 35.1 ps at TT (run record r22, section 2);
-       first met in run r18 (f7d05ca, not a release: 41.7 ps at SS, 36.5 ps
-       at FF, 35.2 ps at TT; run record r18, section 3).
-       The tree step of 5ba3250 holds every net of the tree driven by a
-       buffer to 36 ps on placement parasitics at SS and FF, by splitting
-       and sizing, from the ratio of extracted transition to the estimate on
-       r16's clock nets (at most 1.23). Release 1.1 (r16) misses it: 189
-       pins over at SS (worst 56.4 ps), 20 at FF (50.4 ps), on 17 upper nets
-       with one BUFx24 driving 6 to 18 loads (run record r18, section 2).
-       The sign-off command's clocks check judges register clock pins at
-       typical only, and its electrical check applies 0.075 ns to every pin
-       at each corner: on r16 it counted 0 pins over at SS while its own SS
-       timing data put a register clock pin at 52.6 ps (run record r18,
-       section 4); up to release 1.1 this row said that the electrical check
-       holds the 45 ps. ``make report-clock CLOCK_CHECK=1`` therefore stays
-       in ``make signoff`` for SS and FF. In r10, 8 of 8,939 register clock pins read 46.3 ps at TT
-       (run record r11, section 4).
+     - met in run r28 (run record r28): ``make report-clock
+       CLOCK_CHECK=1`` on the final database finds 0 of 11,226 clock-net
+       pins over 45 ps at SS (worst 40.6 ps) and at FF (worst 38.4 ps). The
+       tree step holds every net of the tree driven by a buffer to 36 ps on
+       placement parasitics at SS and FF, from the ratio of extracted
+       transition to the estimate on r16's clock nets (at most 1.23), by
+       sizing its buffer, splitting it, and, where it can be neither sized
+       nor split, moving its driver halfway towards its loads (6946c0e; in
+       r27 such a net, one BUFx24 driving one load over 98 um, read 48.3 ps
+       at SS). The sign-off command's clocks check judges register clock
+       pins at typical only, and its electrical check applies 0.075 ns to
+       every pin, so ``make report-clock CLOCK_CHECK=1`` stays in ``make
+       signoff`` for SS and FF. The runs that missed it are in run records
+       r11, r18 and r27.
    * - DR-12
      - With SS clock-to-output (85 ps derated), 84 ps of skew on unbalanced
        gated branches and clock-path derate, a stage has about 910 ps of
@@ -200,75 +187,21 @@ to DR-19 came from a later review of the design itself.
        M7 trunk for clk_safe.
      - The clock trunk wire-length report by layer (``make trunk-report``,
        with its bad input), on the routed database.
-     - open. Since 005fe62 the trunk report judges each shape below M6 by
-       the windows of its net's pins (0.6 um round each pin's box,
-       specification, clock structure) and fails on its bad input with a
-       0.5 um M5 jog. By windows, release 1.1's run r16 fails on 112 of 242
-       trunk nets and r17 on 109; run r18 (f7d05ca), whose trunk repair
-       routed every failing net in a scratch design, fails on 70 of 297
-       (94.1% of 9,621.9 um on M6 and M7, 87.2 um below M6 outside the
-       windows), and its spliced wires broke 18 routing rules (run record
-       r18, section 5). Replanning from the spliced database (attempt 2,
-       probed on r16's routed database) went from 65 to 55 failing nets in
-       three rounds. Of the shapes left, 52 of 121 span two windows of their
-       own net and 69 lie in another routed net's window. Attempt 3
-       (f5aa34e, 3aca9cf) parts every two windows that meet before the
-       scratch route and, after the splice, runs the detailed router's rule
-       check in four strips and routes again the nets that it marks beside a
-       changed net: on r18's routed database (development run r20) and in
-       release run r22 (release 1.2, SIGNOFF PASS, run record r22) it leaves
-       48 of 297 nets failing (43.0 um below M6 outside
-       the windows, 94.6% of trunk wire on M6 and M7) with no marker on a
-       changed net; of the 258 shapes left, 195 lie only in other trunk
-       nets' windows, mostly M6 to M5 to M6 drops (run record r20). After
-       three attempts the 48 nets stay listed in ``signoff/pending``. In
-       run r23 (the RTL after release 1.2, run record r23) the same repair
-       leaves 40 of 304 nets failing (52.2 um below M6 outside the windows,
-       94.7% on M6 and M7). In run r24 (run record r24) the mend stalled on
-       one spliced net whose own wire broke an M5 spacing rule, so the
-       repair stood down and 130 of 291 nets fail; commit 4238da3 reroutes
-       such a net, tried on r24's spliced database only (42 failing, no
-       marker on a changed net). In run r25 (run record r25) the splice left
-       46 of 296 failing, but the one net that each mend rerouted
-       (``clknet_5_14__leaf_clk_core_regs``) kept an end-of-line marker
-       between shapes of its own M6 wire through three mends, so the repair
-       stood down again and 135 of 296 nets fail. Since ab619af an
-       end-of-line marker between shapes of a rerouted net's own wire is
-       acted on once (on r25's routed database the repair then stands with
-       46 of 296). In run r26 (run record r26), every change since release
-       1.2 together, the repair stands after one mend and 44 of 291 nets
-       fail (38.0 um below M6 outside the windows, 94.6% on M6 and M7).
-       In run r27 (run record r27), with the clock pins one M7 track wide
-       and the core M5 straps moved by 9 nm, the repair stands after one
-       mend and 57 of 293 nets fail (70.3 um below M6 outside the windows,
-       94.1% on M6 and M7).
-       Under the 2.0 um
-       rule that release 1.1 judged, the trunk report on the final database
-       of r11 fails on 14 of
-       242 trunk nets (93.1% of 8,692 um of trunk wire on M6 and M7), against
-       53 of 239 (81.3%) in r10, and on the final databases of r13 and of
-       release run r14 on 15 (93.1%). With the guide step in the flow, the
-       whole route of development run r15 and of release run r16 (release
-       1.1, ff03c1c) fails on 3 (94.3%), and the post-route repair keeps
-       every trunk wire (run record r16); the trunk passes and the trunk
-       repair of r15 (attempts 4 to 6, run record r15) did not do better.
-       Attempt 7, the trunk repair of fb1d513 (the listed nets routed again
-       in a scratch design with every other net held as special wiring and
-       M2 to M5 closed outside their pin windows), took r16's routed
-       database to 0 failing nets (94.4% of 8,737.3 um on M6 and M7), and
-       development run r17 passed the trunk report, sign-off and every
-       project script of that commit after it (run record r17); that was by
-       the 2.0 um rule, which the report no longer judges.
-       The global router lowers a whole trunk net below M6 once one edge finds
-       no M6 or M7 track, and pins under the power straps gave such edges. The
-       tree hook moves trunk buffers and clock gates clear of the straps, and
-       global routing keeps every M6 and M7 track (9fe109e, in r11 to r13).
-       Two further attempts correct the trunk guides after global routing
-       (a step kept as a patch beside run record r12 trunks, not in the
-       flow): on a window cut from r11's global routes they took the failing
-       nets from 15 to 5 and then 3, and the three left are not explained by
-       the guides (run record r12 trunks). Holding signals to M2-M5 (r09) left the clock port nets
-       without route guides.
+     - open in run r28 (run record r28, section 2): the trunk report fails
+       on 26 of 293 trunk nets (58.0 um below M6 outside the windows, 94.3%
+       of 8,954.6 um of trunk wire on M6 and M7), within the 48 nets of
+       release 1.2. The report judges each shape below M6 by the windows of
+       its net's pins (0.6 um round each pin's box, specification, clock
+       structure) and fails on its bad input with a 0.5 um M5 jog. The trunk
+       repair routes the failing nets again in a scratch design with M2 to
+       M5 open only in their windows, then those left outside in groups
+       whose windows do not meet, a group to a session (aa2c74f), splices
+       the wires in and routes again the nets that the router's check marks
+       beside them. Of the 26 nets left in r28, 14 keep their routed wires
+       after violations in the scratch route, 5 keep shapes outside in their
+       spliced wires, and 7 were routed again by the mend with the
+       whole-design router. The attempts before are in run records r12
+       (trunks), r15 to r18, r20 and r22 to r27.
    * - DR-15
      - ``rst_core_n`` fell shortly before a clock edge. The asynchronous set
        of the synchronizer drove the internal reset net at once, so the reset

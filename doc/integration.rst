@@ -22,11 +22,9 @@ database of release run r14 (release 1.0), which gives SIGNOFF PASS, differs
 from r11's mainly in the cells of the post-route repair and the routing
 after it, and equals r13's in every figure of these notes. That of release
 run r16 (release 1.1) differs from r14's in the trunk guides, the 340 cells
-of its post-route repair and the 850 nets that it rerouted. Release run r22
-(release 1.2) has the clock tree held net by net (2,674 hold buffers), the
-trunk repair by pin window and two post-route repair rounds; its hand-off
-figures are given beside r16's where they were read (sections 5.2, 5.3 and
-14). Runs r23 and r24 laid out the RTL after release 1.2 (section 14).
+of its post-route repair and the 850 nets that it rerouted. The hand-off
+figures of sections 5.2, 5.3 and 14 were read on run r28, which lays out
+the RTL after release 1.2 (section 14).
 
 .. table:: Connections
 
@@ -299,12 +297,9 @@ chose for each clock, and writes each mode's SDC with
 "budget reference of CLOCK not found" where its reference pin is not in
 the netlist that it constrains. The hand-off SDCs therefore belong to the
 netlist of the same hand-off, and a new netlist needs SDCs written from it.
-The reference flip-flops of run r27 are listed below (release run r22
-chose ``u_checker.bank[9].precharge_to_act[7]$_DFF_P_/CLK`` and
-``u_checker.bank[15].act_to_column[3]$_DFF_P_/CLK`` for clk_core, and
-``u_fault.sync_to_safe.first_stage[2]$_DFF_P_/CLK`` for clk_safe).
+The reference flip-flops of run r28 are listed below.
 
-.. list-table:: Budget reference flip-flops of run r27 at SS
+.. list-table:: Budget reference flip-flops of run r28 at SS
    :header-rows: 1
    :widths: 16 42 42
 
@@ -312,11 +307,11 @@ chose ``u_checker.bank[9].precharge_to_act[7]$_DFF_P_/CLK`` and
      - func
      - scan_shift
    * - ``clk_core``
-     - ``u_checker.allow_write_auto[10]$_DFF_P_/CLK``
-     - ``u_checker.rank[0].refresh[3]$_DFF_P_/CLK``
+     - ``u_checker.bank[9].precharge_to_act_residue[1]$_SDFFE_PP0P_/CLK``
+     - ``u_checker.bank[5].open$_DFF_P_/CLK``
    * - ``clk_safe``
-     - ``u_fault.safe_acknowledge[0]$_SDFF_PP1_/CLK``
-     - ``u_fault.safe_acknowledge[0]$_SDFF_PP1_/CLK``
+     - ``u_fault.sync_to_safe.first_stage[3]$_DFF_P_/CLK``
+     - ``u_fault.sync_to_safe.first_stage[3]$_DFF_P_/CLK``
 
 
 5.3 Limits of the Liberty models
@@ -328,25 +323,26 @@ into every arc. The SS model was compared with flat timing of the netlist and
 SPEF under the same zero budgets. The results are listed below, and the model
 must be used with the margins that they give.
 
-.. table:: SS model against flat timing, runs r13, r14, r16, r22, r25, r26 and r27
+.. table:: SS model against flat timing, run r28
 
-   ==========================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ==============================================
-   arc                         r13          r14          r16          r22          r25          r26          r27          use at the top
-   ==========================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ==============================================
-   input setup and hold        0.01 ps      0.01 ps      0.01 ps      0.01 ps      0.01 ps      0.01 ps      0.01 ps      as written
-   clock to output, late       11.5 ps      11.5 ps      11.5 ps      11.5 ps      11.6 ps      11.6 ps      11.5 ps      as written (the model is late, so pessimistic)
-   clock to output, early      35.4 ps      35.4 ps      35.3 ps      34.4 ps      34.1 ps      32.7 ps      31.9 ps      output hold judged flat, or with this margin
-   reset pins                  315.9 ps     315.9 ps     316.4 ps     314.7 ps     306.1 ps     294.9 ps     301.6 ps     reset timing judged flat
-   ==========================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ==============================================
+   ==========================  ===========  ==============================================
+   arc                         difference   use at the top
+   ==========================  ===========  ==============================================
+   input setup and hold        0.01 ps      as written
+   clock to output, late       11.5 ps      as written (the model is late, so pessimistic)
+   clock to output, early      31.7 ps      output hold judged flat, or with this margin
+   reset pins                  305.0 ps     reset timing judged flat
+   ==========================  ===========  ==============================================
 
 
 The model's clock-to-output arcs carry the late arrival only, so the model
 makes output hold look better than it is. The reset bound of the SDC ignores
 clock latency, which a setup arc of the model cannot carry, so the model's
 reset arcs are not the block's reset budget. Relative to the clock at the port,
-the inputs needed hold time of up to 182 ps at SS in run r26 (``req_addr[2]``;
-152 ps at TT and 139 ps at FF, the largest hold constraint of each model);
-this figure was not read again on r27's models.
+the inputs need hold time of up to 187.1 ps at SS in run r28
+(``req_addr[6]``), 154.5 ps at TT (``dp_wr_done``) and 140.7 ps at FF
+(``req_wptr[3]``): the largest hold constraint of each model, read with
+``flow/handoff/model_hold.py``.
 
 
 6 Front-end and data-path block
@@ -623,35 +619,35 @@ signoff NUM_CORES=12`` from a fresh clone with an empty build folder) gives
 SIGNOFF PASS on the final database and SIGNOFF PASS at the release bars
 (run record r22). One of the project's own scripts fails in r22, the clock
 trunk report by pin window (DR-14), so release 1.2 is not signed off. Its
-figures and the hand-off views of sections 5.2 and 5.3 were read on r22.
+figures are in run record r22; the figures of these notes that name r28 are
+not those of release 1.2.
 
 The RTL after release 1.2 changes the picker's hold of column commands, the
 tRFCab counters across a core reset, with or without a safe reset inside
 it, the clk_core copy of the safe reset and its clear of the fault flags,
 and the ``req_ready`` threshold (Mullein-DMC interface, sections 3.3, 4.5,
-7.1 and 7.2). Its run r27 (commit b52f614, in the outline fixed at RTL
-freeze, 233.25 by 116.63 um, with the clock pins one M7 track wide and the
-core M5 straps at an offset of 0.309 um) meets every limit that the
-sign-off command judges (run record r27); one clock-net pin is over the
-specification's 45 ps of clock transition at SS (48.3 ps). The die is
-27,204 um2, setup is +8.28 ps at SS, hold +8.23 ps at FF, the port skew of
-clk_core 55.8 ps at SS, static drop 2.10% and power 47.49 mW on the
-workload (estimates), and its ten hand-off read-backs pass. The hand-off
-views of sections 5.2 and 5.3 were read on r27, but for the hold figure of
-the inputs. Release 1.3 is not cut. The items below stand, which the SoC
-must allow for or have closed.
+7.1 and 7.2). Its run r28 (789f33a, one ``make -k signoff
+NUM_CORES=12`` from a fresh clone with an empty build folder, in the
+outline fixed at RTL freeze, 233.25 by 116.63 um) meets every limit that
+the sign-off command judges, in the make's own sign-off run (SIGNOFF PASS,
+run record r28), and every clock-net pin is
+within the specification's 45 ps at SS (worst 40.6 ps) and FF (38.4 ps).
+The die is 27,204 um2, setup is +10.21 ps at SS, hold +10.06 ps at FF, the
+port skew of clk_core 18.6 ps at SS, static drop 2.10% and power 47.52 mW
+on the workload (estimates), and its ten hand-off read-backs pass. The
+hand-off views of sections 5.2 and 5.3 were read on r28. Release 1.3 is
+not cut. The items below stand, which the SoC must allow for or have
+closed.
 
-.. table:: Open items after run r27
+.. table:: Open items after run r28
 
    =================================  ==========================  =============================================
    item                               figure                      limit
    =================================  ==========================  =============================================
-   clock transition at SS             r27: 1 of 11,226 clock-net  45 ps on clock nets (DR-11)
-                                      pins, 48.3 ps
-   clock trunk wire below M6          r27: 57 of 293 nets by      below M6 only inside 0.6 um pin windows
-                                      window, 70.3 um outside,    (DR-14)
-                                      94.1% on M6 and M7
-   setup at SS                        r27: +8.28 ps               0 ps
+   clock trunk wire below M6          r28: 26 of 293 nets by      below M6 only inside 0.6 um pin windows
+                                      window, 58.0 um outside,    (DR-14)
+                                      94.3% on M6 and M7
+   setup at SS                        r28: +10.21 ps              0 ps
    removal at SS, scan_shift          excepted (section 4.3)      the exception's reason must hold at the top
    kit rules outside the drawn        deck run on two draws of    every rule of the kit; Mn.W.3 and the M2 and
    windows                            58 of 288 windows;          M3 gaps measured over the whole die

@@ -152,6 +152,12 @@ router's own count of violations at its end.
          M5 strap offset        repair
    r27   b52f614, clock pins,   sign-off,    +8.28     0.0         +8.23      n/a          0      16,257      r27_rules.rst
          M5 strap offset        extracted
+   r28   789f33a, tree driver   global       +30.1     n/a         +10.0      0            n/a    n/a         r28_release.rst
+         move, trunk groups     route
+   r28   789f33a, tree driver   post-route   +10.2     n/a         +10.1      n/a          0      n/a         r28_release.rst
+         move, trunk groups     repair
+   r28   789f33a, tree driver   sign-off,    +10.21    0.0         +10.06     n/a          0      16,254      r28_release.rst
+         move, trunk groups     extracted
    ====  =====================  ===========  ========  ==========  =========  ===========  =====  ==========  =============================
 
 Area is the synthesized cell area including the six macros (494 um2 by their
@@ -242,3 +248,14 @@ its build, SIGNOFF PASS;
 ``make gds-rules`` finds no marker on its GDS, and two project scripts fail,
 the trunk report (57 of 293 nets) and the clock transition at SS (one pin,
 48.3 ps against 45 ps) (run record r27).
+
+r28 lays out the same RTL with the tree step's driver move (6946c0e), the
+trunk repair's second route in groups (aa2c74f) and its check's single-net
+markers (789f33a), in one ``make -k signoff`` from a fresh clone with an
+empty build folder: a first start from f1d8e0c was stopped when its tree
+stage had begun, and the tree stage and later ran from 6946c0e with the
+placement kept; the clone took aa2c74f during global routing, 789f33a
+during the trunk repair and the pending rows of 6fe8733 before the sign-off
+command. The make's own ``signoff run --record`` gives SIGNOFF PASS; ``make
+report-clock CLOCK_CHECK=1`` and ``make gds-rules`` pass, and the trunk
+report fails on 26 of 293 nets (run record r28).
